@@ -1,0 +1,367 @@
+Bagnolite-ATTN specification
+============================
+
+Bagnolite-ATTN computes unnormalized attention for eight queries of one head
+against a stream of up to 4,096 keys and values. Eight identical row tiles
+(``attn_tile``) each hold one query. The top level (``attn_top``) buffers keys
+and values in ten 256x128 SRAMs and broadcasts one key beat and one value beat
+to every tile in each cycle. The normalizing divide is left to the consumer of
+the results, which receives every accumulator together with the row sum and
+the running maximum.
+
+Ports, registers and their timing are given in the interface specification.
+
+Levels, clocks and modes
+------------------------
+
+================================  ====================================================
+Item                              Value
+================================  ====================================================
+Row tile, hardened once           ``attn_tile``, placed eight times (``u_tile_0`` to ``u_tile_7``)
+Top level                         ``attn_top``
+Core clock ``clk``                740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C
+AHB clock ``hclk``                2.5 ns, asynchronous to ``clk``
+Clock uncertainty                 25 ps setup, 8 ps hold
+Modes                             ``func``; ``shift`` (every clock at 10 ns, ``scan_en`` at 1)
+Elements per row                  ``ELEMENTS_PER_ROW`` = 16
+================================  ====================================================
+
+A key is 64 bytes sent as four 16-byte beats, so with 16 elements a key takes
+64 / 16 = 4 cycles. The accepted range of the sizing parameter is 8 to 16, and
+only 16 meets the throughput of one key every four cycles. The RTL is written
+for 16 elements.
+
+Function
+--------
+
+A job holds the eight queries of one head, one per tile, and streams ``L``
+keys and values past them (1 <= ``L`` <= 4,096). For each tile, with query
+``q`` and keys ``k_j`` and values ``v_j`` (j = 0 to L - 1), the tile computes
+the following, exactly as stated, in this order of keys.
+
+=====================  ========================================================================
+Quantity               Definition
+=====================  ========================================================================
+score ``s_j``          ``sum over d of q[d] * k_j[d]``, d = 0 to 63, exact, 22-bit signed
+argument ``x_j``       ``floor(s_j * SCALE / 2^8)``, a signed integer that holds x with 8 fraction bits
+ceiling ``c_j``        ``floor((x_j + 255) / 2^8)``, the integer ceiling of x
+maximum ``m_j``        ``c_0`` for the first key, then ``max(m_(j-1), c_j)``
+shift ``h_j``          0 for the first key, then ``min(m_j - m_(j-1), 31)``
+weight ``w_j``         ``weight(m_j * 2^8 - x_j)``, an unsigned 8-bit fraction (table below)
+row sum ``r_j``        ``(r_(j-1) >> h_j) + w_j``, 32 bits, ``r_(-1)`` = 0
+accumulator ``a_j[d]``  ``(a_(j-1)[d] >>> h_j) + w_j * v_j[d]``, 32-bit two's complement, ``a_(-1)`` = 0
+=====================  ========================================================================
+
+Q, K and V bytes are two's-complement INT8. ``SCALE`` is an unsigned 16-bit
+fraction with the value ``SCALE / 2^16``. Division by a power of two is
+``floor`` (an arithmetic right shift). The row sum shifts logically, the
+accumulators arithmetically. Neither can wrap at 32 bits, because at most
+4,096 keys each add at most 255 * 128. The shift is clamped at 31 because a 32-bit value shifted by 31 or more has
+already lost every significant bit, so the clamp changes no result.
+
+The results of a tile are its 64 accumulators ``a[d]`` after the last key,
+the row sum ``r`` and the maximum ``m``. The consumer forms the attention
+output as ``a[d] / r`` (both carry the same factor ``2^(-m)`` and a scale of
+``2^8``).
+
+Weight
+~~~~~~
+
+The weight of a key is ``2^(-e / 2^8)`` for the non-negative argument
+``e = m * 2^8 - x``, which has 8 fraction bits. It is formed by table and
+linear interpolation as follows, with ``i = e >> 8``, ``f = e & 255``,
+``t = f >> 4`` and ``u = f & 15``:
+
+1. ``v = 16 * T[t] - (T[t] - T[t + 1]) * u``, a 20-bit value that holds
+   ``2^(-f / 2^8)`` scaled by ``2^19``.
+2. ``w = RNE(v / 2^(11 + i))``, rounding to nearest with ties to even.
+3. ``w`` = 255 where step 2 gives 256 (1.0 saturates to 255/256).
+
+For ``i`` >= 9 the weight is 0, so an implementation may clamp ``i`` at any
+value of 9 or more. The table holds ``T[n] = round(2^15 * 2^(-n/16))``:
+
+===  ======  ===  ======  ===  ======
+n    T[n]    n    T[n]    n    T[n]
+===  ======  ===  ======  ===  ======
+0    32768   6    25268   12   19484
+1    31379   7    24196   13   18658
+2    30048   8    23170   14   17867
+3    28774   9    22188   15   17109
+4    27554   10   21247   16   16384
+5    26386   11   20347
+===  ======  ===  ======  ===  ======
+
+Examples: ``e`` = 0 gives ``v`` = 524,288 and ``w`` = 256, saturated to 255.
+``e`` = 128 gives ``v`` = 16 * 23170 = 370,720 and ``w`` = RNE(181.02) = 181.
+``e`` = 2,048 (``i`` = 8) gives ``w`` = 1.
+
+The first key of a job is the key that carries ``key_first`` at the tile, or
+the first key after a query load if none does. Its weight argument is
+``c_0 * 2^8 - x_0``, which lies in 0 to 255, so its weight is at least 128.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/attn_model.py`` implements these definitions with Python integers and
+is the reference for every bench. ``model/gen_cases.py`` writes the test
+vectors in ``tests/cases/`` from fixed seeds.
+
+Tile
+----
+
+Data layout
+~~~~~~~~~~~
+
+Byte ``p`` of beat ``b`` (bits ``8p+7:8p``) is vector element ``16b + p``.
+Element ``p`` of the chain (``attn_pe``, p = 0 to 15) holds query elements
+``p``, ``16 + p``, ``32 + p`` and ``48 + p`` and owns the output dimensions
+with the same indices in its four accumulators ``acc[b]``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which beat 0 of a key is on the tile's key port. The
+four beats of a key arrive in consecutive cycles. The key port is registered
+once; the beat then moves down the chain one element per cycle.
+
+=================================================  ========================
+Step                                               Cycle
+=================================================  ========================
+key beat ``b`` on the key port                     ``b``
+product of element ``p``, beat ``b``, registered   ``1 + b + p``
+add of element ``p``, beat ``b``                   ``2 + b + p``
+beat sum ``b`` leaves element 15                   ``18 + b``
+last beat sum leaves element 15                    21
+weight and shift leave the weight unit             30 (``T_WEIGHT``)
+value beat ``b`` on the value port                 ``29 + b`` (``T_VALUE`` = 29)
+value port register, joined with the weight        ``30 + b``
+product of element ``p``, value beat ``b``         ``30 + b + (15 - p)``
+accumulator add of element ``p``, value beat ``b``  ``31 + b + (15 - p)``
+last accumulator add (element 0, beat 3)           49
+=================================================  ========================
+
+The key-to-weight latency is 30 cycles, within the limit of 32. It is fixed:
+nothing stalls a tile, and a starved feeder sends bubbles with the valid bits
+low. The value port is registered exactly once before the join, so a value
+offset other than 29 pairs each weight with the wrong value beat. An assertion
+in ``attn_weight_unit`` checks that each key's weight leaves the unit exactly
+30 cycles after its beat 0 was on the key port.
+
+Key skew and products
+~~~~~~~~~~~~~~~~~~~~~
+
+Key bytes for later elements are delayed in a skew triangle: byte ``p`` of the
+port register passes ``p`` further registers before element ``p`` uses it. The
+element multiplies its byte by the query byte of the same beat in the cycle
+before its add and registers the 16-bit product, so the add cycle holds only
+the 20-bit add of the partial sum. The beat index and valid bit travel with the
+partial sum.
+
+Weight unit
+~~~~~~~~~~~
+
+``attn_weight_unit`` receives the four beat sums in cycles 18 to 21. It forms
+the score, the product with ``SCALE``, the ceiling, the running maximum, the
+shift, the weight argument and the weight in nine register stages, so that the
+weight and shift are registered at the end of cycle 29. The running maximum
+and the row sum are loops of one key, which arrives at most every four cycles,
+so each has four cycles. The scale multiply and the exponent lie on the fixed
+path from the key port to the value join and are pipelined within the nine
+stages, not by adding latency.
+
+Value chain and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The joined word (weight, shift, beat index, valid and the value beat) enters
+element 15 and moves up the chain one element per cycle, with the value bytes
+skewed as the key bytes are. Each element uses the word in two cycles:
+
+* In the first it registers the 16-bit product of the weight and its value
+  byte, and shifts accumulator ``acc[b]`` right by the shift in place. That
+  accumulator is idle in this cycle, because only beat ``b`` touches it.
+* In the second it adds the product into ``acc[b]``.
+
+Each accumulator is therefore shifted exactly once per key, and the update
+cycle holds only a 32-bit add. The row sum in the weight unit is updated the
+same way, once per key. Accumulator registers are clock-gated on the value
+word's valid bit and beat index.
+
+Query load and drain
+~~~~~~~~~~~~~~~~~~~~
+
+Query beats arrive on the key port with ``key_load`` set. The beat with
+``key_first`` set is query beat 0; it clears the accumulators, the row sum,
+the maximum's valid flag and the query beat count. The next three query beats
+are beats 1 to 3, in order, with or without idle cycles between them. A query
+load may start only when no key or value of the previous job is still in the
+tile (50 cycles after the last key's beat 0).
+
+A pulse on ``drain_start`` in cycle ``D`` sends the 17 result beats on the
+result port in cycles ``D + 2`` to ``D + 18``, with ``result_valid`` high and
+``result_last`` on the last. Beat ``n`` (n = 0 to 15) holds the accumulators of
+element ``n``, ``acc[b]`` in bits ``32b+31:32b``, which are output dimensions
+``16b + n``. Beat 16 holds the row sum in bits 31:0, the maximum in bits 63:32
+(two's complement) and zeros above. A drain may start only when no value is
+in the tile (50 cycles after the last key's beat 0), and reads the state
+without changing it.
+
+Top
+---
+
+Units
+~~~~~
+
+==================  ====================================================================
+Unit                Job
+==================  ====================================================================
+attn_stream_in      input register slice, job framing, writes to the key and value banks
+attn_feeder         key reads, value reads 29 cycles later, query beats to the tiles
+attn_beat_dist      one central register stage, then one register stage for each tile
+attn_drain          tile results into the result SRAMs, and the output stream
+attn_ahb_regs       AHB-Lite slave on ``hclk``: SCALE, LENGTH, CTRL, STATUS
+attn_job_ctrl       start handshake, job sequencing, tile clock enables, drain order
+attn_sram_256x128   wrapper of one ``fakeram_256x128``
+attn_clock_gate     wrapper of the kit's integrated clock gate
+attn_sync           two-flop synchronizer
+==================  ====================================================================
+
+Memories and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+The key store and the value store each have two halves used in ping-pong, and
+each half is a pair of SRAMs (A and B) that holds one chunk of 128 keys. Key
+``k`` of a chunk occupies address ``2k`` and ``2k + 1`` of both SRAMs of the
+half: beat 0 in A at ``2k``, beat 1 in B at ``2k``, beat 2 in A at ``2k + 1``
+and beat 3 in B at ``2k + 1``. An input transfer writes both SRAMs of a half
+at one address, its low 128 bits to A. Reads alternate between A and B, one
+beat per cycle. The remaining two SRAMs hold results, one job each.
+
+Every SRAM is single-ported, and at full rate the input brings exactly the 256
+bits a cycle that the feeders read, so the schedule has no slack. With ``W``
+the cycle in which chunk ``c``'s first key transfer is accepted:
+
+=====================================  =====================================
+Event                                  Cycle (full rate)
+=====================================  =====================================
+chunk ``c`` keys written, half ``c mod 2``    ``W`` to ``W + 255`` (plus the write pipeline)
+chunk ``c`` values written                    ``W + 256`` to ``W + 511``
+chunk ``c`` key reads                         ``W + 512 + t`` to ``W + 1023 + t``
+chunk ``c`` value reads                       29 cycles after its key reads
+chunk ``c + 2`` key writes into the same half  from ``W + 1024`` plus the write pipeline
+=====================================  =====================================
+
+The key reads of a chunk start when its last value transfer has been accepted
+and the previous chunk's key reads have ended, ``t`` cycles later (the trigger
+latency). ``t`` does not exceed the write pipeline depth, which is less than
+29. A key half returns to the writer in the cycle after its last read, decoded
+from the read count. Two rules keep a paused or irregular stream safe:
+
+* the feeder reads key ``j`` only once value ``j`` has been written, so a stall
+  makes bubbles and never a wrong value;
+* a read has priority over a write to the same SRAM pair, and the write waits,
+  with the input stream stalled, until the pair is free.
+
+``attn_sram_256x128`` carries an assertion that fails on a read and a write in
+one cycle. A short last chunk starts once all of its values are in.
+
+Query beats go from the input register to the tiles through the distribution,
+one beat per cycle, so the input accepts one query transfer every two cycles.
+The tiles are idle then, because a job starts only after the previous job has
+drained. Query transfer ``2t`` carries beats 0 and 1 of tile ``t``'s query and
+transfer ``2t + 1`` beats 2 and 3, each low half first.
+
+Results
+~~~~~~~
+
+After the last key's values have passed every tile, the tiles are drained one
+at a time, tile 0 first, into one result SRAM (17 words a tile, 136 words a
+job, tile ``t`` at addresses ``17t`` to ``17t + 16``). The two result SRAMs
+alternate between jobs, so a job can run while the previous job's results
+leave on the output stream. A drain waits until its result SRAM has been read
+out completely, and the job stays busy meanwhile, with the tiles holding their
+results and their clocks gated. The output path has a two-entry skid buffer
+behind the SRAM read, because the read cannot be held while ``m_axis_tready``
+is low.
+
+Throughput
+~~~~~~~~~~
+
+The sustained throughput is one key every four cycles. The workload run
+measures ``cycles_per_key``: the cycles from the first accepted key transfer of
+the second chunk to the last accepted transfer of the job, both included,
+divided by the keys in those chunks. At full rate it is exactly 4.0, and the
+goal is at most 4.0, so a single lost cycle a chunk fails it.
+
+Clock domains, resets and the start handshake
+---------------------------------------------
+
+``SCALE`` and ``LENGTH`` live in the ``hclk`` domain. START is a request with an
+answer:
+
+1. A START write is refused at once with ERROR if ``LENGTH`` is 0 or above
+   4,096, or if the synchronized core state does not read idle and ready.
+2. Otherwise the slave raises its request and holds the write's data phase with
+   ``ahb_hreadyout`` low.
+3. The core, when idle, captures ``SCALE`` and ``LENGTH`` in the cycle in which
+   the synchronized request rises, but only if it has seen the request low
+   since it left reset. It commits the start only if the request is still high
+   three cycles after the capture; otherwise it drops the capture.
+4. On commit the core state reads busy. The core keeps it busy at least until
+   it sees the request low again.
+5. The slave answers OKAY when its synchronized view reads busy, and ERROR
+   when it reads not ready (a core reset). It then lowers the request.
+
+``SCALE`` and ``LENGTH`` are held stable from the request until the answer,
+because the bus is held. The core's state crosses to ``hclk`` as one two-bit
+level, ``{ready, busy}``: ``10`` idle, ``01`` busy, ``00`` not ready. Every
+change between these codes either flips one bit or passes through ``00`` or
+``11``, neither of which reads idle and ready. The ``hclk`` synchronizers reset
+to ``01``. Each bit crosses in its own two-flop synchronizer (``attn_sync``).
+The framing-error flag crosses the same way and is stable whenever the level
+reads idle.
+
+Every path between the clocks is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period with ``set_false_path -hold``.
+
+Both resets are synchronous and may be as short as one cycle of their clock.
+
+=============================  ==========================================================
+Event                          Outcome
+=============================  ==========================================================
+core reset (``rst_n`` low)     aborts the job, empties the buffers, cuts an output packet
+                               without TLAST, holds ``s_axis_tready`` and
+                               ``m_axis_tvalid`` low until every register behind them
+                               is out of reset, holds the state at not ready for 16
+                               cycles after reset, then discards input transfers through
+                               the next TLAST or until a START is committed
+AHB reset (``hresetn`` low)    clears SCALE, LENGTH and the handshake; a running job
+                               runs to its end and sends its packet
+=============================  ==========================================================
+
+The 16 cycles of not ready are longer than three ``hclk`` periods, so the AHB
+side always sees a core reset and refuses a START that was pending across it.
+
+Clock gating
+------------
+
+Each tile's clock passes through its own clock gate in the spine, placed
+beside the tile's clock pin, with its enable register next to it. The enable
+is set a few cycles before the tile's query load and cleared after its drain,
+so it is not timing-critical, and between jobs the tiles cost only leakage.
+The feeders, the distribution registers and the drain path are gated on job
+activity. The output side stays enabled while the result SRAM holds unsent
+words or ``m_axis_tvalid`` is high.
+
+Because the resets are synchronous, every clock gate's enable, in the spine
+and inside the tiles, is ORed with a reset-hold term from the reset register
+beside it. The term covers the reset and the reset pipeline's depth plus two
+cycles after it, so every gated register sees its reset.
+
+Scan
+----
+
+Scan is full. Mux-D scan flops are swapped in after the floorplan and stitched
+by location after global placement. Each tile has four chains; the top has 37:
+one for each of the 32 tile chains, four for the spine's core flops and one for
+the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
+never mix clock domains and never end on a synchronizer's first stage.
