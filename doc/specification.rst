@@ -9,6 +9,12 @@ to every tile in each cycle. The normalizing divide is left to the consumer of
 the results, which receives every accumulator together with the row sum and
 the running maximum.
 
+The weight unit splits softmax into a running maximum, a base-2 exponent, a
+row sum and a divide deferred to the consumer, as in *UniFlow: A Spatial
+Transformer Accelerator with Unified GEMM and Non-GEMM Dataflow Architecture*,
+section 3.3 (Dataflow Decomposition for Non-GEMM Operations). The
+reconfigurable processing elements of that design are not used here.
+
 Ports, registers and their timing are given in the interface specification.
 
 Levels, clocks and modes

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second reading of the plan added the cases C1 to
+C3. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Test names are the benches' runs (``top:`` for the top testbench, ``tile:``
+for the tile testbench) and the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Value SRAMs read and written in one cycle: with "issue key j once value
+       j is written", value reads of a chunk overlap its own value writes for
+       about 225 cycles, giving wrong values or a stall to 6 to 8 cycles a key.
+     - serious
+     - Key reads start when the chunk's last value transfer is accepted;
+       trigger latency no longer than the write pipeline, which is shorter
+       than ``T_VALUE``; key half handed back the cycle after its last read,
+       decoded from the read count; reads win over writes.
+     - Assertion in ``attn_sram_256x128``; ``top:workload`` (results and
+       ``cycles_per_key``); ``top:pauses`` (pauses at every point of the last
+       40 value transfers and one of 600 cycles).
+   * - R2
+     - Synchronous resets never reach registers behind closed clock gates:
+       X tile state, a spurious ``m_axis_tvalid`` from all ones, a tile that
+       resumes an old drain.
+     - serious
+     - Reset-hold term ORed into every gate enable, held for the reset
+       pipeline depth plus two cycles; resets of one cycle are legal.
+     - Four-state power-up run of the top (``tb/attn_top_poweron_tb.sv``);
+       gate-level simulation from all ones; ``top:core_reset`` (reset in
+       mid-drain, then a bit-exact job of 136 beats).
+   * - R3
+     - STATUS reads idle between START and the core's busy, so a second START
+       is accepted.
+     - serious
+     - START is answered only once the synchronized state reads busy, and the
+       core holds busy until it sees the request low. A separate ``hclk`` busy
+       bit is not needed, because the answer itself waits for busy.
+     - ``top:status`` (STATUS every cycle for ten cycles after START, START
+       again in each of the first eight: BUSY and ERROR).
+   * - R4
+     - Latency not observable at the tile ports: an extra weight-unit stage
+       with one value-port register fewer keeps ``T_VALUE`` and breaks 32.
+     - minor
+     - The value port is registered exactly once; an RTL assertion checks
+       that each weight leaves exactly 30 cycles after its beat 0.
+     - ``tile:latency_early``, ``tile:latency_late``; fault
+       ``weight_unit_extra_stage`` must fire the assertion.
+   * - R5
+     - No path given for the query transfers.
+     - minor
+     - Queries go from the input register to the tiles, one beat a cycle.
+     - Every case has a different query in each tile.
+   * - R6
+     - The kit's SRAM model ORs writes, starts at X and cannot hold its read
+       under back-pressure.
+     - minor
+     - Own behavioural model with plain writes; two-entry skid buffer behind
+       the result SRAM read.
+     - ``top:random`` (three or more chunks, ``m_axis_tready`` toggling).
+   * - R7
+     - Gating the drain path on job activity stops the output stream.
+     - minor
+     - The output side stays enabled while unsent words remain or
+       ``m_axis_tvalid`` is high.
+     - ``top:workload`` counts all 136 beats and starts its idle window after
+       the last.
+   * - R8
+     - START races a core reset: a START shortly after ``rst_n`` falls gets
+       OKAY and runs after reset; a request pending across a short reset
+       restarts an aborted job.
+     - serious
+     - Request with an answer; 16 cycles of not ready after reset; accept
+       only a request seen low since reset; one encoded state level;
+       synchronizers reset to busy; commit three cycles after capture.
+     - ``top:start_race`` (core reset edge swept from 10 cycles before to 20
+       after a START data phase, widths 1, 2, 3 and 20);
+       ``top:ahb_reset`` (STATUS and START in the first cycle after it).
+   * - R9
+     - LENGTH and TLAST errors hang or misframe the stream.
+     - serious
+     - LENGTH 0 or above 4,096 refused; 13-bit counts; TLAST checked against
+       LENGTH; resync through the next TLAST after a core reset.
+     - ``top:framing`` (LENGTH 0, 1, 127, 128, 129, 4,097, TLAST early and
+       missing); ``top:core_reset`` (reset after 1,000 transfers with the
+       source continuing, then two jobs; reset at output beat 50).
+   * - R10
+     - The result SRAM is overwritten under long back-pressure.
+     - serious
+     - A drain waits until its result SRAM has been sent.
+     - ``top:backpressure`` (TREADY low across three jobs).
+   * - R11
+     - A slave that registers its AHB inputs cannot answer IDLE with zero
+       wait states or give a timely ERROR.
+     - serious
+     - Outputs registered, inputs decoded from the pins.
+     - AHB protocol assertions in the top testbench; ``top:ahb_regs``.
+   * - R12
+     - A commit check at capture plus two can pass on a metastable first
+       stage; the crossing bound lacked ``-ignore_clock_latency``.
+     - minor
+     - Commit at capture plus three; ``set_max_delay -ignore_clock_latency``
+       with ``set_false_path -hold``.
+     - Sign-off ``crossings`` and ``constrained``; ``top:start_race``.
+   * - R13
+     - With ``scan_en`` held at 1 in the flow, shift paths behind clock gates
+       get no hold repair.
+     - minor
+     - The flow's constraints leave ``scan_en`` free; sign-off modes hold it.
+     - Sign-off hold in ``shift`` at the fast corner; scan shift simulation.
+   * - R14
+     - Top utilization of 62% is unreachable when SRAMs are left out of the
+       count.
+     - serious
+     - Top utilization counts standard cells plus SRAM footprints over the
+       spine area.
+     - Floorplan check on the placed top.
+   * - R15
+     - The tile outline of 96 x 70 um is too small for 5,800 scan flops and
+       32 multipliers.
+     - serious
+     - Tile sized at 68% of the scan netlist.
+     - First tile synthesis with scan swap; floorplan check; global-route
+       overflow.
+   * - R16
+     - A single-cycle multiply-add per element needs over 35% SLVT.
+     - serious
+     - Products registered one cycle ahead; accumulator shift applied while
+       idle; one add per cycle.
+     - Placed slack of ``attn_tile`` at SS; SLVT share script.
+   * - R17
+     - Single-point bumps read 2.7% of drop at the top.
+     - serious
+     - Source points along the M9 straps under each 16 um pad; wide M8 and
+       M9 straps; 0.5% tile and 2.5% top shares.
+     - Sign-off ``ir`` on the routed top and tile.
+   * - R18
+     - The spine strip beside the middle SRAM row is over-full.
+     - minor
+     - Outer strips serve outer pins; AHB slave in a row gap or the centre.
+     - Strip density at the first top placement.
+   * - C1
+     - An AHB read in the cycle after a write to the same register returns
+       the old value with a zero-wait OKAY.
+     - serious
+     - HWDATA is forwarded into the read data when the read's address phase
+       meets the write's data phase at the same register.
+     - ``top:ahb_regs`` (back-to-back write and read of SCALE and LENGTH).
+   * - C2
+     - An early TLAST leaves valid value beats frozen in gated tiles, which
+       add into the next job's accumulators; or a packet is sent under one
+       reading and not the other.
+     - serious
+     - An early TLAST stops key reads at a key boundary, keeps the tile
+       clocks until every key already read has passed, sends no packet and
+       sets FRAME_ERROR. The next query load clears the tiles.
+     - ``top:framing`` (early TLAST, then a good job at once, bit-exact).
+   * - C3
+     - STATUS stays busy for ever when the core's busy state is shorter than
+       an ``hclk`` period.
+     - serious
+     - The core holds busy until it sees the request low, and the slave
+       answers from the busy level itself; a core reset reads not ready.
+     - ``top:framing`` (START whose first transfer carries TLAST, STATUS
+       polled until idle); ``top:start_race`` (core reset just after OKAY).
