@@ -1,0 +1,25 @@
+#!/bin/sh
+# Own checks against known inputs
+set -u
+cases=tests/cases/checks
+cell_lef=$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+status=0
+
+# expect a pass or a fail from one check
+expect() {
+    want=$1
+    shift
+    if "$@" >/dev/null 2>&1; then got=pass; else got=fail; fi
+    if [ "$got" = "$want" ]; then
+        echo "check_own_checks: $want as expected: $*"
+    else
+        echo "check_own_checks: FAIL expected $want, got $got: $*"
+        status=1
+    fi
+}
+
+expect fail python3 scripts/fanout_rule.py $cases/fanout_shared.v --lef $cell_lef $cases/tile_pins.lef
+expect pass python3 scripts/fanout_rule.py $cases/fanout_split.v --lef $cell_lef $cases/tile_pins.lef
+expect fail python3 scripts/vt_share.py $cases/vt_heavy.def
+expect fail python3 scripts/vt_share.py $cases/tile_pins.lef
+exit $status
