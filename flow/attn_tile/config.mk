@@ -1,0 +1,45 @@
+# attn_tile layout settings
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = attn_tile
+export DESIGN_NICKNAME = attn_tile
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/attn_tile.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Libraries and corners
+# Repair may reach for SLVT, synthesis maps RVT and LVT only. The slow corner binds setup and the
+# fast one hold.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Replace the platform's list, which it sets after this file. DFFHQx4 has no scan twin, and
+# the clock gates are instantiated in the RTL.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Floorplan
+export TILE_HEIGHT = 70
+export TILE_UTILIZATION = 0.68
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/attn_tile/die.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/attn_tile/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/attn_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.76
+export SCAN_CHAINS = clk {0 1 2 3}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
