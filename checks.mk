@@ -1,0 +1,31 @@
+# Checks run by continuous integration
+
+.PHONY: ci model-test own-checks bench-tile bench-top early-tile early-top
+
+SIGNOFF ?= signoff
+CHECKS := $(BUILD)/checks
+
+ci: model-test own-checks bench-tile bench-top tile top early-tile early-top
+
+# Model and vectors
+model-test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# Own checks against known inputs
+own-checks:
+	sh scripts/check_own_checks.sh
+
+# Testbenches and mutants
+bench-tile:
+	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,mutants --out $(CHECKS)/bench_tile
+
+bench-top:
+	$(SIGNOFF) run signoff/attn_top.toml --only lock,design,bench,mutants --out $(CHECKS)/bench_top
+
+# Constraints and taps on the placed layouts
+early-tile: $(TILE)/3_place.def
+	$(SIGNOFF) run signoff/attn_tile.toml --early $< --out $(CHECKS)/early_tile
+
+early-top: $(TOP)/3_place.def
+	$(SIGNOFF) run signoff/attn_top.toml --early $< --out $(CHECKS)/early_top
