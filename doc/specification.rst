@@ -371,3 +371,24 @@ by location after global placement. Each tile has four chains; the top has 37:
 one for each of the 32 tile chains, four for the spine's core flops and one for
 the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
 never mix clock domains and never end on a synchronizer's first stage.
+
+Size
+----
+
+The first synthesis of each level, with every register kept under its own
+name and before the scan swap, gave these counts. They replace the planning
+estimates of 38,000 cells a tile and 25,000 for the top's own logic.
+
+=============================  ===========  ===========  ==================
+Level                          Cells        Flip-flops   Cell area (um2)
+=============================  ===========  ===========  ==================
+``attn_tile``                  32,062       6,503        4,662 (5,136 with scan flops)
+``attn_top``, own logic        about 12,800 5,530        2,084
+=============================  ===========  ===========  ==================
+
+The tile holds more flip-flops than the plan's 5,800 because the products of
+both chains are registered, the partial sums are 20 bits wide and the value
+word passes between elements. The top holds fewer cells than planned because
+its buffers are SRAMs and its distribution is registers without logic between
+them. Eight tiles and the top together come to about 270,000 cells before
+placement.
