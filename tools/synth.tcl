@@ -36,8 +36,17 @@ foreach line [split [read $handle] \n] {
     lappend sources $line
 }
 close $handle
-puts "synth: $top from [llength $sources] files"
-read_rtl -top $top {*}$includes {*}$sources
+
+# Keep hardened blocks as black boxes
+# Each is declared by its own RTL and timed by its Liberty view, where that view is among the
+# libraries. The view then stands in for the text (SV-003).
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $module }
+    lappend sources {*}$::env(SYNTH_BLACKBOX_FILES)
+}
+puts "synth: $top from [llength $sources] files, [expr {[llength $boxes] / 2}] black boxes"
+read_rtl -top $top {*}$includes {*}$boxes {*}$sources
 
 # Apply the layout constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
