@@ -37,9 +37,10 @@ def main():
         if master not in directions:
             unknown.add(master)
             continue
-        for pin, net in pins.items():
+        for pin, nets in pins.items():
             if directions[master].get(pin, "INPUT") == "INPUT":
-                loads[net].append(name)
+                for net in nets:
+                    loads[net].append(name)
     for target, source in design.assigns:
         loads[source].append(("assign", target))
     if unknown:
@@ -48,7 +49,7 @@ def main():
 
     def outputs(name):
         master, pins = design.instances[name]
-        return [net for pin, net in pins.items() if directions[master].get(pin) == "OUTPUT"]
+        return [net for pin, nets in pins.items() if directions[master].get(pin) == "OUTPUT" for net in nets]
 
     def tiles_reached(start_nets):
         reached = set()

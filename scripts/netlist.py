@@ -13,7 +13,7 @@ def tokens(text):
 
 
 def read_lef_pins(paths):
-    """Return {master: {pin: direction}} from LEF files."""
+    """Return {master: {pin: direction}} from LEF files, bus bits under their base name too."""
     masters = {}
     for path in paths:
         master = None
@@ -29,7 +29,9 @@ def read_lef_pins(paths):
                 elif words[0] == "PIN" and master is not None:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None:
-                    masters[master][pin] = words[1].rstrip(";").upper()
+                    direction = words[1].rstrip(";").upper()
+                    masters[master][pin] = direction
+                    masters[master][pin.split("[")[0]] = direction
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return masters
@@ -85,7 +87,7 @@ class Netlist:
                 if stream[position] == ".":
                     pin = stream[position + 1]
                     close = self._match(stream, position + 2)
-                    pins[pin] = self._net(stream[position + 3:close])
+                    pins[pin] = self._nets(stream[position + 3:close])
                     position = close + 1
                 else:
                     position += 1
@@ -113,3 +115,19 @@ class Netlist:
     @staticmethod
     def _net(words):
         return "".join(words)
+
+    @classmethod
+    def _nets(cls, words):
+        # Split a concatenation into its nets, most significant first
+        if words[:1] != ["{"]:
+            return [cls._net(words)]
+        nets = []
+        current = []
+        for word in words[1:-1]:
+            if word == ",":
+                nets.append(cls._net(current))
+                current = []
+            else:
+                current.append(word)
+        nets.append(cls._net(current))
+        return nets
