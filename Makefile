@@ -51,6 +51,11 @@ tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE)/2_floorplan.def
 tile-place: $(TILE)/3_place.def
 tile-cts: $(TILE)/4_cts.def
+tile-grt: $(TILE)/5_1_grt.def
+tile-route: $(TILE)/5_route.def
+tile-final: $(TILE)/6_final.gds
+
+.PHONY: tile-grt tile-route tile-final tile-views
 
 # Synthesis
 # Map the slow corner's RVT and LVT cells. SLVT is left to repair, and scan flops to the swap.
@@ -90,6 +95,7 @@ $(TILE)/2_floorplan.def: $(TILE)/stamps/floorplan
 # Placement and scan stitch
 # The picture shows the element regions and colours the weight unit and the two skew triangles.
 TILE_PICTURE_GROUPS := {u_weight.*} {u_key_skew.*} {u_value_skew.*}
+TILE_PLACE_INPUTS := flow/attn_tile/post_global_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
 
 $(TILE)/stamps/place: $(TILE)/2_floorplan.def FORCE
 	$(call stamp,$(TILE)/2_floorplan.def $(TILE_FLOORPLAN_INPUTS) $(TILE_PLACE_INPUTS))
@@ -107,14 +113,71 @@ $(TILE)/check_floorplan.log: $(TILE)/3_place.def scripts/check_floorplan.py
 	mv $@.new $@
 	cat $@
 
-# Clock tree
+# Clock tree and timing repair
+TILE_CTS_INPUTS := flow/wire_rc.tcl flow/post_cts.tcl flow/report_stage.tcl
+
 $(TILE)/stamps/cts: $(TILE)/3_place.def FORCE
-	$(call stamp,$(TILE)/3_place.def flow/post_cts.tcl $(TILE_FLOORPLAN_INPUTS) $(TILE_PLACE_INPUTS))
+	$(call stamp,$(TILE)/3_place.def $(TILE_FLOORPLAN_INPUTS) $(TILE_CTS_INPUTS))
 
 $(TILE)/4_cts.def: $(TILE)/stamps/cts
 	@echo "tile: clock tree"
 	$(TILE_ORFS) do-cts
 	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$@)
+	cp $(TILE_REPORTS)/4_cts_*.rpt $(TILE)/
+	python3 scripts/vt_share.py $@ | tee $(TILE)/4_cts_vt.rpt
+
+# Global route
+TILE_ROUTE_INPUTS := flow/attn_tile/route_layers.tcl flow/post_global_route.tcl flow/report_stage.tcl \
+    flow/fill_cells.tcl flow/post_route.tcl
+
+$(TILE)/stamps/grt: $(TILE)/4_cts.def FORCE
+	$(call stamp,$(TILE)/4_cts.def $(TILE_FLOORPLAN_INPUTS) $(TILE_CTS_INPUTS) $(TILE_ROUTE_INPUTS))
+
+$(TILE)/5_1_grt.def: $(TILE)/stamps/grt
+	@echo "tile: global route"
+	$(TILE_ORFS) do-5_1_grt
+	$(call write_def,$(TILE_RESULTS)/5_1_grt.odb,$@)
+	cp $(TILE_REPORTS)/5_1_grt_*.rpt $(TILE_REPORTS)/congestion*.rpt $(TILE)/
+	python3 scripts/vt_share.py $@ | tee $(TILE)/5_1_grt_vt.rpt
+
+# Fillers and detailed route
+$(TILE)/5_route.def: $(TILE)/5_1_grt.def
+	@echo "tile: detailed route"
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TILE_RESULTS)/5_route.odb,$@)
+	cp $(TILE_REPORTS)/5_route_drc.rpt $(TILE)/
+
+# Final database, extraction and GDS
+$(TILE)/6_final.gds: $(TILE)/5_route.def
+	@echo "tile: final"
+	$(TILE_ORFS) do-finish do-gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE)/
+	cp $(TILE_RESULTS)/6_final.gds $@
+	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(TILE)/6_final_vt.rpt
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$(TILE)/6_final.png \
+	    $(PICTURE_CMD) flow/attn_tile/routed_picture.tcl > $(TILE)/6_final.png.log 2>&1
+
+# Abstracts for the top
+# Each corner's timing model is written in a session of its own. TILE_VIEWS_SOURCE names the
+# stage, so the top can start from the clock tree stage before the routed views exist.
+TILE_VIEWS := $(TILE)/views
+TILE_VIEWS_SOURCE ?= 6_final
+TILE_VIEW_CORNERS := slow:SS typical:TT fast:FF
+tile_view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
+
+tile-views: $(TILE_RESULTS)/$(TILE_VIEWS_SOURCE).odb flow/write_views.tcl flow/wire_rc.tcl
+	@echo "tile: views from $(TILE_VIEWS_SOURCE)"
+	@mkdir -p $(TILE_VIEWS)
+	$(foreach pair,$(TILE_VIEW_CORNERS),\
+	    VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_LIBS="$(call tile_view_libs,$(word 2,$(subst :, ,$(pair))))" \
+	    VIEW_ODB=$< VIEW_SDC=constraints/attn_tile.flow.sdc VIEW_DIR=$(TILE_VIEWS) VIEW_DESIGN=attn_tile \
+	    VIEW_EXTRACT=$(if $(filter 5% 6%,$(TILE_VIEWS_SOURCE)),1,0) VIEW_LEF=$(if $(filter slow:%,$(pair)),1,0) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) flow/write_views.tcl > $(TILE_VIEWS)/$(word 1,$(subst :, ,$(pair))).log 2>&1 \
+	    || { tail -20 $(TILE_VIEWS)/$(word 1,$(subst :, ,$(pair))).log; exit 1; };)
+	echo "$(TILE_VIEWS_SOURCE)" > $(TILE_VIEWS)/source_stage
+	grep -h "^views" $(TILE_VIEWS)/*.log
 
 clean-tile:
 	rm -rf $(TILE)
+include flow/attn_top/rules.mk

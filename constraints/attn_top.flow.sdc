@@ -45,6 +45,14 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Scan ports change only at the shift rate, so their setup checks get 13 core periods (9.6 ns,
+# within the 10 ns shift period) and their hold checks stay at the launching edge.
+set scan_ports [get_ports {scan_en scan_in*}]
+set_multicycle_path -setup 13 -from $scan_ports
+set_multicycle_path -hold 12 -from $scan_ports
+set_multicycle_path -setup 13 -to [get_ports scan_out*]
+set_multicycle_path -hold 12 -to [get_ports scan_out*]
+
 # AHB-Lite slave
 set fabric [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]

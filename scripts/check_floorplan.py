@@ -10,6 +10,8 @@ UTILIZATION_TOLERANCE = 0.01
 TOP_UTILIZATION = 0.62
 CHANNEL_MAX_UM = 12.0
 TILE_CHAINS = 4
+TOP_CHAINS = 37
+TOP_TILE_CHAINS = 32
 PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
 
 
@@ -118,7 +120,7 @@ def core_box(design):
             max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
 
 
-def trace_chains(design, expected, check):
+def trace_chains(design, expected, check, ports=None):
     """Follow each chain from scan_in through SI and QN pins, and buffers, to scan_out."""
     components = design["components"]
     pins_of_net = design["nets"]
@@ -143,21 +145,26 @@ def trace_chains(design, expected, check):
         return None
 
     seen = set()
-    ports = sorted(name for name in design["pins"] if name.startswith("scan_in"))
+    if ports is None:
+        ports = sorted(name for name in design["pins"] if name.startswith("scan_in"))
     check.expect(len(ports) == expected, f"{len(ports)} scan chains, {expected} planned")
     for port in ports:
         target = port.replace("scan_in", "scan_out")
         net = net_of_pin.get(("PIN", port))
         length = 0
         found = None
+        last = None
         while net is not None:
             found = step(net, target)
             if found in (None, "end") or found in seen:
                 break
             seen.add(found)
+            last = found
             length += 1
             net = net_of_pin.get((found, "QN"))
         check.expect(found == "end" and length > 0, f"chain {port} to {target}: {length} flops")
+        if last and "first_stage" in last:
+            check.expect(False, f"chain {port} ends on the synchronizer stage {last}")
     check.expect(seen == flops, f"chains hold all {len(flops)} scan flops once ({len(seen)} stitched)")
 
 
@@ -201,41 +208,102 @@ def check_tile(args, settings, sizes, layers, check):
 
 
 def check_top(args, settings, sizes, layers, check):
+    floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     die = placed["die"]
-    tiles = {n: c for n, c in placed["components"].items() if c[0] == "attn_tile"}
-    rams = {n: c for n, c in placed["components"].items() if c[0].startswith("fakeram")}
+    components = placed["components"]
+    tiles = {n: c for n, c in components.items() if c[0] == "attn_tile"}
+    rams = {n: c for n, c in components.items() if c[0].startswith("fakeram")}
     check.expect(len(tiles) == 8, f"{len(tiles)} tiles placed")
+    check.expect(len(rams) == 10, f"{len(rams)} SRAMs placed")
+
+    # Tile columns, orientation and channels
+    width, height = sizes["attn_tile"]
     middle = (die[0] + die[2]) / 2
     left = sorted((c[1] for c in tiles.values() if c[1] and c[1][0] < middle), key=lambda w: w[1])
     right = sorted((c[1] for c in tiles.values() if c[1] and c[1][0] >= middle), key=lambda w: w[1])
-    check.expect(all(w[2] == "N" for w in left), "left column tiles stand as R0")
-    check.expect(all(w[2] == "FN" for w in right), "right column tiles stand as MY")
-    width, height = sizes["attn_tile"]
+    check.expect(len(left) == 4 and len(right) == 4, f"tiles in two columns of {len(left)} and {len(right)}")
+    check.expect(all(w[2] == "N" for w in left), "west column tiles stand as R0, pins to the spine")
+    check.expect(all(w[2] == "FN" for w in right), "east column tiles stand as MY, pins to the spine")
     for column in (left, right):
         for lower, upper in zip(column, column[1:]):
             gap = upper[1] - lower[1] - height
-            check.expect(gap <= CHANNEL_MAX_UM, f"channel of {gap:.1f} um between tiles")
+            check.expect(0 <= gap <= CHANNEL_MAX_UM, f"channel of {gap:.3f} um between tiles, at most {CHANNEL_MAX_UM:g}")
     for name, (master, where) in sorted(rams.items()):
-        check.expect(where and where[2] in ("N", "FN"), f"{name} stands as R0 or MY")
+        check.expect(bool(where) and where[2] in ("N", "FN"), f"{name} stands as {where[2] if where else None}, "
+                     "R0 or MY")
+
+    # Utilization of the spine, on the floorplan with its scan flops
     spine_low = max(w[0] + width for w in left)
     spine_high = min(w[0] for w in right)
     spine = (spine_high - spine_low) * (die[3] - die[1])
     ram_area = sum(sizes[m][0] * sizes[m][1] for m, _ in rams.values())
     skip = re.compile(r"^(TAPCELL|FILLER|DECAP|attn_tile|fakeram)")
-    utilization = (cell_area(placed, sizes, skip) + ram_area) / spine
-    check.expect(utilization <= TOP_UTILIZATION + UTILIZATION_TOLERANCE,
-                 f"spine utilization {100 * utilization:.1f}%, target {100 * TOP_UTILIZATION:.0f}%")
+    utilization = (cell_area(floorplan, sizes, skip) + ram_area) / spine
+    check.expect(abs(utilization - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"floorplan utilization {100 * utilization:.1f}% of the spine with its SRAMs, target "
+                 f"{100 * TOP_UTILIZATION:.0f}%")
+    placed_utilization = (cell_area(placed, sizes, skip) + ram_area) / spine
+    print(f"      placed utilization {100 * placed_utilization:.1f}%, spine {spine_high - spine_low:.3f} x "
+          f"{die[3] - die[1]:.3f} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+    # Keep-outs: rows and cells only in the spine, rows clear of the SRAMs
+    rows_outside = [r for r in placed["rows"] if r[0] < spine_low - 1e-3 or r[2] > spine_high + 1e-3]
+    check.expect(not rows_outside, f"{len(rows_outside)} rows outside the spine")
+    ram_boxes = []
+    for master, where in rams.values():
+        ram_width, ram_height = sizes[master]
+        ram_boxes.append((where[0], where[1], where[0] + ram_width, where[1] + ram_height))
+    halo = 1.0 - 1e-3
+    rows_near = [r for r in placed["rows"] for x0, y0, x1, y1 in ram_boxes
+                 if r[0] < x1 + halo and r[2] > x0 - halo and r[1] < y1 + halo and r[1] + 0.27 > y0 - halo]
+    check.expect(not rows_near, f"{len(rows_near)} rows within 1 um of an SRAM")
+    stray = [n for n, (master, where) in components.items()
+             if where and not skip.match(master) and not spine_low - 1e-3 <= where[0] <= spine_high + 1e-3]
+    check.expect(not stray, f"{len(stray)} standard cells outside the spine" + (f", such as {stray[0]}" if stray else ""))
+
+    # Routing layers and pin sides
     top_layer = settings["MAX_ROUTING_LAYER"]
     check.expect(top_layer == "M7", f"signal routing ends on {top_layer}")
+    allowed = layers[:layers.index(top_layer) + 1]
+    misplaced = []
     for name, pin in sorted(placed["pins"].items()):
         if pin["use"] in ("POWER", "GROUND") or pin["at"] is None:
             continue
         x, y = pin["at"]
-        if re.match(r"(ahb_|hclk|hresetn)", name):
-            check.expect(abs(x - die[0]) < 0.5, f"pin {name} on the west edge")
+        west = re.match(r"(ahb_|hclk|hresetn)", name)
+        on_edge = abs(x - die[0]) < 0.5 if west else abs(y - die[1]) < 0.5
+        if not on_edge or pin["layer"] not in allowed:
+            misplaced.append(f"{name} at ({x:.2f}, {y:.2f}) on {pin['layer']}")
+    signal_pins = [p for p in placed["pins"].values() if p["use"] not in ("POWER", "GROUND")]
+    check.expect(not misplaced, f"{len(signal_pins) - len(misplaced)} of {len(signal_pins)} signal pins on their "
+                 "edge, AHB west and the rest south" + (f"; {misplaced[0]}" if misplaced else ""))
+
+    # Scan chains: the tiles' chains pass through the tiles, the top's own are stitched
+    nets = placed["nets"]
+    net_of_pin = {pin: net for net, pins in nets.items() for pin in pins}
+
+    def reach(pin):
+        # Pins that a port or tile pin reaches through buffers and inverters
+        found, frontier = set(), [net_of_pin.get(pin)]
+        for _ in range(8):
+            pins = {p for net in frontier if net in nets for p in nets[net]}
+            found |= pins
+            frontier = [net_of_pin.get((instance, "Y")) for instance, name in pins
+                        if name == "A" and instance in components and PASS_CELLS.match(components[instance][0])]
+        return found
+
+    through = 0
+    for chain in range(TOP_TILE_CHAINS):
+        tile, index = f"u_tile_{chain // TILE_CHAINS}", chain % TILE_CHAINS
+        if (tile, f"scan_in[{index}]") in reach(("PIN", f"scan_in[{chain}]")) and \
+                ("PIN", f"scan_out[{chain}]") in reach((tile, f"scan_out[{index}]")):
+            through += 1
         else:
-            check.expect(abs(y - die[1]) < 0.5, f"pin {name} on the south edge")
+            check.expect(False, f"chain {chain} does not pass through {tile} chain {index}")
+    check.expect(through == TOP_TILE_CHAINS, f"{through} tile chains pass through their tiles")
+    ports = [f"scan_in[{chain}]" for chain in range(TOP_TILE_CHAINS, TOP_CHAINS)]
+    trace_chains(placed, len(ports), check, ports)
 
 
 def main():

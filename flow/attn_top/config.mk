@@ -2,7 +2,8 @@
 
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-TILE_RESULTS_DIR ?= $(PROJECT_DIR)/build/attn_tile/results/asap7/attn_tile/base
+TILE_VIEWS ?= $(PROJECT_DIR)/build/attn_tile/views
+SRAM_VIEW_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 # Design
 export DESIGN_NAME = attn_top
@@ -12,17 +13,19 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/attn_top.flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Libraries and corners
+# Each corner reads the tile's view of that corner. The SRAM has a typical view only, which the
+# constraints derate, and it comes last in both lists.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_slow.lib $(SRAM_VIEW_DIR)/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/attn_tile_fast.lib $(SRAM_VIEW_DIR)/fakeram_256x128.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # Macros
-# The tile's LEF, from its own flow, sets the tile outline that the floorplan is built around.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_RESULTS_DIR)/attn_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The tile's LEF sets the tile outline that the floorplan is built around.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/attn_tile_slow.lib $(SRAM_VIEW_DIR)/fakeram_256x128.lib
 
 # Floorplan
 export TOP_UTILIZATION = 0.62
@@ -43,5 +46,9 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
 # Placement
+# The tile chains are wired through the tiles in the netlist. The stitch builds the top's own
+# chains, four on clk and one on hclk.
 export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+export SCAN_CHAINS = clk {32 33 34 35} hclk {36}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_top/report_place.tcl

@@ -92,6 +92,13 @@ foreach inst [$block getInsts] {
     set x [lindex $column_x $column-1]
     set y [lindex $row_y $row]
     set orient [lindex $column_orient $column-1]
+
+    # Turn the middle row's outer SRAMs to face the island
+    # The inner slots beside them are empty, so their data stays with the feeders, and the outer strips
+    # beside the middle tiles keep only the tile registers.
+    if {$row == 1 && $column in {1 4}} {
+        set orient [expr {$orient eq "R0" ? "MY" : "R0"}]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     puts [format "macro_place: %-28s %-10s %8.3f %8.3f %s" $name $role $x $y $orient]
 }

@@ -1,0 +1,94 @@
+# attn_top
+TOP := $(BUILD)/attn_top
+TOP_CONFIG := $(PROJECT)/flow/attn_top/config.mk
+TOP_RESULTS := $(TOP)/results/asap7/attn_top/base
+TOP_REPORTS := $(TOP)/reports/asap7/attn_top/base
+TOP_NETLIST := $(TOP)/synth/attn_top.v
+
+# Tile views
+# The tile's flow writes them (tile-views). TILE_VIEWS may point at other views of the same tile,
+# such as views written from an earlier stage of it.
+TILE_VIEWS ?= $(TILE)/views
+TOP_TILE_VIEWS := $(addprefix $(TILE_VIEWS)/,attn_tile.lef attn_tile_slow.lib attn_tile_fast.lib)
+TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef
+
+TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(PROJECT)/$(TOP) \
+    SYNTH_NETLIST_FILES=$(PROJECT)/$(TOP_NETLIST) TILE_VIEWS=$(abspath $(TILE_VIEWS))
+
+.PHONY: top top-synth top-floorplan top-place top-sources clean-top
+
+top: top-place $(TOP)/check_floorplan.log
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP)/2_floorplan.def
+top-place: $(TOP)/3_place.def
+
+$(TOP_TILE_VIEWS) &:
+	$(MAKE) tile-views
+
+# Synthesis
+# The tiles stay black boxes, declared by their RTL and timed by the tile's slow view. The SRAM view
+# comes last, because the first library sets the units.
+TOP_FILE_LIST ?= rtl/top/files.f
+TOP_SOURCES = $(foreach file,$(shell sed -e 's://.*::' -e 's:#.*::' -e '/^+/d' $(TOP_FILE_LIST)),\
+    $(firstword $(wildcard $(file) $(dir $(TOP_FILE_LIST))$(file)) $(file)))
+TOP_BLACKBOX_FILES := rtl/tile/attn_tile.sv
+TOP_SYNTH_LIBS = $(TILE_SYNTH_LIBS) $(TILE_VIEWS)/attn_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+TOP_SYNTH_INPUTS = $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_BLACKBOX_FILES) $(TILE_VIEWS)/attn_tile_slow.lib \
+    tools/synth.tcl tools/tools.mk constraints/attn_top.flow.sdc
+TOP_SYNTH_SETTINGS = $(TOP_SYNTH_LIBS) $(TOP_SYNTH_DONT_USE) $(SYNTH_EFFORT)
+
+$(TOP)/stamps/synth: $(TOP_TILE_VIEWS) FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_SETTINGS))
+
+$(TOP_NETLIST): $(TOP)/stamps/synth
+	@echo "top: synthesis"
+	@mkdir -p $(TOP)/synth
+	DESIGN_NAME=attn_top SYNTH_DIR=$(TOP)/synth RTL_FILE_LIST=$(TOP_FILE_LIST) \
+	SDC_FILE=constraints/attn_top.flow.sdc SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_BLACKBOXES=attn_tile SYNTH_BLACKBOX_FILES="$(TOP_BLACKBOX_FILES)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_CMD) 2>&1 | tee $(TOP)/synth/synth.log
+
+# Floorplan, scan swap, macros, pins, taps and power grid
+TOP_FLOORPLAN_INPUTS := flow/attn_top/config.mk flow/attn_top/floorplan.tcl flow/attn_top/macro_place.tcl \
+    flow/attn_top/pins.tcl flow/attn_top/pdn.tcl flow/scan_swap.tcl flow/write_def.tcl \
+    constraints/attn_top.flow.sdc tools/tools.mk
+
+$(TOP)/stamps/floorplan: $(TOP_NETLIST) FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_FLOORPLAN_INPUTS) $(TOP_TILE_VIEWS))
+
+$(TOP)/2_floorplan.def: $(TOP)/stamps/floorplan
+	@echo "top: floorplan"
+	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(TOP_RESULTS)/2_floorplan.odb,$@)
+
+# Bump sources for the drop analysis
+top-sources: $(TOP)/2_floorplan.def
+	python3 flow/attn_top/sources.py $<
+
+# Placement and scan stitch
+# The picture colours the AHB slave, the feeders and the beat distribution.
+TOP_PLACE_INPUTS := flow/attn_top/scan_stitch.tcl flow/attn_top/report_place.tcl
+TOP_PICTURE_GROUPS := {u_ahb_regs.*} {u_feeder.*} {u_beat_dist.*}
+
+$(TOP)/stamps/place: $(TOP)/2_floorplan.def FORCE
+	$(call stamp,$(TOP)/2_floorplan.def $(TOP_FLOORPLAN_INPUTS) $(TOP_PLACE_INPUTS))
+
+$(TOP)/3_place.def: $(TOP)/stamps/place
+	@echo "top: placement"
+	$(TOP_ORFS) do-place
+	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
+	cp $(TOP_REPORTS)/3_figures.rpt $(TOP_REPORTS)/3_worst_setup.rpt $(TOP_REPORTS)/3_worst_hold.rpt $(TOP)/
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$@ PICTURE_PNG=$(TOP)/3_place.png PICTURE_GROUPS='$(TOP_PICTURE_GROUPS)' \
+	    $(PICTURE_CMD) flow/picture.tcl > $(TOP)/3_place.png.log 2>&1
+
+$(TOP)/check_floorplan.log: $(TOP)/3_place.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level top --config flow/attn_top/config.mk \
+	    --floorplan $(TOP)/2_floorplan.def --placed $< --lef $(TOP_LEFS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,147 @@
+# attn_top scan chain stitch
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+proc clock_root {iterm} {
+    # Follow a clock pin back through buffers, inverters and clock gates to its port
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} { set iterm $input; break }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+
+proc serpentine {flops lane_height increasing} {
+    # Order flops in lanes across the band, alternating direction, from south to north or back
+    set low [lindex [lsort -real -index 1 $flops] 0 1]
+    set lanes {}
+    foreach flop $flops {
+        dict lappend lanes [expr {int(([lindex $flop 1] - $low) / $lane_height)}] $flop
+    }
+    set order [lsort -integer [dict keys $lanes]]
+    if {!$increasing} { set order [lreverse $order] }
+    set path {}
+    set step 0
+    foreach lane $order {
+        set direction [expr {$step % 2 ? "-decreasing" : "-increasing"}]
+        lappend path {*}[lsort -real $direction -index 0 [dict get $lanes $lane]]
+        incr step
+    }
+    return $path
+}
+
+# Sort the top's scan flops into clock domains
+# The tiles' chains are wired through the tiles in the netlist and are left as they are.
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} { error "scan stitch: no clock port found for [$inst getName]" }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    dict lappend domains $root [list $x $y $inst]
+}
+
+# Free the top's scan outputs from their tie cells
+set chains_of_top [concat {*}[dict values $::env(SCAN_CHAINS)]]
+foreach chain $chains_of_top {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set net [$bterm getNet]
+    $bterm disconnect
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {[$net getBTermCount] == 0 && [$net getITermCount] <= 1} {
+        if {$driver ne "NULL"} {
+            set tie [$driver getInst]
+            odb::dbNet_destroy $net
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                set used 0
+                foreach iterm [$tie getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+                }
+                if {!$used} { odb::dbInst_destroy $tie }
+            }
+        } else {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Stitch each domain's chains
+# Every chain starts and ends at its pins on the south edge. The domain is cut into vertical bands,
+# one for each chain. A chain climbs the west half of its band and comes back down the east half,
+# in lanes of eight rows.
+set lane_height 2.16
+foreach {root chains} $::env(SCAN_CHAINS) {
+    if {![dict exists $domains $root]} { error "scan stitch: no scan flops on clock $root" }
+    set flops [lsort -real -index 0 [dict get $domains $root]]
+    set share [expr {double([llength $flops]) / [llength $chains]}]
+    set first 0
+    set index 0
+    foreach chain $chains {
+        incr index
+        set last [expr {int(round($share * $index)) - 1}]
+        set members [lrange $flops $first $last]
+        set first [expr {$last + 1}]
+        set half [expr {[llength $members] / 2}]
+        set path [concat \
+            [serpentine [lrange $members 0 [expr {$half - 1}]] $lane_height 1] \
+            [serpentine [lrange $members $half end] $lane_height 0]]
+
+        # Keep a synchronizer's first stage off the chain end
+        # The scan output would otherwise follow a flop that may be metastable in function.
+        set moved 0
+        while {[string match *first_stage* [[lindex $path end 2] getName]] && $moved < [llength $path]} {
+            set path [linsert [lrange $path 0 end-1] 0 [lindex $path end]]
+            incr moved
+        }
+
+        # Connect scan_in, then each flop's QN to the next SI
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $port connect $net
+        }
+        set length 0.0
+        set previous {}
+        foreach flop $path {
+            lassign $flop x y inst
+            [$inst findITerm SI] connect $net
+            if {$previous ne ""} {
+                set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+            }
+            set previous $flop
+            set qn [$inst findITerm QN]
+            set net [$qn getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+                $qn connect $net
+            }
+        }
+
+        # Drive scan_out from the last flop through a buffer
+        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        [$block findBTerm "scan_out\[$chain\]"] connect $port_net
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation [expr {int([lindex $previous 0] * $dbu)}] [expr {int([lindex $previous 1] * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "scan stitch: chain %d on %s, %d flops, %.0f um of scan wire, ends on %s" \
+            $chain $root [llength $path] $length [[lindex $path end 2] getName]]
+    }
+}
