@@ -39,3 +39,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=keys"
+
+# Faults the benches must catch
+[[fault]]
+patch = "tests/faults/weight_unit_extra_stage.patch"
+fails = "bench"

@@ -59,3 +59,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Faults the benches must catch
+[[fault]]
+patch = "tests/faults/ahb_read_after_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_ready_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_overwrite.patch"
+fails = "bench"
