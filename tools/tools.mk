@@ -18,3 +18,8 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -ex
 # Flow scripts, run under the place-and-route tool
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
+
+# Four-state simulation
+POPPY ?= poppy
+SIM_THREADS ?= 4
+SIM_CMD = $(POPPY) sim --timescale 1ns/1ps --threads $(SIM_THREADS)
