@@ -92,9 +92,11 @@ for the tile testbench) and the project's own scripts.
      - serious
      - LENGTH 0 or above 4,096 refused; 13-bit counts; TLAST checked against
        LENGTH; resync through the next TLAST after a core reset.
-     - ``top:framing`` (LENGTH 0, 1, 127, 128, 129, 4,097, TLAST early and
-       missing); ``top:core_reset`` (reset after 1,000 transfers with the
-       source continuing, then two jobs; reset at output beat 50).
+     - ``top:ahb_regs`` (LENGTH 0, 4,097 and 8,191 refused); ``top:random``,
+       ``top:status``, ``top:core_reset`` and ``top:framing`` (LENGTH 1, 127,
+       128 and 129); ``top:workload`` (4,096); ``top:framing`` (TLAST early
+       and missing); ``top:core_reset`` (reset after 1,000 transfers with
+       the source continuing, then two jobs; reset at output beat 50).
    * - R10
      - The result SRAM is overwritten under long back-pressure.
      - serious
@@ -173,4 +175,4 @@ for the tile testbench) and the project's own scripts.
      - The core holds busy until it sees the request low, and the slave
        answers from the busy level itself; a core reset reads not ready.
      - ``top:framing`` (START whose first transfer carries TLAST, STATUS
-       polled until idle); ``top:start_race`` (core reset just after OKAY).
+       polled until idle); ``top:core_reset`` (core reset just after OKAY).
