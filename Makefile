@@ -181,3 +181,4 @@ tile-views: $(TILE_RESULTS)/$(TILE_VIEWS_SOURCE).odb flow/write_views.tcl flow/w
 clean-tile:
 	rm -rf $(TILE)
 include flow/attn_top/rules.mk
+include checks.mk

@@ -29,3 +29,14 @@ early-tile: $(TILE)/3_place.def
 
 early-top: $(TOP)/3_place.def
 	$(SIGNOFF) run signoff/attn_top.toml --early $< --out $(CHECKS)/early_top
+
+# Four-state power-up run of the top
+SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_TOP_FILES := $(shell awk '!seen[$$0]++' rtl/tile/files.f rtl/top/files.f)
+
+.PHONY: poweron
+poweron:
+	@mkdir -p $(CHECKS)
+	$(SIM_CMD) $(SIM_CELL_MODELS) tb/fakeram_256x128.sv $(SIM_TOP_FILES) tb/attn_tb_pkg.sv \
+	    tb/attn_top_poweron_tb.sv --top attn_top_poweron_tb --seed 1 2>&1 | tee $(CHECKS)/poweron.log
+	@tail -1 $(CHECKS)/poweron.log | grep -q "BENCH PASS"
