@@ -40,3 +40,5 @@ poweron:
 	$(SIM_CMD) $(SIM_CELL_MODELS) tb/fakeram_256x128.sv $(SIM_TOP_FILES) tb/attn_tb_pkg.sv \
 	    tb/attn_top_poweron_tb.sv --top attn_top_poweron_tb --seed 1 2>&1 | tee $(CHECKS)/poweron.log
 	@tail -1 $(CHECKS)/poweron.log | grep -q "BENCH PASS"
+
+include tools/equiv.mk
