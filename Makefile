@@ -159,24 +159,30 @@ $(TILE)/6_final.gds: $(TILE)/5_route.def
 
 # Abstracts for the top
 # Each corner's timing model is written in a session of its own. TILE_VIEWS_SOURCE names the
-# stage, so the top can start from the clock tree stage before the routed views exist.
+# stage, so the top can start from the clock tree stage before the routed views exist. Routed
+# stages are extracted, earlier ones estimated.
 TILE_VIEWS := $(TILE)/views
 TILE_VIEWS_SOURCE ?= 6_final
-TILE_VIEW_CORNERS := slow:SS typical:TT fast:FF
+TILE_VIEWS_AFTER = $(TILE)/$(TILE_VIEWS_SOURCE)$(if $(filter 6_final,$(TILE_VIEWS_SOURCE)),.gds,.def)
 tile_view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
 
-tile-views: $(TILE_RESULTS)/$(TILE_VIEWS_SOURCE).odb flow/write_views.tcl flow/wire_rc.tcl
+define tile_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(call tile_view_libs,$(2))" VIEW_LEF=$(3) \
+	VIEW_ODB=$(TILE_RESULTS)/$(TILE_VIEWS_SOURCE).odb VIEW_SDC=constraints/attn_tile.flow.sdc \
+	VIEW_DIR=$(TILE_VIEWS) VIEW_DESIGN=attn_tile PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_EXTRACT=$(if $(filter 5_route 6_final,$(TILE_VIEWS_SOURCE)),1,0) \
+	    $(PNR_CMD) flow/write_views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
+endef
+
+tile-views: $(TILE_VIEWS_AFTER) flow/write_views.tcl flow/wire_rc.tcl
 	@echo "tile: views from $(TILE_VIEWS_SOURCE)"
 	@mkdir -p $(TILE_VIEWS)
-	$(foreach pair,$(TILE_VIEW_CORNERS),\
-	    VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_LIBS="$(call tile_view_libs,$(word 2,$(subst :, ,$(pair))))" \
-	    VIEW_ODB=$< VIEW_SDC=constraints/attn_tile.flow.sdc VIEW_DIR=$(TILE_VIEWS) VIEW_DESIGN=attn_tile \
-	    VIEW_EXTRACT=$(if $(filter 5% 6%,$(TILE_VIEWS_SOURCE)),1,0) VIEW_LEF=$(if $(filter slow:%,$(pair)),1,0) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) flow/write_views.tcl > $(TILE_VIEWS)/$(word 1,$(subst :, ,$(pair))).log 2>&1 \
-	    || { tail -20 $(TILE_VIEWS)/$(word 1,$(subst :, ,$(pair))).log; exit 1; };)
+	$(call tile_view,slow,SS,1)
+	$(call tile_view,typical,TT,0)
+	$(call tile_view,fast,FF,0)
 	echo "$(TILE_VIEWS_SOURCE)" > $(TILE_VIEWS)/source_stage
-	grep -h "^views" $(TILE_VIEWS)/*.log
+	grep -h "^views" $(TILE_VIEWS)/slow.log $(TILE_VIEWS)/typical.log $(TILE_VIEWS)/fast.log
 
 clean-tile:
 	rm -rf $(TILE)

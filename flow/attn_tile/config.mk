@@ -18,6 +18,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # Replace the platform's list, which it sets after this file. DFFHQx4 has no scan twin, and
 # the clock gates are instantiated in the RTL.
@@ -36,10 +37,22 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.76
 export SCAN_CHAINS = clk {0 1 2 3}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_tile/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # Clock tree
+# LVT buffers up to x12 keep the insertion delay short.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_tile/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+
+# The flow clears HOLD_SLACK_MARGIN in the routing stages, so the repair after detailed routing
+# gets the margin under a name of its own.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

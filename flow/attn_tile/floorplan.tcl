@@ -1,4 +1,4 @@
-# attn_tile pins and element regions
+# attn_tile pins and weight unit fence
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -56,52 +56,77 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Lay the chain as a serpentine of four rows of four elements
-# Row 0 runs west from element 0, row 1 back east, row 2 west and row 3 east, so element 0 and
-# element 15 both stand at the east edge. The weight unit takes the east end of the bottom row,
-# beside element 15, in a box as wide as its registers need at the elements' density. The rest of
-# the east strip is left to the port registers and the result select.
-# The placer keeps every other cell out of a region, and synthesis names registers only, so each
-# region holds just its registers, and the logic between them is placed around it.
-set core [$block getCoreArea]
-set x0 [expr {double([$core xMin]) / $dbu}]
-set y0 [expr {double([$core yMin]) / $dbu}]
-set x1 [expr {double([$core xMax]) / $dbu}]
-set y1 [expr {double([$core yMax]) / $dbu}]
-set per_element [expr {double([llength [concat {*}[dict values [dict remove $members weight]]]]) / $elements}]
-set ratio [expr {[llength [dict get $members weight]] / $per_element}]
-set strip [expr {($x1 - $x0) * $ratio / (4 + $ratio)}]
-set column [expr {($x1 - $x0 - $strip) / 4}]
-set row_height [expr {($y1 - $y0) / 4}]
+# Give each logic cell the group of most of its neighbours
+# Synthesis names no logic cell, so the logic follows the registers it connects to, one level a
+# round, and the weight unit takes its own logic and none of element 15's. Nets of more than 16
+# pins (clock, scan enable, resets, beat selects) carry no vote. A cell with a tie, such as the
+# result select that joins every element, stays free.
+set owner [dict create]
+dict for {group insts} $members { foreach inst $insts { dict set owner $inst $group } }
+set free {}
+foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst]} continue
+    if {[regexp {^(DFF|SDF|ICG|TAPCELL)} [[$inst getMaster] getName]]} continue
+    lappend free $inst
+}
+while 1 {
+    set found {}
+    set rest {}
+    foreach inst $free {
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {[dict exists $owner $cell]} { dict incr votes [dict get $owner $cell] }
+            }
+        }
+        set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+        if {[llength $ranked] == 2 || ([llength $ranked] > 2 && [lindex $ranked 1] > [lindex $ranked 3])} {
+            lappend found $inst [lindex $ranked 0]
+        } else {
+            lappend rest $inst
+        }
+    }
+    if {![llength $found]} break
+    foreach {inst group} $found {
+        dict set owner $inst $group
+        dict lappend members $group $inst
+    }
+    set free $rest
+}
+puts "regions: [llength $free] logic cells left free"
 
-proc add_region {block name cell insts} {
-    # Fence the registers in a box at the middle of their cell, as wide as they need at 50%
+# Fence the weight unit beside the value and result pins
+# The elements are left to the placer, which keeps the chain roughly in order. Fenced as a
+# serpentine of four rows of four, their result words (16 times 128 bits into the result select
+# at the east edge) and the chain hops crossed every column boundary, and global routing
+# overflowed by 33,000 tracks. The fence only steers global placement and is removed after it,
+# so that repair and clock tree cells can go anywhere.
+set core [$block getCoreArea]
+set x1 [expr {double([$core xMax]) / $dbu}]
+set y0 [expr {double([$core yMin]) / $dbu}]
+set y1 [expr {double([$core yMax]) / $dbu}]
+
+proc cell_area {block insts} {
     set dbu [$block getDbUnitsPerMicron]
     set area 0.0
     foreach inst $insts {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    lassign $cell low_x low_y high_x high_y
-    set width [expr {min($high_x - $low_x, $area / 0.5 / ($high_y - $low_y))}]
-    set middle [expr {($low_x + $high_x) / 2}]
-    set box [list [expr {$middle - $width / 2}] $low_y [expr {$middle + $width / 2}] $high_y]
-    set region [odb::dbRegion_create $block $name]
-    lassign [lmap value $box { expr {int(round($value * $dbu))} }] low_x low_y high_x high_y
-    odb::dbBox_create $region $low_x $low_y $high_x $high_y
-    foreach inst $insts { $region addInst $inst }
-    puts [format "region %s: %d registers in %.1f x %.1f um" $name [llength $insts] \
-        [expr {double($high_x - $low_x) / $dbu}] [expr {double($high_y - $low_y) / $dbu}]]
+    return $area
 }
 
-for {set element 0} {$element < $elements} {incr element} {
-    set row [expr {$element / 4}]
-    set from_east [expr {$row % 2 ? 3 - $element % 4 : $element % 4}]
-    set high_x [expr {$x1 - $strip - $from_east * $column}]
-    set high_y [expr {$y1 - $row * $row_height}]
-    add_region $block element_$element \
-        [list [expr {$high_x - $column}] [expr {$high_y - $row_height}] $high_x $high_y] \
-        [dict get $members $element]
-}
-add_region $block weight_unit [list [expr {$x1 - $strip}] $y0 $x1 [expr {$y0 + $row_height}]] \
-    [dict get $members weight]
+# Size the box at the tile's own density over the lower half of the east edge
+set density [expr {[cell_area $block [$block getInsts]] / double([$core dx]) / [$core dy] * $dbu * $dbu}]
+set weight [dict get $members weight]
+set height [expr {($y1 - $y0) / 2}]
+set width [expr {[cell_area $block $weight] / $density / $height}]
+set region [odb::dbRegion_create $block weight_unit]
+odb::dbBox_create $region [expr {int(round(($x1 - $width) * $dbu))}] [expr {int(round($y0 * $dbu))}] \
+    [expr {int(round($x1 * $dbu))}] [expr {int(round(($y0 + $height) * $dbu))}]
+foreach inst $weight { $region addInst $inst }
+puts [format "region weight_unit: %d cells in %.1f x %.1f um at %.0f%%" [llength $weight] $width $height \
+    [expr {100 * $density}]]

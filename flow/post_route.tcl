@@ -1,0 +1,56 @@
+# Timing repair on the routed layout
+
+proc net_pins {block} {
+    # Map each signal net to its pins with their cells' masters and places
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# Take the fillers out to make room for repair cells
+remove_fillers
+set block [ord::get_db_block]
+set before [net_pins $block]
+
+# Time the extracted wires at each corner
+set spef [file join $::env(RESULTS_DIR) 5_2_route_repair.spef]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair hold and setup, and place the new cells
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN)
+detailed_placement
+
+# Take the wires off every net whose pins changed or moved
+# The router then routes these nets again from the updated guides and keeps the rest.
+set changed 0
+dict for {name pins} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+}
+puts "post route: $changed nets to route again"
+global_route -end_incremental
+
+# Fill the rows again and route
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
