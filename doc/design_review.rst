@@ -176,3 +176,25 @@ for the tile testbench) and the project's own scripts.
        answers from the busy level itself; a core reset reads not ready.
      - ``top:framing`` (START whose first transfer carries TLAST, STATUS
        polled until idle); ``top:core_reset`` (core reset just after OKAY).
+   * - F1
+     - The tile's serpentine of fenced element registers (four rows of four)
+       overflows global routing by 33,381 tracks: the result select brings
+       128 bits from every element to the east edge, and fenced registers
+       push each element's logic into the gaps between fences, so about
+       2,700 nets cross one column boundary against about 2,470 tracks.
+     - serious
+     - Only the weight unit and its logic are fenced, beside the value and
+       result pins, and the fence is released after global placement. The
+       placer keeps the chain in rough order, element 0 toward the key pins
+       and element 15 beside the weight unit. Hops of the chain are no
+       longer all between neighbours.
+     - Tile global route (``runs/attn_tile/02_register_fences.rst``); routed
+       setup and hold of ``attn_tile`` at SS and FF.
+   * - F2
+     - The key SRAMs of the middle row faced outward, so their read data had
+       to cross back over the SRAM on M6 beside the beat distribution, and
+       global routing of the placed top overflowed by 1,123 tracks beside
+       tiles 1, 2, 5 and 6.
+     - minor
+     - Those two SRAMs face the empty centre slots, where the feeders sit.
+     - Top global route (``runs/attn_top/03_middle_row_srams.rst``).
