@@ -188,7 +188,7 @@ for the tile testbench) and the project's own scripts.
        placer keeps the chain in rough order, element 0 toward the key pins
        and element 15 beside the weight unit. Hops of the chain are no
        longer all between neighbours.
-     - Tile global route (``runs/attn_tile/02_register_fences.rst``); routed
+     - Tile global route (run record *Tile global route overflow from the register fences*); routed
        setup and hold of ``attn_tile`` at SS and FF.
    * - F2
      - The key SRAMs of the middle row faced outward, so their read data had
@@ -197,4 +197,4 @@ for the tile testbench) and the project's own scripts.
        tiles 1, 2, 5 and 6.
      - minor
      - Those two SRAMs face the empty centre slots, where the feeders sit.
-     - Top global route (``runs/attn_top/03_middle_row_srams.rst``).
+     - Top global route (run record *Top placement: middle-row SRAMs turned to the island*).
