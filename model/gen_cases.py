@@ -151,6 +151,8 @@ CASES = [
     ("len128", 1128, build_random(128, 8)),
     ("len129", 1129, build_random(129, 3)),
     ("len300", 1300, build_random(300, 5)),
+    ("len257", 1257, build_random(257, 7)),
+    ("len258", 1258, build_random(258, 9)),
     ("job_a", 2001, build_random_length(12)),
     ("job_b", 2002, build_random_length(40)),
     ("job_c", 2003, build_random_length(700)),

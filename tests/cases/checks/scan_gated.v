@@ -1,0 +1,28 @@
+// Two short scan chains, the second behind a clock gate that scan_en does not open
+module scan_small (clk, scan_en, data_in, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input data_in;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire a_qn;
+  wire b_qn;
+  wire c_qn;
+  wire c_buffered;
+  wire d_qn;
+  wire e_qn;
+  wire e_inverted;
+  wire gated_clk;
+  wire low;
+  SDFHx1_ASAP7_75t_R \a_reg  (.CLK(clk), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(a_qn));
+  SDFHx1_ASAP7_75t_R \b_reg  (.CLK(clk), .D(a_qn), .SE(scan_en), .SI(a_qn), .QN(b_qn));
+  SDFHx1_ASAP7_75t_L \c_reg  (.CLK(clk), .D(b_qn), .SE(scan_en), .SI(b_qn), .QN(c_qn));
+  BUFx2_ASAP7_75t_R hold_0 (.A(c_qn), .Y(c_buffered));
+  BUFx2_ASAP7_75t_R scan_out_buffer_0 (.A(c_buffered), .Y(scan_out[0]));
+  TIELOx1_ASAP7_75t_R tie_low (.L(low));
+  ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(low), .SE(low), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_SL \d_reg  (.CLK(gated_clk), .D(data_in), .SE(scan_en), .SI(scan_in[1]), .QN(d_qn));
+  SDFHx1_ASAP7_75t_R \e_reg  (.CLK(gated_clk), .D(d_qn), .SE(scan_en), .SI(d_qn), .QN(e_qn));
+  INVx1_ASAP7_75t_R scan_out_inverter_1 (.A(e_qn), .Y(e_inverted));
+  BUFx2_ASAP7_75t_R scan_out_buffer_1 (.A(e_inverted), .Y(scan_out[1]));
+endmodule
