@@ -53,6 +53,12 @@ set_multicycle_path -hold 12 -from $scan_ports
 set_multicycle_path -setup 13 -to [get_ports scan_out*]
 set_multicycle_path -hold 12 -to [get_ports scan_out*]
 
+# The hclk chain takes scan_in and scan_en into hclk registers and ends at scan_out, so the crossing
+# bounds below would time these paths at one core period, counted from a clk register's latency. The
+# bounds from and to the scan ports are more specific and win, giving them the same 13 core periods.
+set_max_delay [expr {13 * $core_period}] -from $scan_ports -to [get_clocks hclk]
+set_max_delay [expr {13 * $core_period}] -from [get_clocks hclk] -to [get_ports scan_out*]
+
 # AHB-Lite slave
 set fabric [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]

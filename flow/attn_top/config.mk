@@ -52,3 +52,30 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk {32 33 34 35} hclk {36}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_top/report_place.tcl
+
+# Clock tree
+# The tree is built as in the tile, from LVT buffers up to x12 with a 40 ps skew bound. The tiles'
+# clock pins count with the insertion delay of their views. The SRAM clock pins are taken off the
+# tree before it is built and hung on it afterwards.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/attn_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/attn_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed routing
+# The stock repair after global routing also buffers nets into and over the tiles against switching
+# neighbours, which no limit asks for. Its 11,045 buffers overflowed the spine by 13,099 tracks, so it
+# is skipped, and post_global_route.tcl repairs timing alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Final database and GDS
+# The tile's GDS is merged as its macro. The SRAM has no GDS in the kit and stays an empty cell.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/attn_tile/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/attn_top/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/attn_top/post_final_report.tcl

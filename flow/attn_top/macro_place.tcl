@@ -120,6 +120,47 @@ foreach inst [$block getInsts] {
 }
 puts "macro_place: [llength [$slave getInsts]] AHB slave cells kept in the central island"
 
+# Keep each tile's clock gate beside the tile's clock pin
+# The gate, its enable and reset registers and the logic in front of the gate's enable share a box of
+# eight rows in the strip next to the pin, so that the gated clock starts where the tile takes it.
+set gate_box_width 4.32
+set gate_box_height 2.16
+for {set index 0} {$index < 8} {incr index} {
+    set pin [[$block findInst u_tile_$index] findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set low_y [expr {0.27 * round(($pin_y - $gate_box_height / 2) / 0.27)}]
+    if {$index < 4} {
+        set low_x $rows_left
+    } else {
+        set low_x [expr {$rows_right - $gate_box_width}]
+    }
+    set region [odb::dbRegion_create $block tile_clock_$index]
+    odb::dbBox_create $region [ord::microns_to_dbu $low_x] [ord::microns_to_dbu $low_y] \
+        [ord::microns_to_dbu [expr {$low_x + $gate_box_width}]] [ord::microns_to_dbu [expr {$low_y + $gate_box_height}]]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region tile_clock_$index]
+
+    # Names keep the netlist's escapes, as in tile_clock\[0\].u_clock.enable
+    set prefix "tile_clock\\\[$index\\\].u_clock."
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0} continue
+        $group addInst $inst
+        if {[string match ICG* [[$inst getMaster] getName]]} { set gate $inst }
+    }
+    if {$gate eq ""} { error "macro_place: no clock gate under $prefix" }
+
+    # Add the gate that forms the enable, unless it is a register or already a member
+    set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        set logic [$driver getInst]
+        if {[$logic getGroup] eq "NULL" && ![[$logic getMaster] isSequential]} { $group addInst $logic }
+    }
+    puts [format "macro_place: %-16s %d cells at %.3f %.3f, clock pin at y %.3f" tile_clock_$index \
+        [llength [$group getInsts]] $low_x $low_y $pin_y]
+}
+
 # Trim the rows to the spine, so that channels and the gaps at the tile pins stay plain
 foreach row [$block getRows] {
     set site [$row getSite]

@@ -15,12 +15,16 @@ TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/at
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(PROJECT)/$(TOP) \
     SYNTH_NETLIST_FILES=$(PROJECT)/$(TOP_NETLIST) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
-.PHONY: top top-synth top-floorplan top-place top-sources clean-top
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-sources clean-top
 
 top: top-place $(TOP)/check_floorplan.log
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP)/2_floorplan.def
 top-place: $(TOP)/3_place.def
+top-cts: $(TOP)/4_cts.def
+top-grt: $(TOP)/5_1_grt.def
+top-route: $(TOP)/5_route.def
+top-final: $(TOP)/6_final.gds
 
 $(TOP_TILE_VIEWS) &:
 	$(MAKE) tile-views
@@ -53,7 +57,7 @@ $(TOP_NETLIST): $(TOP)/stamps/synth
 
 # Floorplan, scan swap, macros, pins, taps and power grid
 TOP_FLOORPLAN_INPUTS := flow/attn_top/config.mk flow/attn_top/floorplan.tcl flow/attn_top/macro_place.tcl \
-    flow/attn_top/pins.tcl flow/attn_top/pdn.tcl flow/scan_swap.tcl flow/write_def.tcl \
+    flow/attn_top/pins.tcl flow/attn_top/pdn.tcl flow/scan_swap.tcl flow/write_def.tcl flow/wire_rc.tcl \
     constraints/attn_top.flow.sdc tools/tools.mk
 
 $(TOP)/stamps/floorplan: $(TOP_NETLIST) FORCE
@@ -70,7 +74,7 @@ top-sources: $(TOP)/2_floorplan.def
 
 # Placement and scan stitch
 # The picture colours the AHB slave, the feeders and the beat distribution.
-TOP_PLACE_INPUTS := flow/attn_top/scan_stitch.tcl flow/attn_top/report_place.tcl
+TOP_PLACE_INPUTS := flow/attn_top/scan_stitch.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl
 TOP_PICTURE_GROUPS := {u_ahb_regs.*} {u_feeder.*} {u_beat_dist.*}
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.def FORCE
@@ -80,7 +84,7 @@ $(TOP)/3_place.def: $(TOP)/stamps/place
 	@echo "top: placement"
 	$(TOP_ORFS) do-place
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
-	cp $(TOP_REPORTS)/3_figures.rpt $(TOP_REPORTS)/3_worst_setup.rpt $(TOP_REPORTS)/3_worst_hold.rpt $(TOP)/
+	cp $(TOP_REPORTS)/3_figures.rpt $(TOP_REPORTS)/3_setup_paths.rpt $(TOP_REPORTS)/3_hold_paths.rpt $(TOP)/
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$@ PICTURE_PNG=$(TOP)/3_place.png PICTURE_GROUPS='$(TOP_PICTURE_GROUPS)' \
 	    $(PICTURE_CMD) flow/picture.tcl > $(TOP)/3_place.png.log 2>&1
 
@@ -89,6 +93,63 @@ $(TOP)/check_floorplan.log: $(TOP)/3_place.def scripts/check_floorplan.py
 	    --floorplan $(TOP)/2_floorplan.def --placed $< --lef $(TOP_LEFS) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# Clock tree and timing repair
+TOP_CTS_INPUTS := flow/attn_top/pre_cts.tcl flow/attn_top/post_cts.tcl flow/attn_top/report_stage.tcl
+
+$(TOP)/stamps/cts: $(TOP)/3_place.def FORCE
+	$(call stamp,$(TOP)/3_place.def $(TOP_FLOORPLAN_INPUTS) $(TOP_CTS_INPUTS))
+
+$(TOP)/4_cts.def: $(TOP)/stamps/cts
+	@echo "top: clock tree"
+	$(TOP_ORFS) do-cts
+	$(call write_def,$(TOP_RESULTS)/4_cts.odb,$@)
+	cp $(TOP_REPORTS)/4_cts_figures.rpt $(TOP_REPORTS)/4_cts_setup_paths.rpt $(TOP_REPORTS)/4_cts_hold_paths.rpt \
+	    $(TOP_REPORTS)/4_cts_clock_tree.rpt $(TOP)/
+	python3 scripts/vt_share.py $@ | tee $(TOP)/4_cts_vt.rpt
+
+# Global route
+TOP_ROUTE_INPUTS := flow/attn_top/post_global_route.tcl flow/fill_cells.tcl flow/post_route.tcl
+
+$(TOP)/stamps/grt: $(TOP)/4_cts.def FORCE
+	$(call stamp,$(TOP)/4_cts.def $(TOP_FLOORPLAN_INPUTS) $(TOP_CTS_INPUTS) $(TOP_ROUTE_INPUTS))
+
+$(TOP)/5_1_grt.def: $(TOP)/stamps/grt
+	@echo "top: global route"
+	$(TOP_ORFS) do-5_1_grt
+	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$@)
+	cp $(TOP_REPORTS)/5_1_grt_figures.rpt $(TOP_REPORTS)/5_1_grt_setup_paths.rpt $(TOP_REPORTS)/5_1_grt_hold_paths.rpt \
+	    $(TOP_REPORTS)/5_1_grt_clock_tree.rpt $(TOP_REPORTS)/congestion*.rpt $(TOP)/
+	python3 scripts/vt_share.py $@ | tee $(TOP)/5_1_grt_vt.rpt
+
+# Fillers, detailed route and the repair on extracted wires
+$(TOP)/stamps/route: $(TOP)/5_1_grt.def FORCE
+	$(call stamp,$(TOP)/5_1_grt.def $(TOP_FLOORPLAN_INPUTS) $(TOP_ROUTE_INPUTS))
+
+$(TOP)/5_route.def: $(TOP)/stamps/route
+	@echo "top: detailed route"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TOP_RESULTS)/5_route.odb,$@)
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP)/
+
+# Final database, extraction and GDS
+# The tile's routed GDS is merged as its macro, so a new tile layout makes a new top GDS.
+TOP_FINAL_INPUTS := flow/attn_top/pre_final_report.tcl flow/attn_top/post_final_report.tcl \
+    flow/attn_top/report_stage.tcl flow/attn_top/routed_picture.tcl $(TILE)/6_final.gds
+
+$(TOP)/stamps/final: $(TOP)/5_route.def FORCE
+	$(call stamp,$(TOP)/5_route.def $(TOP_FLOORPLAN_INPUTS) $(TOP_FINAL_INPUTS))
+
+$(TOP)/6_final.gds: $(TOP)/stamps/final
+	@echo "top: final"
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP)/
+	cp $(TOP_REPORTS)/6_final_figures.rpt $(TOP_REPORTS)/6_final_setup_paths.rpt $(TOP_REPORTS)/6_final_hold_paths.rpt \
+	    $(TOP_REPORTS)/6_final_clock_tree.rpt $(TOP)/
+	cp $(TOP_RESULTS)/6_final.gds $@
+	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(TOP)/6_final_vt.rpt
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$(TOP)/6_final.png \
+	    $(PICTURE_CMD) flow/attn_top/routed_picture.tcl > $(TOP)/6_final.png.log 2>&1
 
 clean-top:
 	rm -rf $(TOP)
