@@ -188,3 +188,4 @@ clean-tile:
 	rm -rf $(TILE)
 include flow/attn_top/rules.mk
 include checks.mk
+include handoff.mk
