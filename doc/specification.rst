@@ -392,3 +392,20 @@ word passes between elements. The top holds fewer cells than planned because
 its buffers are SRAMs and its distribution is registers without logic between
 them. Eight tiles and the top together come to about 270,000 cells before
 placement.
+
+Outline
+-------
+
+The starting utilizations fix the outline of each level. The derivation is in
+the floorplan document.
+
+==============  ======================  ===========  ==============  ===========
+Level           Starting utilization    Width (um)   Height (um)     Area (um2)
+==============  ======================  ===========  ==============  ===========
+``attn_tile``   68% of the scan netlist 113.616      70.000          7,953
+``attn_top``    62% of the spine        314.658      310.230         97,616
+==============  ======================  ===========  ==============  ===========
+
+The tiles stand in two columns of four with 10.064 um channels, and the spine
+between them is 87.426 um wide. The top's outline has an aspect ratio of
+1.014.
