@@ -42,3 +42,4 @@ poweron:
 	@tail -1 $(CHECKS)/poweron.log | grep -q "BENCH PASS"
 
 include tools/equiv.mk
+include tools/own_checks.mk

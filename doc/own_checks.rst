@@ -1,0 +1,190 @@
+Scan, flat timing and idle power checks
+=======================================
+
+These three checks cover what the sign-off command does not measure: that
+every scan chain shifts, that the top meets timing with all eight tiles linked
+flat, and that the idle core stays under its power share. Each is a make
+target, reads its inputs from make variables, and fails when an input is
+missing or a report cannot be read. The tool commands live in
+``tools/own_checks.mk``, and the scripts in ``scripts/`` hold the method.
+
+Scan shift flush
+----------------
+
+``make scan-tile`` and ``make scan-top`` trace every chain backwards from
+``scan_out[n]`` to ``scan_in[n]`` through buffers, inverters and the SI and QN
+pins of the scan flops. At the top each tile chain is followed through the
+tile's own netlist, so a top chain that passes a tile counts the tile's flops.
+The trace fails on a chain that is tied off, undriven or looped, and on any scan
+flop or tile chain that no chain reaches. ASAP7 scan flops have only QN, so
+every stage inverts, and the trace counts the inversions of each chain.
+
+The simulator then runs the level's netlist with ``scan_en`` at 1 and both
+clocks at 10 ns. Every chain gets its own pseudo-random sequence of
+``2 x L + 64`` bits, where ``L`` is the longest chain, and each bit that leaves
+``scan_out`` is compared with the bit that entered the chain ``length`` edges
+earlier, inverted where the chain inverts. A chain passes when no bit differs
+and more bits were compared than it has flops. The cell models are the kit's,
+with 20 ps on every register output so that the zero-delay clock tree cannot
+race the data. At the top, each tile is simulated as its final netlist.
+
+=========================  ========================================  ==================
+Variable                   Default                                   Meaning
+=========================  ========================================  ==================
+``SCAN_TILE_NETLIST``      ``build/attn_tile/6_final.v``             tile netlist
+``SCAN_TOP_NETLIST``       the top netlist of the timing check       top netlist
+``SCAN_TOP_TILE_NETLIST``  ``SCAN_TILE_NETLIST``                     tiles at the top
+=========================  ========================================  ==================
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top and eight copies of the tile's final
+netlist into one design, reads the tile's extracted SPEF into each copy with
+``read_spef -path``, reads the top's parasitics, and times the ``func`` and
+``shift`` constraints at the slow and the fast corner, one corner a session.
+It reports setup and hold WNS and TNS for each mode and corner, lists the
+worst endpoints, and fails on any negative slack.
+
+It also measures the clock skew across every tile boundary. Beats launch at
+the tile's per-tile distribution registers (``u_beat_dist.slice[n]``) and land
+in the tile's port registers. Results launch at the tile's result registers
+and land in the drain (``u_drain``). For the worst path to each endpoint the
+skew is the capture register's clock arrival minus the launch register's, each
+taken midway between early and late.
+
+The checks take the routed top (``build/attn_top/6_final.v`` and its
+extracted SPEF) when its final netlist is newer than its placed database. Until
+then the top's netlist and parasitics are written from the placed database,
+the parasitics estimated from placement, and the output says so. A placed top
+has no clock tree either. Its clocks are then left ideal, and each tile's tree
+is timed from its root buffer by a clock of the same period and uncertainty,
+so the skew equals each tile's insertion delay, which is what the top's tree
+must advance the tile's clock pin by. With a built tree every clock is
+propagated.
+
+=====================  ==================================================  ==========================
+Variable               Default                                             Meaning
+=====================  ==================================================  ==========================
+``OWN_TOP_ODB``        ``build/attn_top/results/.../3_place.odb``          placed top database
+``OWN_TOP_NETLIST``    routed, or written from ``OWN_TOP_ODB``             top netlist
+``OWN_TOP_SPEF``       routed, or estimated from ``OWN_TOP_ODB``           top parasitics
+``FLAT_TILE_NETLIST``  ``build/attn_tile/6_final.v``                       tile netlist
+``FLAT_TILE_SPEF``     ``build/attn_tile/views/attn_tile_{corner}.spef``   tile parasitics per corner
+=====================  ==================================================  ==========================
+
+Idle power
+----------
+
+``make idle-power`` runs the top testbench's ``workload`` test on the netlists,
+eight tiles included, and reads the windows from its ``FIGURE`` lines: busy
+from ``busy_start_ns`` to ``busy_end_ns``, idle from ``idle_start_ns`` to
+``idle_end_ns``. The workload must pass on the netlists. The simulator then
+records each window's switching activity in a run of its own, both runs at
+once. The activity is recorded by net, so the script hands each net's activity
+to the output pin that drives it, and the power tool propagates it to the
+loads. Power is computed at the typical corner with the tile's typical SPEF
+and the top's parasitics. SRAM macro power is reported but not counted.
+
+The check prints ``FIGURE idle_power_mw``, ``FIGURE busy_power_mw`` and
+``FIGURE idle_ratio_pct``, and fails above 15%. A full run takes about ten
+minutes, most of it in the two recording runs.
+
+Bad inputs
+----------
+
+Each of these targets passes only when the check fails on its bad input for
+the stated reason. The inputs are in ``tests/cases/checks/``.
+
+=========================  ==================================================  ==============================
+Target                     Bad input                                           Expected failure
+=========================  ==================================================  ==============================
+``scan-selftest``          ``scan_skip.v``, where one SI skips a flop          flop on no chain
+``scan-selftest``          ``scan_tied.v``, where one SI is tied low           chain tied off
+``scan-selftest``          ``scan_gated.v``, where a chain sits behind a       every bit of that chain wrong
+                           clock gate that stays closed
+``scan-selftest``          the tile's final netlist with one flop skipped      flop on no chain
+                           by ``skip_flop.awk``
+``flat-timing-selftest``   ``flat_half_period.sdc`` on a small top and tile    negative setup slack
+``flat-timing-selftest``   no tile SPEF                                        missing input
+``idle-power-selftest``    ``idle_power_swapped.txt``, with the windows        ratio above 15%
+                           swapped
+=========================  ==================================================  ==============================
+
+``scan-selftest`` also flushes the good ``scan_small.v``, and
+``flat-timing-selftest`` times the small top at its own period, and both of
+those must pass. ``make own-selftest`` runs all three targets.
+``idle-power-selftest`` reuses the activity that ``make idle-power`` recorded
+in the same ``POWER_OUT`` folder from the same netlists, and records it again
+otherwise.
+
+Last results
+------------
+
+These figures come from the routed tile (final netlist and views) and the
+routed top (final netlist and extracted SPEF), each from the last run of its
+flow. The tile's SPEF is read into all eight copies.
+
+Scan shift flush:
+
+=========  ======  ==================================================  ===========  ==========
+Level      Chains  Lengths (flops)                                     Compared     Mismatches
+=========  ======  ==================================================  ===========  ==========
+attn_tile  4       1,626, 1,626, 1,625, 1,626                          6,765 bits   0
+attn_top   37      0 to 31: the tile chains, 1,625 or 1,626 each;      65,158 bits  0
+                   32 to 35: 1,368 each; 36 (``hclk``): 75
+=========  ======  ==================================================  ===========  ==========
+
+The top's chains hold 57,571 flops, and chains 0 to 31 hold no flop of the top
+itself. The tile run took 5 s and the top run 17 s.
+
+Flat timing, in ps:
+
+===========  =========  =========  ========  ========
+Run          Setup WNS  Setup TNS  Hold WNS  Hold TNS
+===========  =========  =========  ========  ========
+func, slow   -250.9     -3,085.6   23.0      0.0
+func, fast   70.5       0.0        8.2       0.0
+shift, slow  -3,954.7   -7,496.7   23.0      0.0
+shift, fast  -3,633.2   -7,036.6   8.2       0.0
+===========  =========  =========  ========  ========
+
+Skew over all eight tiles, capture minus launch, in ps:
+
+======  ========================  ============================
+Corner  Beats in (2,296 paths)    Results out (1,112 paths)
+======  ========================  ============================
+slow    -54.9 to -2.7             -83.6 to 77.4
+fast    -24.0 to 0.8              -43.1 to 56.3
+======  ========================  ============================
+
+Each session took 25 to 33 s. The check fails on setup. Every failing
+endpoint is on a scan path. In the functional mode the scan ports keep 40% of
+the core period on each side, and the paths from ``scan_in`` through the top's
+buffers and the tile's hold buffers to the first flop of each tile chain, and
+from the last flop to ``scan_out``, need more (worst -173.0 ps at
+``u_tile_7``). The ``hclk`` chain's ports, ``scan_in[36]`` and
+``scan_out[36]``, have their budgets on ``clk``, so the crossing bound of one
+core period applies to them. That gives -250.9 ps in the functional mode and
+about -3.5 to -4.0 ns in the shift mode. Hold passes in every run.
+
+On the placed top before its clock tree, with estimated parasitics, the same
+check gave hold WNS of -235.6 ps at slow and skew equal to the tile insertion
+delay (325 to 335 ps at slow), as expected without a top tree.
+
+Idle power, typical corner:
+
+============  ==============  =========
+Window        Standard cells  SRAMs
+============  ==============  =========
+busy          241.423 mW      38.156 mW
+idle          2.396 mW        8.552 mW
+ratio         0.99%
+============  ==============  =========
+
+The busy window is 11,744.5 ns and the idle window 740 ns. All 316,388 driven
+nets had activity. The run took 11 minutes. The activity comes from a
+zero-delay simulation, so glitch power is not counted, and the SRAMs are
+not counted, because the limit covers standard cells only. On the placed top, with estimated
+parasitics and no top clock tree, the ratio was 0.51%. The tree adds about
+1.2 mW to the idle window.
