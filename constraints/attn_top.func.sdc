@@ -35,13 +35,23 @@ set_input_delay {*}$core -max 330 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan ports
-# The chain ports have no function in this mode. They get 40% of the core period, as the tile
-# ports do, so that their paths stay bounded.
-set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The chain ports carry nothing in this mode: the integration holds scan_in and leaves scan_out
+# unread, and the tester uses them only in shift. They get 10% of the core period, so that their
+# paths stay bounded without reserving the tile ports' 40% for a signal that never switches.
+# Chain 36 holds the hclk flops, so its ports count from hclk.
+set scan_budget [expr {0.1 * $core_period}]
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_scan_inputs [concat [get_ports scan_en] $core_chain_inputs]
+set core_scan_outputs $core_chain_outputs
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 
 # AHB-Lite slave
 set fabric [at_mean_arrival hclk]
@@ -51,6 +61,10 @@ set_input_delay {*}$fabric -max 1200 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1200 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[36]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[36]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[36]}]
 
 # Crossings between clk and hclk
 # The core state and the framing flag reach hclk through two-flop synchronizers. Bound each path

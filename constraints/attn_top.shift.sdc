@@ -22,8 +22,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set budget [expr {0.4 * $period}]
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n s_axis_tvalid s_axis_tdata* s_axis_tlast m_axis_tready scan_en scan_in*}]
-set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast scan_out*}]
+# Chain 36 holds the hclk flops, so its ports count from hclk.
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_inputs [concat [get_ports {rst_n s_axis_tvalid s_axis_tdata* s_axis_tlast m_axis_tready scan_en}] $core_chain_inputs]
+set core_outputs [concat [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}] $core_chain_outputs]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
@@ -31,8 +38,8 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # AHB ports
 set fabric [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn scan_in[36]}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[36]}]
 set_input_delay {*}$fabric -max $budget $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max $budget $ahb_outputs

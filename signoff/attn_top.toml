@@ -30,12 +30,12 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.33]
 
-# Scan ports in function
+# Scan ports in function, which carry nothing there
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2963]
-output_ns = [0.0, 0.2963]
+input_ns = [0.0, 0.074]
+output_ns = [0.0, 0.074]
 
 # Scan shift
 [[timing.port]]
@@ -50,6 +50,24 @@ name = "*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.start_request", "u_job_ctrl.core_busy", "u_job_ctrl.core_ready", "u_job_ctrl.frame_error"]
+reason = "the START request into clk, and the core state level and the framing flag into hclk, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.scale", "u_ahb_regs.length"]
+to = ["u_job_ctrl.job_scale", "u_job_ctrl.job_length"]
+reason = "the bus holds SCALE and LENGTH from the request to the answer, and the core captures them in the cycle in which the synchronized request rises"
+
+# Inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are handled alike, and no register holds a bit above 15"
 
 [[inserted]]
 hold = { scan_en = 0 }
