@@ -1,0 +1,68 @@
+Latency, Vt mix and idle power
+==============================
+
+Bagnolite-ATTN meets its fixed latency, its Vt budget and its idle-power share
+with wide margins. This note gives the three figures, how each is measured and
+the run it comes from.
+
+Latency
+-------
+
+A key's weight leaves the weight unit 30 cycles after the key's beat 0 is on
+the tile's key port, against the limit of 32. The path is fixed: the key port
+register, 16 elements of one add each (the product is registered one cycle
+ahead), and nine stages in the weight unit. The value beats must reach the
+tile's value port exactly 29 cycles after beat 0 of their key (``T_VALUE``),
+and the value port is registered once before it meets the weight, so the
+weight and its value beat leave together in cycle 30.
+
+The latency is confirmed cycle-exactly in three ways:
+
+* an assertion in ``attn_weight_unit`` checks every key's weight against a
+  30-stage tracker of its beat 0 in every simulation;
+* the tile testbench's runs ``latency_early`` and ``latency_late`` offer the
+  values at 28 and 30 cycles and pass only when every case then gives wrong
+  results;
+* the fault ``weight_unit_extra_stage`` adds a weight-unit stage and a second
+  value-port register, which keeps the results right and the pairing intact,
+  and the assertion must fire on it. Sign-off's ``faults`` check plants it.
+
+Vt mix
+------
+
+Synthesis maps to RVT and LVT cells, and only timing repair may use SLVT. The
+share of SLVT cells is measured on the final layout of each level by
+``scripts/vt_share.py``, over every placed cell except taps, fillers and
+decaps.
+
+==============  ===========  ======  ======  ======  ====================
+Level           Cells        RVT     LVT     SLVT    Limit
+==============  ===========  ======  ======  ======  ====================
+``attn_tile``   34,692       68.6%   25.5%   5.9%    35%
+``attn_top``    26,018       92.5%   4.4%    3.1%    35%
+==============  ===========  ======  ======  ======  ====================
+
+Both figures come from the routed layouts of commit e5ac6f5 (tile) and
+a2ed69f (top).
+
+Idle power
+----------
+
+Idle standard-cell power at the typical corner is 0.99% of the sustained
+figure, against the limit of 15%. Between jobs every tile clock, the feeders,
+the distribution and the drain are gated, so the idle core costs the ungated
+control, the AHB slave and leakage.
+
+==================================  ===========  ==============
+Window of the workload run          Cells (mW)   SRAMs (mW)
+==================================  ===========  ==============
+sustained, 4,096 keys at full rate  241.4        38.2
+idle, after the packet has left     2.40         8.55
+==================================  ===========  ==============
+
+The figures come from ``make idle-power`` on the routed top and the routed
+tile (commits a2ed69f and e5ac6f5), with the eight tiles simulated as their
+final netlists and the top's extracted parasitics. The activity comes from a
+simulation without cell delays, so glitch power is not counted. The SRAM
+figures are estimates from the macro's typical-only view and are not part of
+the ratio.
