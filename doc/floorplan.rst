@@ -1,5 +1,5 @@
-attn_top floorplan
-==================
+Floorplan
+=========
 
 The top level is eight hardened ``attn_tile`` macros in two columns of four,
 with a spine between them that holds the ten ``fakeram_256x128`` SRAMs and all
@@ -120,7 +120,11 @@ Within each store the A SRAM is west and the B SRAM east, so each half of the
 256-bit input word fans out on one side of the spine. The result SRAMs take the
 inner slots of the south row, below the output pins. The keys use the middle
 row's outer slots and the north row's inner slots, and the values the outer
-slots of the south and north rows.
+slots of the south and north rows. The two key SRAMs of the middle row face
+the empty centre slots rather than the outer strips, because their read data
+goes to the feeders there. Facing outward, that data had to cross back over
+the SRAM on M6 beside the beat distribution, and global routing overflowed
+by 1,123 tracks beside tiles 1, 2, 5 and 6; facing the centre, 79.
 
 ========================  =========  =================  ===========
 Instance                  Role       Location (um)      Orientation
@@ -137,8 +141,8 @@ u_value_sram_0_a.u_macro  value 0 A  121.185, 17.28     R0
 u_result_sram_0.u_macro   result 0   137.905, 17.28     MY
 u_result_sram_1.u_macro   result 1   160.033, 17.28     R0
 u_value_sram_0_b.u_macro  value 0 B  176.753, 17.28     MY
-u_key_sram_0_a.u_macro    key 0 A    121.185, 112.32    R0
-u_key_sram_0_b.u_macro    key 0 B    176.753, 112.32    MY
+u_key_sram_0_a.u_macro    key 0 A    121.185, 112.32    MY
+u_key_sram_0_b.u_macro    key 0 B    176.753, 112.32    R0
 u_value_sram_1_a.u_macro  value 1 A  121.185, 207.36    R0
 u_key_sram_1_a.u_macro    key 1 A    137.905, 207.36    MY
 u_key_sram_1_b.u_macro    key 1 B    160.033, 207.36    R0
@@ -292,3 +296,27 @@ runs used an abstract of the tile with the outline above, its pins on M4 along
 the east edge and M6 supply straps every 5.4 um, because the tile's own
 abstract comes only after its routing. The clock tree, routing and sign-off
 were not run on the top yet.
+
+Tile floorplan
+--------------
+
+All 418 signal pins of the tile stand on its east edge, on M4, which faces the
+spine in the west column and, mirrored, in the east column. The key pins take
+the upper half of the edge, and the value, result, scale and drain pins the
+lower half, with each scan chain's pins beside its quarter. The supply pins
+are the tile's M6 straps.
+
+The weight unit and its logic are fenced over the lower half of the east edge,
+beside the value and result pins, and the fence is released after global
+placement, so that repair and clock tree cells are free. The elements are not
+fenced. The placer keeps the chain in rough order, with element 0 in the upper
+half toward the key pins and element 15 beside the weight unit.
+
+The plan laid the chain as a serpentine of four rows of four elements with
+each element's registers fenced. That floorplan overflowed global routing by
+33,381 tracks: the result select gathers 128 bits from every element at the
+east edge, and the fences pushed each element's logic into the gaps between
+them, so about 2,700 nets crossed one column boundary against about 2,470
+horizontal tracks. With only the weight unit fenced, global routing leaves 2
+tracks over the derated capacity on 2 edges and none short of real tracks.
+
