@@ -5,7 +5,7 @@
 SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
-ci: model-test own-checks bench-tile bench-top tile top early-tile early-top
+ci: model-test own-checks poweron bench-tile bench-top tile top early-tile early-top flow-tile flow-top
 
 # Model and vectors
 model-test:
@@ -43,3 +43,13 @@ poweron:
 
 include tools/equiv.mk
 include tools/own_checks.mk
+
+# Routed flow of each level against the open items
+.PHONY: flow-tile flow-top
+flow-tile: $(TILE)/6_final.gds $(TOP_TILE_VIEWS)
+	python3 scripts/check_flow.py --level attn_tile --setup $(TILE)/views/attn_tile_slow.rpt:setup_wns_ps \
+	    --hold $(TILE)/views/attn_tile_fast.rpt:hold_wns_ps --drc $(TILE)/5_route_drc.rpt
+
+flow-top: $(TOP)/6_final.gds
+	python3 scripts/check_flow.py --level attn_top --setup $(TOP)/6_final_figures.rpt:setup_wns_clk_ps \
+	    --hold $(TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $(TOP)/5_route_drc.rpt

@@ -22,4 +22,8 @@ expect fail python3 scripts/fanout_rule.py $cases/fanout_shared.v --lef $cell_le
 expect pass python3 scripts/fanout_rule.py $cases/fanout_split.v --lef $cell_lef $cases/tile_pins.lef
 expect fail python3 scripts/vt_share.py $cases/vt_heavy.def
 expect fail python3 scripts/vt_share.py $cases/tile_pins.lef
+expect fail python3 scripts/check_flow.py --level bad --setup $cases/flow_negative.rpt:setup_wns_ps \
+    --hold $cases/flow_negative.rpt:hold_wns_ps --drc $cases/flow_drc.rpt
+expect fail python3 scripts/check_flow.py --level bad --setup $cases/flow_negative.rpt:missing_key \
+    --hold $cases/flow_negative.rpt:hold_wns_ps --drc $cases/flow_drc.rpt
 exit $status

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# Routed-flow figures against the open items
+
+import argparse
+import os
+import re
+import sys
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and re.fullmatch(r"-?[\d.]+", words[1]):
+                figures[words[0]] = float(words[1])
+    return figures
+
+
+def pending_keys(path):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--setup", required=True, help="figures file and key of the slow-corner setup WNS, FILE:KEY")
+    parser.add_argument("--hold", required=True, help="figures file and key of the fast-corner hold WNS, FILE:KEY")
+    parser.add_argument("--drc", required=True, help="the router's violation report")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    # read the figures
+    results = {}
+    for name, spec in (("setup_wns_ps", args.setup), ("hold_wns_ps", args.hold)):
+        path, key = spec.rsplit(":", 1)
+        figures = read_figures(path)
+        if key not in figures:
+            print(f"check_flow: FAIL {key} is missing from {path}")
+            return 1
+        results[name] = figures[key]
+    if not os.path.exists(args.drc):
+        print(f"check_flow: FAIL the router's report {args.drc} is missing")
+        return 1
+    with open(args.drc) as handle:
+        results["router_violations"] = sum(1 for line in handle if line.startswith("violation type"))
+
+    # judge them against the open items
+    pending = pending_keys(args.pending)
+    status = 0
+    for name, value in results.items():
+        print(f"FIGURE flow_{args.level}_{name} {value:g}")
+        bad = value > 0 if name == "router_violations" else value < 0
+        key = f"flow_{args.level}_{name}"
+        if bad and key in pending:
+            print(f"check_flow: open {name} {value:g}, listed as {key}")
+        elif bad:
+            print(f"check_flow: FAIL {name} {value:g} on {args.level}, not listed as {key}")
+            status = 1
+    if status == 0:
+        print(f"check_flow: PASS {args.level}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
