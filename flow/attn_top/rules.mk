@@ -15,7 +15,7 @@ TOP_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/at
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(PROJECT)/$(TOP) \
     SYNTH_NETLIST_FILES=$(PROJECT)/$(TOP_NETLIST) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-sources clean-top
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-sources clean-top
 
 top: top-place $(TOP)/check_floorplan.log
 top-synth: $(TOP_NETLIST)
@@ -25,6 +25,7 @@ top-cts: $(TOP)/4_cts.def
 top-grt: $(TOP)/5_1_grt.def
 top-route: $(TOP)/5_route.def
 top-final: $(TOP)/6_final.gds
+top-eco: $(TOP)/7_eco.gds
 
 $(TOP_TILE_VIEWS) &:
 	$(MAKE) tile-views
@@ -109,7 +110,7 @@ $(TOP)/4_cts.def: $(TOP)/stamps/cts
 	python3 scripts/vt_share.py $@ | tee $(TOP)/4_cts_vt.rpt
 
 # Global route
-TOP_ROUTE_INPUTS := flow/attn_top/post_global_route.tcl flow/fill_cells.tcl flow/post_route.tcl
+TOP_ROUTE_INPUTS := flow/attn_top/post_global_route.tcl tools/route_repair.tcl flow/fill_cells.tcl flow/post_route.tcl
 
 $(TOP)/stamps/grt: $(TOP)/4_cts.def FORCE
 	$(call stamp,$(TOP)/4_cts.def $(TOP_FLOORPLAN_INPUTS) $(TOP_CTS_INPUTS) $(TOP_ROUTE_INPUTS))
@@ -150,6 +151,28 @@ $(TOP)/6_final.gds: $(TOP)/stamps/final
 	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(TOP)/6_final_vt.rpt
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$(TOP)/6_final.png \
 	    $(PICTURE_CMD) flow/attn_top/routed_picture.tcl > $(TOP)/6_final.png.log 2>&1
+
+# Repair on the routed top
+# The repair reads the final database with its extracted wires, and the flow's final report and GDS
+# merge then run on the result as a variant of their own.
+TOP_ECO_INPUTS := flow/attn_top/eco.tcl
+TOP_ECO_RESULTS := $(TOP)/results/asap7/attn_top/eco
+TOP_ECO_REPORTS := $(TOP)/reports/asap7/attn_top/eco
+
+$(TOP)/stamps/eco: $(TOP)/6_final.gds FORCE
+	$(call stamp,$(TOP)/6_final.def $(TOP_FLOORPLAN_INPUTS) $(TOP_FINAL_INPUTS) $(TOP_ECO_INPUTS))
+
+$(TOP)/7_eco.gds: $(TOP)/stamps/eco
+	@echo "top: eco"
+	ECO_SOURCE=$(abspath $(TOP_RESULTS)) $(TOP_ORFS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(PROJECT)/flow/attn_top/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP)/7_eco.def
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP)/7_eco.v
+	cp $(TOP_ECO_REPORTS)/6_final_figures.rpt $(TOP)/7_eco_figures.rpt
+	cp $(TOP_ECO_REPORTS)/6_final_setup_paths.rpt $(TOP)/7_eco_setup_paths.rpt
+	cp $(TOP_ECO_REPORTS)/6_final_hold_paths.rpt $(TOP)/7_eco_hold_paths.rpt
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 clean-top:
 	rm -rf $(TOP)
