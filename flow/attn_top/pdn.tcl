@@ -26,9 +26,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Die-wide straps over tiles and spine
-# M9 has VDD straps a quarter bump pitch apart with VSS halfway between, 3.125 um either side of the
-# die centre, so that every pad covers two straps of its own net. M8 repeats the pattern across.
-set wide_pitch [expr {$bump_pitch / 4}]
+# M9 has VDD straps an eighth of the bump pitch apart with VSS halfway between, 1.5625 um either side
+# of the die centre, so that every pad covers at least two straps of its own net. M8 repeats the
+# pattern across. The tiles draw about 3.2 W/mm2 at full rate, twice the density the plan assumed,
+# and straps a quarter bump pitch apart dropped 2.9% at the corner tiles against the top's 2.5%.
+set wide_pitch [expr {$bump_pitch / 8}]
 set wide_width 1.6
 set wide_spacing [expr {$wide_pitch / 2 - $wide_width}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {5.4 - 0.544}] -pitch 10.8 -offset 2.0 \
