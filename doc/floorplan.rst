@@ -209,8 +209,8 @@ M2     across     0.018        0.54 (rails)                    cell rows
 M5     up         0.12         2.7                             spine, and over the SRAMs to their M4
 M6     across     0.288        5.4                             spine
 M7     up         0.544        10.8                            die, over the tiles' M6 pins
-M8     across     1.6          12.5, VSS 6.25 from VDD         die
-M9     up         1.6          12.5, VSS 6.25 from VDD         die, under the bumps
+M8     across     1.6          6.25, VSS 3.125 from VDD        die
+M9     up         1.6          6.25, VSS 3.125 from VDD        die, under the bumps
 =====  =========  ===========  ==============================  ======================================
 
 M5 repeats every 2.7 um so that every strip holds a strap of each net, however
@@ -237,9 +237,15 @@ The top is fed from VDD and VSS bumps on the die's bump grid, 50 um apart for
 each rail, with 16 um pads. The VDD lattice starts 9.375 um west of and
 12.5 um below the die centre, and the VSS lattice is its mirror image through
 the centre. The M9 straps are drawn from the same centre, with VDD straps
-3.125 um west of it and then every 12.5 um, and VSS halfway between. Every pad
-therefore lies over two straps of its own net, 6.25 um either side of its
-centre.
+1.5625 um west of it and then every 6.25 um, and VSS halfway between. Every pad
+therefore lies over two straps of its own net, 1.5625 um and 4.6875 um from
+its centre.
+
+The first grid had M8 and M9 straps every 12.5 um. The routed top then dropped
+2.9% on VDD and 2.6% on VSS at the corner tiles, against the 2.5% share,
+because each tile draws 25.4 mW at full rate on 7,953 um2, about 3.2 W/mm2,
+twice the density assumed below. Halving the pitch of both layers doubled
+their conductance.
 
 A bump is modelled as the points along those two straps under its pad, 2 um
 apart, eight on each. ``flow/attn_top/sources.py`` reads the M9 straps from
