@@ -122,8 +122,9 @@ Last results
 ------------
 
 These figures come from the routed tile (final netlist and views) and the
-routed top (final netlist and extracted SPEF), each from the last run of its
-flow. The tile's SPEF is read into all eight copies.
+routed top (final netlist and extracted SPEF). The tile's SPEF is read into all
+eight copies. The scan flush ran on the layouts of commit 6fc376a, and the idle
+power on those of commit a2ed69f.
 
 Scan shift flush:
 
@@ -138,15 +139,15 @@ attn_top   37      0 to 31: the tile chains, 1,625 or 1,626 each;      65,158 bi
 The top's chains hold 57,571 flops, and chains 0 to 31 hold no flop of the top
 itself. The tile run took 5 s and the top run 17 s.
 
-Flat timing, in ps:
+Flat timing, in ps, on the layouts of commit 6fc376a:
 
 ===========  =========  =========  ========  ========
 Run          Setup WNS  Setup TNS  Hold WNS  Hold TNS
 ===========  =========  =========  ========  ========
-func, slow   -250.9     -3,085.6   23.0      0.0
-func, fast   70.5       0.0        8.2       0.0
-shift, slow  -3,954.7   -7,496.7   23.0      0.0
-shift, fast  -3,633.2   -7,036.6   8.2       0.0
+func, slow   8.6        0.0        22.6      0.0
+func, fast   167.0      0.0        7.6       0.0
+shift, slow  487.5      0.0        22.6      0.0
+shift, fast  624.4      0.0        7.6       0.0
 ===========  =========  =========  ========  ========
 
 Skew over all eight tiles, capture minus launch, in ps:
@@ -154,19 +155,16 @@ Skew over all eight tiles, capture minus launch, in ps:
 ======  ========================  ============================
 Corner  Beats in (2,296 paths)    Results out (1,112 paths)
 ======  ========================  ============================
-slow    -54.9 to -2.7             -83.6 to 77.4
-fast    -24.0 to 0.8              -43.1 to 56.3
+slow    -41.3 to -12.5            -82.9 to 60.7
+fast    -23.2 to -6.5             -50.6 to 34.0
 ======  ========================  ============================
 
-Each session took 25 to 33 s. The check fails on setup. Every failing
-endpoint is on a scan path. In the functional mode the scan ports keep 40% of
-the core period on each side, and the paths from ``scan_in`` through the top's
-buffers and the tile's hold buffers to the first flop of each tile chain, and
-from the last flop to ``scan_out``, need more (worst -173.0 ps at
-``u_tile_7``). The ``hclk`` chain's ports, ``scan_in[36]`` and
-``scan_out[36]``, have their budgets on ``clk``, so the crossing bound of one
-core period applies to them. That gives -250.9 ps in the functional mode and
-about -3.5 to -4.0 ns in the shift mode. Hold passes in every run.
+Each session took 29 to 48 s, and the check passes. An earlier run, on the
+layouts of commit a2ed69f and the constraints of that time, failed on setup:
+the functional mode gave the scan ports 40% of the core period, and the
+``hclk`` chain's ports counted from ``clk``, which gave -250.9 ps in function
+and about -4 ns in shift. The constraints now give the scan ports 10% in
+function and count chain 36 from ``hclk``.
 
 On the placed top before its clock tree, with estimated parasitics, the same
 check gave hold WNS of -235.6 ps at slow and skew equal to the tile insertion
