@@ -18,10 +18,10 @@ own-checks:
 
 # Testbenches and mutants
 bench-tile:
-	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,mutants --out $(CHECKS)/bench_tile
+	$(SIGNOFF) run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/bench_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/attn_top.toml --only lock,design,bench,mutants --out $(CHECKS)/bench_top
+	$(SIGNOFF) run signoff/attn_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/bench_top
 
 # Constraints and taps on the placed layouts
 early-tile: $(TILE)/3_place.def
