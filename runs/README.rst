@@ -4,40 +4,44 @@ Runs
 Each row is one run of the flow that decided something. Setup slack is at the
 slow corner and hold slack at the fast corner, both with 5% derates and the
 clock uncertainty. Before the clock tree, clocks are ideal and hold is not yet
-repaired. Overflow is global-route tracks over the derated capacity. DRC is the
+repaired. Overflow is global-route tracks over the derated capacity at the end of
+global routing. DRC is the
 router's count. Area is standard-cell area without taps or fillers. The record
 of each run is in this folder under the level's name.
 
 attn_tile
 ---------
 
-=====================================  =======  ============  ========  ==========  =========  ==========  =====  =================
-Run                                    Commit   Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow    DRC    Area (um2), cells
-=====================================  =======  ============  ========  ==========  =========  ==========  =====  =================
-first placement, no element fences     f84204b  placement     -2.8      -2.8        --         --          --     --
-serpentine register fences             f84204b  placement     -16.0     -134.4      -10.9      --          --     --, 34,270
-clock tree and repair                  e5ac6f5  clock tree    +14.2     0           +5.5       --          --     5,353, 34,155
-serpentine fences, global route        e5ac6f5  global route  +11.6     0           +5.5       33,381      --     --
-weight-unit fence only                 e5ac6f5  global route  +8.9      0           +7.4       2 (2 edges) --     5,398, 34,566
-routed, post-route hold repair         e5ac6f5  final         +8.6      0           +9.1       2 (2 edges) 0      --, 34,692
-=====================================  =======  ============  ========  ==========  =========  ==========  =====  =================
+==================================  =======  ============  ========  ========  =========  ========  ===  =================
+Run                                 Commit   Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2), cells
+==================================  =======  ============  ========  ========  =========  ========  ===  =================
+first placement, no element fences  f84204b  placement     -2.8      -2.8      --         --        --   --
+serpentine register fences          f84204b  placement     -16.0     -134.4    -10.9      --        --   --, 34,270
+clock tree and repair               e5ac6f5  clock tree    +14.2     0         +5.5       --        --   5,353, 34,155
+serpentine fences, global route     e5ac6f5  global route  +11.6     0         +5.5       33,381    --   --
+weight-unit fence only              e5ac6f5  global route  +8.9      0         +7.4       2         --   5,398, 34,566
+routed, post-route hold repair      e5ac6f5  final         +8.6      0         +9.1       2         0    5,402, 34,692
+==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
 --------
 
-=====================================  =======  ============  ========  ==========  =========  ==========  =====  =================
-Run                                    Commit   Stage         WNS (ps)  TNS (ps)    Hold (ps)  Overflow    DRC    Area (um2), cells
-=====================================  =======  ============  ========  ==========  =========  ==========  =====  =================
-scan ports at the core period          d5c1621  placement     -331.4    -31,541     -12.7      --          --     --, 17,468
-scan ports bounded by the shift        d5c1621  placement     +56.8     0           -10.7      --          --     --, 17,565
-tile views, middle-row SRAMs outward   d5c1621  placement     +7.3      0           -10.3      1,123       --     --
-middle-row key SRAMs face the centre   d5c1621  placement     +7.3      0           -10.3      79          --     3,023, 17,486
-input counters reset with the core     06c1f76  placement     -29.2     -29.2       -12.2      --          --     3,049, 17,834
-clock tree, tile gates at their pins   a2ed69f  clock tree    +0.7      0           +6.9       --          --     --, 20,778
-stock repair after global route        a2ed69f  global route  -21.6     --          --         13,099      --     --
-own repair after global route          a2ed69f  global route  +9.8      0           +7.0       86 (79 edg) --     --, 25,930
-routed and extracted                   a2ed69f  final         +9.5      0           +8.2       86 (79 edg) 0      --, 26,018
-=====================================  =======  ============  ========  ==========  =========  ==========  =====  =================
+====================================  =======  ============  ========  ========  =========  ========  ===  =================
+Run                                   Commit   Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2), cells
+====================================  =======  ============  ========  ========  =========  ========  ===  =================
+scan ports at the core period         d5c1621  placement     -331.4    -31,541   -12.7      --        --   --, 17,468
+scan ports bounded by the shift       d5c1621  placement     +56.8     0         -10.7      --        --   --, 17,565
+tile views, middle-row SRAMs outward  d5c1621  placement     +7.3      0         -10.3      1,123     --   --
+middle-row key SRAMs face the centre  d5c1621  placement     +7.3      0         -10.3      79        --   3,023, 17,486
+input counters reset with the core    06c1f76  placement     -29.2     -29.2     -12.2      --        --   3,049, 17,834
+clock tree, tile gates at their pins  a2ed69f  clock tree    +0.7      0         +6.9       --        --   --, 20,778
+stock repair after global route       a2ed69f  global route  -21.6     --        --         13,099    --   --
+own repair after global route         a2ed69f  global route  +9.8      0         +7.0       86        --   --, 25,930
+routed and extracted                  a2ed69f  final         +9.5      0         +8.2       86        0    3,845, 26,018
+slew repair on the global routes      a8bc0cd  final         +12.6     0         +7.7       138       0    3,657, 24,571
+M8 and M9 straps twice as dense       6fc376a  final         +26.6     0         +8.8       44        0    --, 23,925
+input port registers without gates    dc35f82  final         +65.1     0         +8.6       51        0    3,972, 27,169
+====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
 -------------
