@@ -237,7 +237,9 @@ Each job that completes sends one packet of 136 beats: the 17 result beats of
 tile 0, then tile 1, up to tile 7, in the layout of the tile's result port.
 ``m_axis_tlast`` is high on beat 135. ``m_axis_tvalid`` stays high until its
 beat is taken, and ``m_axis_tdata`` and ``m_axis_tlast`` are stable meanwhile.
-Packets leave in job order.
+Packets leave in job order. With ``m_axis_tready`` held high the stream sends
+four beats in every five cycles, because the SRAM read is issued on a credit
+that returns a cycle after each beat is taken, so a packet takes 170 cycles.
 
 A core reset cuts a packet: ``m_axis_tvalid`` falls with no TLAST, and the
 next beat sent is beat 0 of a later job. A receiver that is not reset with the
