@@ -89,6 +89,6 @@ in ``signoff/attn_top.sources.toml``, which ``flow/attn_top/sources.py``
 writes from the routed grid. If your bump pitch or pad size differs, rerun it
 and the drop analysis.
 
-Between jobs the core draws about 1% of its sustained standard-cell power,
+Between jobs the core draws about 1.4% of its sustained standard-cell power,
 because every tile, the feeders, the distribution and the drain are clock
 gated.

@@ -39,16 +39,16 @@ decaps.
 Level           Cells        RVT     LVT     SLVT    Limit
 ==============  ===========  ======  ======  ======  ====================
 ``attn_tile``   34,692       68.6%   25.5%   5.9%    35%
-``attn_top``    26,018       92.5%   4.4%    3.1%    35%
+``attn_top``    27,169       85.9%   7.7%    6.4%    35%
 ==============  ===========  ======  ======  ======  ====================
 
 Both figures come from the routed layouts of commit e5ac6f5 (tile) and
-a2ed69f (top).
+dc35f82 (top).
 
 Idle power
 ----------
 
-Idle standard-cell power at the typical corner is 0.99% of the sustained
+Idle standard-cell power at the typical corner is 1.36% of the sustained
 figure, against the limit of 15%. Between jobs every tile clock, the feeders,
 the distribution and the drain are gated, so the idle core costs the ungated
 control, the AHB slave and leakage.
@@ -56,12 +56,12 @@ control, the AHB slave and leakage.
 ==================================  ===========  ==============
 Window of the workload run          Cells (mW)   SRAMs (mW)
 ==================================  ===========  ==============
-sustained, 4,096 keys at full rate  241.4        38.2
-idle, after the packet has left     2.40         8.55
+sustained, 4,096 keys at full rate  243.3        38.0
+idle, after the packet has left     3.32         8.55
 ==================================  ===========  ==============
 
 The figures come from ``make idle-power`` on the routed top and the routed
-tile (commits a2ed69f and e5ac6f5), with the eight tiles simulated as their
+tile (commits dc35f82 and e5ac6f5), with the eight tiles simulated as their
 final netlists and the top's extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is not counted. The SRAM
 figures are estimates from the macro's typical-only view and are not part of

@@ -170,19 +170,18 @@ On the placed top before its clock tree, with estimated parasitics, the same
 check gave hold WNS of -235.6 ps at slow and skew equal to the tile insertion
 delay (325 to 335 ps at slow), as expected without a top tree.
 
-Idle power, typical corner:
+Idle power, typical corner, on the layouts of commit dc35f82:
 
 ============  ==============  =========
 Window        Standard cells  SRAMs
 ============  ==============  =========
-busy          241.423 mW      38.156 mW
-idle          2.396 mW        8.552 mW
-ratio         0.99%
+busy          243.312 mW      38.021 mW
+idle          3.317 mW        8.552 mW
+ratio         1.36%
 ============  ==============  =========
 
-The busy window is 11,744.5 ns and the idle window 740 ns. All 316,388 driven
-nets had activity. The run took 11 minutes. The activity comes from a
-zero-delay simulation, so glitch power is not counted, and the SRAMs are
-not counted, because the limit covers standard cells only. On the placed top, with estimated
-parasitics and no top clock tree, the ratio was 0.51%. The tree adds about
-1.2 mW to the idle window.
+The busy window is 11,744.5 ns and the idle window 740 ns. Every driven net
+had activity. The activity comes from a zero-delay simulation, so glitch power
+is not counted, and the SRAMs are not counted, because the limit covers
+standard cells only. On the layouts of commit a2ed69f, whose input port
+registers sat behind clock gates, the ratio was 0.99%.
