@@ -123,8 +123,7 @@ Last results
 
 These figures come from the routed tile (final netlist and views) and the
 routed top (final netlist and extracted SPEF). The tile's SPEF is read into all
-eight copies. The scan flush ran on the layouts of commit 6fc376a, and the idle
-power on those of commit a2ed69f.
+eight copies. The checks ran on the layouts of commit dc35f82.
 
 Scan shift flush:
 
@@ -139,15 +138,15 @@ attn_top   37      0 to 31: the tile chains, 1,625 or 1,626 each;      65,158 bi
 The top's chains hold 57,571 flops, and chains 0 to 31 hold no flop of the top
 itself. The tile run took 5 s and the top run 17 s.
 
-Flat timing, in ps, on the layouts of commit 6fc376a:
+Flat timing, in ps, on the layouts of commit dc35f82:
 
 ===========  =========  =========  ========  ========
 Run          Setup WNS  Setup TNS  Hold WNS  Hold TNS
 ===========  =========  =========  ========  ========
-func, slow   8.6        0.0        22.6      0.0
-func, fast   167.0      0.0        7.6       0.0
-shift, slow  487.5      0.0        22.6      0.0
-shift, fast  624.4      0.0        7.6       0.0
+func, slow   8.6        0.0        24.3      0.0
+func, fast   199.6      0.0        8.6       0.0
+shift, slow  497.7      0.0        24.3      0.0
+shift, fast  626.8      0.0        8.6       0.0
 ===========  =========  =========  ========  ========
 
 Skew over all eight tiles, capture minus launch, in ps:
@@ -155,11 +154,11 @@ Skew over all eight tiles, capture minus launch, in ps:
 ======  ========================  ============================
 Corner  Beats in (2,296 paths)    Results out (1,112 paths)
 ======  ========================  ============================
-slow    -41.3 to -12.5            -82.9 to 60.7
-fast    -23.2 to -6.5             -50.6 to 34.0
+slow    -33.0 to -1.1             -81.6 to 140.7
+fast    -17.3 to 1.4              -41.1 to 63.4
 ======  ========================  ============================
 
-Each session took 29 to 48 s, and the check passes. An earlier run, on the
+The check passes. An earlier run, on the
 layouts of commit a2ed69f and the constraints of that time, failed on setup:
 the functional mode gave the scan ports 40% of the core period, and the
 ``hclk`` chain's ports counted from ``clk``, which gave -250.9 ps in function
