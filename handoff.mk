@@ -50,9 +50,11 @@ FANOUT_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)
 
 .PHONY: fanout vt-share
 fanout: $(TOP)/6_final.gds
+	@mkdir -p $(CHECKS)
 	python3 scripts/fanout_rule.py $(TOP)/6_final.v --lef $(FANOUT_LEFS) | tee $(CHECKS)/fanout.log
 
 vt-share: $(TILE)/6_final.gds $(TOP)/6_final.gds
+	@mkdir -p $(CHECKS)
 	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(CHECKS)/vt_share_tile.log
 	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(CHECKS)/vt_share_top.log
 
