@@ -46,5 +46,6 @@ input port registers without gates    dc35f82  final         +65.1     0        
 Sign-off runs
 -------------
 
-The sign-off command's own runs are listed in ``signoff.csv`` when they are
-recorded, and their verdicts are in the README's table of targets.
+The sign-off command's recorded figures are in ``signoff.csv``. The runs of
+the frozen design, both SIGNOFF PASS, and a first top run that failed only
+because it ran alongside the tile's, are described in ``signoff.rst``.
