@@ -95,7 +95,7 @@ $(TILE)/2_floorplan.def: $(TILE)/stamps/floorplan
 # Placement and scan stitch
 # The picture shows the element regions and colours the weight unit and the two skew triangles.
 TILE_PICTURE_GROUPS := {u_weight.*} {u_key_skew.*} {u_value_skew.*}
-TILE_PLACE_INPUTS := flow/attn_tile/post_global_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+TILE_PLACE_INPUTS := flow/attn_tile/post_global_place.tcl flow/scan_stitch.tcl flow/scan_chain.tcl flow/report_place.tcl
 
 $(TILE)/stamps/place: $(TILE)/2_floorplan.def FORCE
 	$(call stamp,$(TILE)/2_floorplan.def $(TILE_FLOORPLAN_INPUTS) $(TILE_PLACE_INPUTS))
@@ -128,7 +128,7 @@ $(TILE)/4_cts.def: $(TILE)/stamps/cts
 
 # Global route
 TILE_ROUTE_INPUTS := flow/attn_tile/route_layers.tcl flow/post_global_route.tcl flow/report_stage.tcl \
-    flow/fill_cells.tcl flow/post_route.tcl
+    flow/fill_cells.tcl flow/post_route.tcl flow/net_wires.tcl
 
 $(TILE)/stamps/grt: $(TILE)/4_cts.def FORCE
 	$(call stamp,$(TILE)/4_cts.def $(TILE_FLOORPLAN_INPUTS) $(TILE_CTS_INPUTS) $(TILE_ROUTE_INPUTS))

@@ -1,20 +1,6 @@
 # Timing repair on the routed layout
 
-proc net_pins {block} {
-    # Map each signal net to its pins with their cells' masters and places
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
+source [file join [file dirname [info script]] net_wires.tcl]
 
 # Take the fillers out to make room for repair cells
 remove_fillers
@@ -38,13 +24,7 @@ detailed_placement
 
 # Take the wires off every net whose pins changed or moved
 # The router then routes these nets again from the updated guides and keeps the rest.
-set changed 0
-dict for {name pins} [net_pins $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-}
+set changed [unroute_changed_nets $block $before]
 puts "post route: $changed nets to route again"
 global_route -end_incremental
 

@@ -1,20 +1,6 @@
 # attn_top repair on the routed database
 
-proc net_pins {block} {
-    # Map each signal net to its pins with their cells' masters and places
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
+source [file join [file dirname [info script]] .. net_wires.tcl]
 
 # Read the final database and its constraints
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -93,13 +79,7 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
 # Take the wires off every net whose pins changed or moved
-set changed_nets 0
-dict for {name pins} [net_pins $block] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed_nets
-}
+set changed_nets [unroute_changed_nets $block $pins_before]
 puts "eco: $changed_nets nets to route again"
 global_route -end_incremental
 

@@ -75,7 +75,7 @@ top-sources: $(TOP)/2_floorplan.def
 
 # Placement and scan stitch
 # The picture colours the AHB slave, the feeders and the beat distribution.
-TOP_PLACE_INPUTS := flow/attn_top/scan_stitch.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl
+TOP_PLACE_INPUTS := flow/attn_top/scan_stitch.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl
 TOP_PICTURE_GROUPS := {u_ahb_regs.*} {u_feeder.*} {u_beat_dist.*}
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.def FORCE
@@ -110,7 +110,7 @@ $(TOP)/4_cts.def: $(TOP)/stamps/cts
 	python3 scripts/vt_share.py $@ | tee $(TOP)/4_cts_vt.rpt
 
 # Global route
-TOP_ROUTE_INPUTS := flow/attn_top/post_global_route.tcl tools/route_repair.tcl flow/fill_cells.tcl flow/post_route.tcl
+TOP_ROUTE_INPUTS := flow/attn_top/post_global_route.tcl tools/route_repair.tcl flow/fill_cells.tcl flow/post_route.tcl flow/net_wires.tcl
 
 $(TOP)/stamps/grt: $(TOP)/4_cts.def FORCE
 	$(call stamp,$(TOP)/4_cts.def $(TOP_FLOORPLAN_INPUTS) $(TOP_CTS_INPUTS) $(TOP_ROUTE_INPUTS))
@@ -155,7 +155,7 @@ $(TOP)/6_final.gds: $(TOP)/stamps/final
 # Repair on the routed top
 # The repair reads the final database with its extracted wires, and the flow's final report and GDS
 # merge then run on the result as a variant of their own.
-TOP_ECO_INPUTS := flow/attn_top/eco.tcl
+TOP_ECO_INPUTS := flow/attn_top/eco.tcl flow/net_wires.tcl
 TOP_ECO_RESULTS := $(TOP)/results/asap7/attn_top/eco
 TOP_ECO_REPORTS := $(TOP)/reports/asap7/attn_top/eco
 

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+source [file join [file dirname [info script]] .. scan_chain.tcl]
 
 proc clock_root {iterm} {
     # Follow a clock pin back through buffers, inverters and clock gates to its port
@@ -109,38 +110,7 @@ foreach {root chains} $::env(SCAN_CHAINS) {
             incr moved
         }
 
-        # Connect scan_in, then each flop's QN to the next SI
-        set port [$block findBTerm "scan_in\[$chain\]"]
-        set net [$port getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $port connect $net
-        }
-        set length 0.0
-        set previous {}
-        foreach flop $path {
-            lassign $flop x y inst
-            [$inst findITerm SI] connect $net
-            if {$previous ne ""} {
-                set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
-            }
-            set previous $flop
-            set qn [$inst findITerm QN]
-            set net [$qn getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
-                $qn connect $net
-            }
-        }
-
-        # Drive scan_out from the last flop through a buffer
-        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-        [$block findBTerm "scan_out\[$chain\]"] connect $port_net
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-        $buffer setLocation [expr {int([lindex $previous 0] * $dbu)}] [expr {int([lindex $previous 1] * $dbu)}]
-        $buffer setPlacementStatus PLACED
+        set length [connect_scan_chain $block $db $dbu $chain $path]
         puts [format "scan stitch: chain %d on %s, %d flops, %.0f um of scan wire, ends on %s" \
             $chain $root [llength $path] $length [[lindex $path end 2] getName]]
     }
