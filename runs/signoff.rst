@@ -25,11 +25,16 @@ when the top run looked for it. The same run also counted the tiles without
 their own power (94.3 mW in place of 297.7 mW). The fix is the order that the
 ``signoff`` make target already keeps: the tile first, then the top.
 
-Second top run
---------------
+Second top run and the runs of record
+-------------------------------------
 
 The top was run again at commit c373e86 once the tile had passed, on the same
-layouts. Both levels now pass.
+layouts, and passed. The scan-chain and unrouting code of the flow was then
+shared between the levels (commit e205d20). The rebuilt placed and final DEFs
+of both levels were byte-identical to the signed-off ones. The GDS files were
+not byte-identical, and the cause was not looked into, so the tile and then
+the top were run again in order at e205d20. They gave the same figures as
+before. These are the runs of record.
 
 .. code-block:: text
 
