@@ -189,3 +189,4 @@ clean-tile:
 include flow/attn_top/rules.mk
 include checks.mk
 include handoff.mk
+include tools/unit_size.mk

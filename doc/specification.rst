@@ -375,37 +375,132 @@ never mix clock domains and never end on a synchronizer's first stage.
 Size
 ----
 
-The first synthesis of each level, with every register kept under its own
-name and before the scan swap, gave these counts. They replace the planning
-estimates of 38,000 cells a tile and 25,000 for the top's own logic.
+The statement of work (*Statement of Work: Bagnolite-ATTN*, Scope) estimates
+about 38,000 cells for each tile, 25,000 for the top's own logic and 330,000
+for the core as placed. These figures stay estimates. The specification's cell
+limits are twice the estimates (76,000 and 50,000), because the synthesis
+settings alone can move a count by about half. Sign-off holds each level's
+synthesized netlist to its limit, which it reads as the setting ``cells``. The
+measured counts below are the specification's own figures.
 
-=============================  ===========  ===========  ==================
-Level                          Cells        Flip-flops   Cell area (um2)
-=============================  ===========  ===========  ==================
-``attn_tile``                  32,062       6,503        4,662 (5,136 with scan flops)
-``attn_top``, own logic        about 12,800 5,530        2,084
-=============================  ===========  ===========  ==================
+=========================  ==========  ===========  ============  =========
+Level                      Estimate    Cell limit   Synthesized   Placed
+=========================  ==========  ===========  ============  =========
+``attn_tile``              38,000      76,000       32,062        34,692
+``attn_top``, own logic    25,000      50,000       13,499        27,169
+Eight tiles and the top    330,000                  269,995       304,705
+=========================  ==========  ===========  ============  =========
+
+Synthesized counts are the standard cells of each level's netlist of record,
+with every register kept under its own name and before the scan swap. The top's
+count leaves out the eight tiles and the ten SRAMs. Placed counts are the logic
+cells of the final layouts, without taps, fillers and decaps. With 16 elements
+per row, the top of the accepted range, the core holds 8 x 34,692 + 27,169 =
+304,705 placed cells against the estimate of about 330,000. The top doubles in
+layout because 13,676 of its placed cells are buffers, against 5 after
+synthesis.
+
+Units
+~~~~~
+
+``make unit-size`` synthesizes each level again with its modules kept and
+writes the size of every unit and every instance to
+``build/unit_size/units.rst``. Logic is still optimised across the module
+borders, so the cells are exactly those of the netlist of record, each counted
+in the unit that it came from, and the units add up to the level totals. Areas
+are those of synthesis, before the scan swap.
+
+=========================  =========  ==============  ========  ==========  ==========
+Tile unit                  Instances  Cells each      Cells     Flip-flops  Area (um2)
+=========================  =========  ==============  ========  ==========  ==========
+``attn_pe``                16         1,434 to 1,501  23,581    3,729       3,340.6
+``attn_skew_triangle``     2          1,800, 1,920    3,720     1,920       638.7
+``attn_weight_unit``       1          2,612           2,612     414         363.7
+``attn_clock_gate``        2          2               4         0           0.7
+ports and result select    1          2,145           2,145     440         318.5
+``attn_tile``                                         32,062    6,503       4,662.1
+=========================  =========  ==============  ========  ==========  ==========
+
+An element holds 234 flip-flops: its four query bytes, its four 32-bit
+accumulators, the two 16-bit products, the 20-bit partial sum and the words
+that pass along the chain. Element 0 has 221, because nothing reads its weight
+and shift outputs, and element 15 has 232, because the weight unit reads only
+two of its beat select bits. The key skew triangle has 1,800 cells and the
+value skew triangle 1,920, with 960 flip-flops each.
+
+=========================  =========  ==========  ========  ==========  ==========
+Top unit                   Instances  Cells each  Cells     Flip-flops  Area (um2)
+=========================  =========  ==========  ========  ==========  ==========
+``attn_beat_dist``         1          5,867       5,867     2,507       949.2
+``attn_drain``             1          2,397       2,397     825         428.8
+``attn_stream_in``         1          1,949       1,949     834         350.0
+``attn_feeder``            1          1,385       1,385     1,164       360.6
+``attn_job_ctrl``          1          233         233       75          36.9
+``attn_ahb_regs``          1          229         229       75          37.0
+``attn_clock_region``      10         14 to 16    157       60          25.5
+``attn_sram_256x128``      10         10          100       0           11.5
+``attn_reset``             1          10          10        7           2.2
+between the units          1          1,172       1,172     0           64.9
+``attn_top``                                      13,499    5,547       2,266.7
+=========================  =========  ==========  ========  ==========  ==========
+
+The clock gate and synchronizer wrappers are counted in the units that hold
+them, and again here.
+
+=====================  =============  =========  ==========  =====  ==========  ==========
+Wrapper                Level          Instances  Cells each  Cells  Flip-flops  Area (um2)
+=====================  =============  =========  ==========  =====  ==========  ==========
+``attn_clock_gate``    ``attn_tile``  75         2           150    0           26.3
+``attn_clock_gate``    ``attn_top``   22         2 to 4      62     0           9.0
+``attn_sync``          ``attn_top``   4          4           16     8           3.0
+=====================  =============  =========  ==========  =====  ==========  ==========
+
+In the tile, two clock gates belong to the tile itself, four to each element
+and nine to the weight unit. In the top, ten belong to the clock regions, eight
+to the feeder, three to the drain and one to the input. Three synchronizers
+belong to the AHB slave and one to the job control. Each clock gate wrapper
+holds the kit's gate and the last gates of its enable.
+
+Most cells at both levels are flip-flops and inverters. The flip-flops that
+synthesis may use have only an inverted output, and every register keeps its
+own polarity, so most registers are followed by an inverter. Some units are
+smaller than their job suggests:
+
+* The key, value and result buffers are the ten SRAM macros (1,375.9 um2
+  each), so each SRAM wrapper holds only the 10 cells that give a read
+  priority over a write.
+* The feeder is mostly the 1,024 flip-flops that capture the read words of the
+  four key and four value SRAMs. The 640 cells that select each beat from them
+  are counted in the distribution, where synthesis merged them with its first
+  stage.
+* The distribution and the skew triangles are registers with no logic between
+  them.
+* The AHB slave holds only SCALE, LENGTH, the start handshake and the read
+  data (75 flip-flops), and STATUS is read from its synchronizers.
+* The top has no logic of its own. Its row holds the inverters and selects that
+  synthesis leaves on the nets between units.
 
 The tile holds more flip-flops than the plan's 5,800 because the products of
 both chains are registered, the partial sums are 20 bits wide and the value
-word passes between elements. The top holds fewer cells than planned because
-its buffers are SRAMs and its distribution is registers without logic between
-them. Eight tiles and the top together come to about 270,000 cells before
-placement.
+word passes between elements.
 
 Outline
 -------
 
-The starting utilizations fix the outline of each level. The derivation is in
-the floorplan document.
+The starting utilizations fix the outline of each level, as derived in the
+floorplan document (*Floorplan*, Sizes). Sign-off holds the die area of each
+level to a goal, an upper bound that is the derived area rounded up, so a die
+one row taller fails it.
 
-==============  ======================  ===========  ==============  ===========
-Level           Starting utilization    Width (um)   Height (um)     Area (um2)
-==============  ======================  ===========  ==============  ===========
-``attn_tile``   68% of the scan netlist 113.616      70.000          7,953
-``attn_top``    62% of the spine        314.658      310.230         97,616
-==============  ======================  ===========  ==============  ===========
+==============  ===========================================  ===================  ==========  ==========
+Level           Derivation                                   Outline (um)         Area (um2)  Goal (um2)
+==============  ===========================================  ===================  ==========  ==========
+``attn_tile``   68% of the scan netlist (5,136 um2), 70 um   113.616 x 70.000     7,953.12    7,960
+                tall with four rows of margin on every side
+``attn_top``    two columns of four tiles, and a spine       314.658 x 310.230    97,616.35   97,700
+                at 62%, 87.426 um wide
+==============  ===========================================  ===================  ==========  ==========
 
-The tiles stand in two columns of four with 10.064 um channels, and the spine
-between them is 87.426 um wide. The top's outline has an aspect ratio of
-1.014.
+The areas are those of the routed layouts. The tiles stand in two columns of
+four with 10.064 um channels, and the spine lies between them. The top's
+outline has an aspect ratio of 1.014.
