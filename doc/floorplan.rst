@@ -10,6 +10,23 @@ columns, with strips of standard cells beside their pin edges. The two slots at
 the centre of the grid are left empty for the feeders and the central
 distribution stage, so that every tile is about equally far from them.
 
+.. figure:: images/attn_top_floorplan.png
+   :alt: Floorplan of attn_top with its tiles, SRAMs, strips, regions and pin groups
+
+   The floorplan of ``attn_top`` as built. Each SRAM is labelled with its role
+   and its wrapper, which holds the macro as ``u_macro``. The number of a key or
+   value SRAM is the ping-pong half of its store, and A and B are the two SRAMs
+   of that half, which hold the low and high 128 bits of each input word. The
+   two result SRAMs take alternate jobs. Dark bars mark the pin edges of the
+   tiles and SRAMs, and hatched grey the strips of standard cells. The red boxes
+   are the region of the AHB slave and the small regions that keep each tile's
+   clock gate beside its clock pin. The ticks outside the die are the pins of
+   each group, with ``scan_en`` among the scan pins.
+
+``make top-floorplan-picture`` draws this picture from the floorplan and final
+DEF files of the top, and ``make pictures`` draws it together with the tile's
+picture below. Run the target again whenever the layout changes.
+
 The flow builds this floorplan from ``flow/attn_top/``. ``floorplan.tcl`` sizes
 the die, ``macro_place.tcl`` places the tiles and SRAMs and trims the rows,
 ``pins.tcl`` constrains the pins and ``pdn.tcl`` draws the power grid. Each
@@ -317,6 +334,18 @@ beside the value and result pins, and the fence is released after global
 placement, so that repair and clock tree cells are free. The elements are not
 fenced. The placer keeps the chain in rough order, with element 0 in the upper
 half toward the key pins and element 15 beside the weight unit.
+
+.. figure:: images/attn_tile_floorplan.png
+   :alt: Floorplan of attn_tile with the weight unit fence and its pin groups
+
+   The floorplan of ``attn_tile`` in the orientation of the west column. The
+   hatched box is the fence of the weight unit (region ``weight_unit``, cells of
+   ``u_weight``) as the floorplan sets it. The ticks beside the east edge are
+   the pins of each group where the final layout places them, with ``scan_en``
+   among the scan pins.
+
+``make tile-floorplan-picture`` draws this picture from the tile's floorplan
+and final DEF files.
 
 The plan laid the chain as a serpentine of four rows of four elements with
 each element's registers fenced. That floorplan overflowed global routing by

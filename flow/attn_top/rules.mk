@@ -176,3 +176,20 @@ $(TOP)/7_eco.gds: $(TOP)/stamps/eco
 
 clean-top:
 	rm -rf $(TOP)
+
+# Labelled floorplan pictures of both levels for the documents
+# The pictures are kept in doc/images and drawn only on request from the DEF files already built, so
+# these targets never start the flow. Regions come from the floorplan DEF, because the tile releases its
+# fence after global placement.
+FLOORPLAN_PICTURE := flow/floorplan_picture.py
+
+.PHONY: pictures top-floorplan-picture tile-floorplan-picture
+pictures: top-floorplan-picture tile-floorplan-picture
+
+top-floorplan-picture:
+	python3 $(FLOORPLAN_PICTURE) --floorplan $(TOP)/2_floorplan.def --final $(TOP)/6_final.def \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef --png doc/images/attn_top_floorplan.png
+
+tile-floorplan-picture:
+	python3 $(FLOORPLAN_PICTURE) --floorplan $(TILE)/2_floorplan.def --final $(TILE)/6_final.def \
+	    --png doc/images/attn_tile_floorplan.png
