@@ -148,11 +148,14 @@ $(TILE)/5_route.def: $(TILE)/5_1_grt.def
 	cp $(TILE_REPORTS)/5_route_drc.rpt $(TILE)/
 
 # Final database, extraction and GDS
+# The stream writer stamps each structure with the time of writing. Those dates are cleared, so
+# that a rebuild of the same database gives the same bytes.
 $(TILE)/6_final.gds: $(TILE)/5_route.def
 	@echo "tile: final"
 	$(TILE_ORFS) do-finish do-gds
 	cp $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE)/
 	cp $(TILE_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stream.py clear-dates $@
 	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(TILE)/6_final_vt.rpt
 	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$(TILE)/6_final.png \
 	    $(PICTURE_CMD) flow/attn_tile/routed_picture.tcl > $(TILE)/6_final.png.log 2>&1

@@ -134,7 +134,8 @@ $(TOP)/5_route.def: $(TOP)/stamps/route
 	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP)/
 
 # Final database, extraction and GDS
-# The tile's routed GDS is merged as its macro, so a new tile layout makes a new top GDS.
+# The tile's routed GDS is merged as its macro, so a new tile layout makes a new top GDS. The
+# stream's dates are cleared as in the tile's.
 TOP_FINAL_INPUTS := flow/attn_top/pre_final_report.tcl flow/attn_top/post_final_report.tcl \
     flow/attn_top/report_stage.tcl flow/attn_top/routed_picture.tcl $(TILE)/6_final.gds
 
@@ -148,6 +149,7 @@ $(TOP)/6_final.gds: $(TOP)/stamps/final
 	cp $(TOP_REPORTS)/6_final_figures.rpt $(TOP_REPORTS)/6_final_setup_paths.rpt $(TOP_REPORTS)/6_final_hold_paths.rpt \
 	    $(TOP_REPORTS)/6_final_clock_tree.rpt $(TOP)/
 	cp $(TOP_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stream.py clear-dates $@
 	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(TOP)/6_final_vt.rpt
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$(TOP)/6_final.png \
 	    $(PICTURE_CMD) flow/attn_top/routed_picture.tcl > $(TOP)/6_final.png.log 2>&1
@@ -173,6 +175,7 @@ $(TOP)/7_eco.gds: $(TOP)/stamps/eco
 	cp $(TOP_ECO_REPORTS)/6_final_setup_paths.rpt $(TOP)/7_eco_setup_paths.rpt
 	cp $(TOP_ECO_REPORTS)/6_final_hold_paths.rpt $(TOP)/7_eco_hold_paths.rpt
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stream.py clear-dates $@
 
 clean-top:
 	rm -rf $(TOP)
