@@ -85,3 +85,16 @@ model-check-selftest:
 	    { echo "model-check-selftest: FAIL, it failed for another reason"; exit 1; }; \
 	echo "model-check-selftest: failed as expected at s_axis_tdata[17]"
 
+# Tile drop by part of the grid
+# The cells draw the power that sign-off gave them for the workload, so sign-off runs first.
+DROP_SPLIT := $(BUILD)/drop_split/tile
+DROP_POWER ?= $(BUILD)/signoff/attn_tile/power/instances.tsv
+
+.PHONY: tile-drop-split
+tile-drop-split: $(TILE)/6_final.gds
+	@mkdir -p $(DROP_SPLIT)
+	DROP_LEFS="$(CELL_LEFS)" DROP_LIBS="$(call tile_view_libs,TT)" DROP_DEF=$(TILE)/6_final.def \
+	DROP_RC=$(PLATFORM_DIR)/setRC.tcl DROP_POWER=$(DROP_POWER) DROP_VOLTS=0.7 DROP_OUT=$(DROP_SPLIT) \
+	    $(PNR_CMD) -threads $(PNR_THREADS) scripts/drop_split.tcl > $(DROP_SPLIT)/drop_split.log 2>&1 || \
+	    { tail -5 $(DROP_SPLIT)/drop_split.log; exit 1; }
+	grep "^drop_split: [a-z]* *V" $(DROP_SPLIT)/drop_split.log | tee $(DROP_SPLIT)/drop_split.rpt

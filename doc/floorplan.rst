@@ -347,6 +347,40 @@ half toward the key pins and element 15 beside the weight unit.
 ``make tile-floorplan-picture`` draws this picture from the tile's floorplan
 and final DEF files.
 
+Tile grid and drop
+~~~~~~~~~~~~~~~~~~
+
+The tile's grid is the M1 and M2 rails of every row, M2-to-M5 via stacks where
+the rails cross the M5 straps, and M5 and M6 straps with a VDD and VSS pair
+every 5.4 um. The M6 straps are the tile's supply pins, on which the top's M7
+straps land. Sign-off of the routed tile, with the workload's power on every
+cell and the M6 pins as ideal sources, reads a worst drop of 0.39% on VDD and
+0.46% on VSS, against the tile's share of 0.5%. That leaves 0.04 points (0.25
+mV) of margin. The worst cells are a cluster of large repair inverters and a
+clock leaf buffer near (30.8, 57.2) um.
+
+``make tile-drop-split`` solves the grid again with the same cell powers and
+with each part made ideal in turn. Its own solve reads 0.47% and 0.54% at the
+same cells, more than sign-off's. The cause of that difference was not traced,
+so only its shares below are used.
+
+==============================  ======================  =====================
+Part made ideal                 Worst drop, VDD         Worst drop, VSS
+==============================  ======================  =====================
+none                            3.27 mV (0.467%)        3.80 mV (0.542%)
+M1 and M2 rails                 1.07 mV (0.153%)        1.13 mV (0.162%)
+M2-to-M5 via stacks             2.45 mV (0.350%)        2.79 mV (0.398%)
+M5 and M6 straps                2.66 mV (0.379%)        3.12 mV (0.446%)
+==============================  ======================  =====================
+
+About two thirds of the worst drop lies on the M1 and M2 rails, which carry a
+row's current up to 2.7 um to the nearest stack, a quarter in the stacks and a
+fifth in the straps. The straps themselves are not the weak part. If the share
+is ever at risk, halve the M5 pitch to 2.7 um, as in the spine. That halves
+the length of rail that feeds each stack and the current of each stack, which
+would take the rails' part to about a quarter and the stacks' to about a half,
+for a worst drop near 0.3% at twice the M5 tracks that the grid takes now.
+
 The plan laid the chain as a serpentine of four rows of four elements with
 each element's registers fenced. That floorplan overflowed global routing by
 33,381 tracks: the result select gathers 128 bits from every element at the

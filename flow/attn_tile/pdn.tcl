@@ -14,8 +14,10 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Strap the rails on M5 and M6
-# A pair every 5.4 um (20 rows) keeps the drop from the M6 pins to any cell near 0.1% of the
-# supply, a fifth of the tile's 0.5% share, and takes about a tenth of the M5 and M6 tracks.
+# A pair every 5.4 um (20 rows) takes about a tenth of the M5 and M6 tracks. Sign-off reads a
+# worst drop of 0.46% against the tile's 0.5% share, and most of it lies on the M1 and M2 rails,
+# which carry a row's current up to 2.7 um to the nearest M2-to-M5 stack. Halving the M5 pitch is
+# the remedy if the share is ever at risk.
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
