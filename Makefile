@@ -175,17 +175,30 @@ define tile_view
 	VIEW_ODB=$(TILE_RESULTS)/$(TILE_VIEWS_SOURCE).odb VIEW_SDC=constraints/attn_tile.flow.sdc \
 	VIEW_DIR=$(TILE_VIEWS) VIEW_DESIGN=attn_tile PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEW_EXTRACT=$(if $(filter 5_route 6_final,$(TILE_VIEWS_SOURCE)),1,0) \
-	    $(PNR_CMD) flow/write_views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
+	    $(PNR_CMD) -threads $(PNR_THREADS) flow/write_views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || \
+	    { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
 endef
 
-tile-views: $(TILE_VIEWS_AFTER) flow/write_views.tcl flow/wire_rc.tcl
+# The views are written again when the source stage's database, the scripts or the constraints
+# change, or when one of them is missing.
+TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS)/,attn_tile.lef $(foreach corner,slow typical fast,attn_tile_$(corner).lib \
+    $(if $(filter 5_route 6_final,$(TILE_VIEWS_SOURCE)),attn_tile_$(corner).spef)))
+TILE_VIEW_INPUTS = $(TILE_RESULTS)/$(TILE_VIEWS_SOURCE).odb flow/write_views.tcl flow/wire_rc.tcl \
+    constraints/attn_tile.flow.sdc tools/tools.mk
+
+$(TILE)/stamps/views: $(TILE_VIEWS_AFTER) FORCE
+	$(call stamp,$(TILE_VIEW_INPUTS),$(TILE_VIEWS) $(TILE_VIEWS_SOURCE) $(foreach corner,SS TT FF,$(call tile_view_libs,$(corner))))
+
+$(TILE_VIEWS)/source_stage: $(TILE)/stamps/views $(if $(filter-out $(wildcard $(TILE_VIEW_FILES)),$(TILE_VIEW_FILES)),FORCE)
 	@echo "tile: views from $(TILE_VIEWS_SOURCE)"
 	@mkdir -p $(TILE_VIEWS)
 	$(call tile_view,slow,SS,1)
 	$(call tile_view,typical,TT,0)
 	$(call tile_view,fast,FF,0)
-	echo "$(TILE_VIEWS_SOURCE)" > $(TILE_VIEWS)/source_stage
+	echo "$(TILE_VIEWS_SOURCE)" > $@
 	grep -h "^views" $(TILE_VIEWS)/slow.log $(TILE_VIEWS)/typical.log $(TILE_VIEWS)/fast.log
+
+tile-views: $(TILE_VIEWS)/source_stage
 
 clean-tile:
 	rm -rf $(TILE)

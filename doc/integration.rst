@@ -8,23 +8,92 @@ die. This page gives what you need to place, connect, time and power it.
 Views
 -----
 
-``make views`` writes the hand-off views of both levels to ``build/handoff/``.
-Only ``attn_top``'s are needed on the die; the tile's are for flat analysis.
+``make views`` writes the hand-off views of both levels to ``build/handoff/``,
+with a manifest. Only ``attn_top``'s are needed on the die; the tile's are for
+flat analysis.
 
-===============================  ==================================================
-File                             Contents
-===============================  ==================================================
-``attn_top/6_final.gds``         layout, with the tile's layout merged
-``attn_top/attn_top.lef``        abstract: outline, pins, obstructions to M7
-``attn_top/attn_top_*.lib``      timing model for the slow, typical and fast corner
-``attn_top/6_final.v``           netlist with scan, the tiles as instances
-``attn_top/attn_top_*.spef``     extracted parasitics for each corner
-``attn_top/attn_top.*.sdc``      constraints for the ``func`` and ``shift`` modes
-===============================  ==================================================
+=====================================  ==================================================
+File                                   Contents
+=====================================  ==================================================
+``attn_top/6_final.gds``               layout, with the tile's layout merged
+``attn_top/attn_top.lef``              abstract: outline, pins, obstructions to M7
+``attn_top/attn_top_CORNER.lib``       timing model for the slow, typical and fast corner
+``attn_top/6_final.v``                 netlist with scan, the tiles as instances
+``attn_top/attn_top_CORNER.spef``      extracted parasitics, the same at every corner
+``attn_top/attn_top.MODE.CORNER.sdc``  constraints for ``func`` and ``shift`` at each corner
+``MANIFEST``                           SHA-256, size in bytes and path of every file
+=====================================  ==================================================
 
 Each timing model is written in a session with only that corner loaded, from
 the layout constraints, which set no driving cell. The SRAM has only a typical
 view, so paths through it carry an extra 5% of derate in the models.
+
+The constraints are written by ``make views`` from the sign-off constraints of
+each mode, and they read on their own. They hold the clocks, uncertainties,
+case analysis, driving cells and loads, derates and exceptions, each exception
+with its reason. The port budgets count from the mean arrival of each clock at
+its registers and are given against the register nearest that mean. That
+register differs by corner, so each corner has its own file, with the port
+delays given by ``-reference_pin`` against that corner's register. A comment
+above them gives the clock's mean insertion delay at all three corners (459.2,
+334.1 and 264.0 ps for ``clk`` at the top). Read the file of the corner that
+you time. The files set propagated clocks.
+
+In ``shift`` the kit's clock gates pass no rising edge in OpenSTA while
+``scan_en`` is held at 1, so time that mode with the open gate's CLK to GCLK
+arc unconditional. ``scripts/icg_liberty.py`` writes such a copy of a
+sequential library. The SPEF is extracted with the platform's via resistances,
+as sign-off extracts it, and the typical and fast files are copies of the slow
+one, because the kit has one set of extraction rules.
+
+``make handoff-check`` times every level, mode and corner from the hand-off
+files alone and holds each port group's worst setup and hold slack to within
+1 ps of sign-off's. ``runs/handoff_sdc.rst`` gives the figures. To confirm a
+copy of the views, run ``awk '!/^#/ {print $1 "  " $3}' MANIFEST | sha256sum -c``
+in the folder. A view is written again only when the content of what it is
+made from changes, so ``make views`` after a finished build rewrites nothing.
+
+Timing models
+-------------
+
+``make model-check`` times every port of the top's models against the
+extracted layout at each corner, with the ``func`` port delays, a
+``BUFx4_ASAP7_75t_R`` driver on every data input and the same 5% derates on
+both sides. The clock-to-output arcs agree within 0.8 ps. At the inputs the
+models are pessimistic for setup, by up to 16.1 ps, and optimistic for hold,
+by up to 13.0 ps at the slow corner, 10.5 ps at the typical corner and 8.2 ps
+at the fast corner, worst at ``scan_in[25]``. The stream, AHB and scan inputs
+are affected, and ``rst_n`` is not.
+
+=======  ==================  =================  ==================
+Corner   Setup (model less   Hold (model less   Outputs
+         layout)             layout)
+=======  ==================  =================  ==================
+slow     -16.1 ps            +13.0 ps           within 0.8 ps
+typical  -11.7 ps            +10.5 ps           within 0.6 ps
+fast     -9.1 ps             +8.2 ps            within 0.4 ps
+=======  ==================  =================  ==================
+
+The first cell behind a stream input stands about 100 um from its pin, and
+behind an AHB input about 120 um, because the AHB pins face the middle channel,
+which holds no cells. A Liberty model shows that wire only as a lumped pin
+capacitance, so your driver's delay comes out too long in the model. Add the
+hold difference of the corner to the models' input hold checks, or time input
+hold on the hand-off netlist and SPEF. A weaker driver or a slower edge makes
+the error larger. The check is listed as open, and ``runs/timing_models.rst``
+gives every port group.
+
+Time the die with the same 5% derates on the model as on your own cells. The
+model's input checks already carry the block's derate, and its output arcs do
+not.
+
+The tile's models, with which the top was placed, routed and signed off, are
+checked in context by the flat timing (``make flat-timing``). It times the top
+with all eight tiles linked as their final netlists with extracted parasitics,
+in both modes at the slow and the fast corner. On the layouts of commit
+e205d20 it gave, in ``func``, setup slack of +8.6 ps at the slow corner and
+hold slack of +8.6 ps at the fast corner, and in ``shift`` setup slack of
++497.7 ps at the slow corner and +626.8 ps at the fast corner.
 
 Outline and pins
 ----------------
@@ -47,7 +116,7 @@ Clocks and resets
 Both resets are synchronous to their own clock and may be as short as one
 cycle. Either reset alone is safe: the interface specification gives what each
 does to traffic in flight. The core's clock tree is balanced inside the macro,
-with a mean insertion delay of about 0.41 ns at the slow corner. The port
+with a mean insertion delay of 459.2 ps at the slow corner. The port
 budgets count from that mean arrival.
 
 =================================  ==========================================
