@@ -26,4 +26,15 @@ expect fail python3 scripts/check_flow.py --level bad --setup $cases/flow_negati
     --hold $cases/flow_negative.rpt:hold_wns_ps --drc $cases/flow_drc.rpt
 expect fail python3 scripts/check_flow.py --level bad --setup $cases/flow_negative.rpt:missing_key \
     --hold $cases/flow_negative.rpt:hold_wns_ps --drc $cases/flow_drc.rpt
+expect fail python3 scripts/gds_stream.py compare $cases/gds_box.gds $cases/gds_box_dated.gds
+expect fail python3 scripts/gds_stream.py compare $cases/gds_box.gds $cases/gds_box_moved.gds
+expect pass python3 scripts/gds_stream.py compare $cases/gds_box.gds $cases/gds_box.gds
+scratch=$(mktemp -d)
+cp $cases/gds_box.gds $cases/gds_box_dated.gds $scratch/
+python3 scripts/gds_stream.py clear-dates $scratch/gds_box.gds >/dev/null
+python3 scripts/gds_stream.py clear-dates $scratch/gds_box_dated.gds >/dev/null
+expect pass python3 scripts/gds_stream.py compare $scratch/gds_box.gds $scratch/gds_box_dated.gds
+expect fail python3 scripts/gds_stream.py compare $scratch/gds_box.gds $cases/gds_box_moved.gds
+rm -rf $scratch
+expect fail python3 scripts/unit_size.py --out /dev/null --level attn_tile $cases/missing $cases/missing.rpt
 exit $status
