@@ -21,6 +21,7 @@ clock tree and repair               e5ac6f5  clock tree    +14.2     0         +
 serpentine fences, global route     e5ac6f5  global route  +11.6     0         +5.5       33,381    --   --
 weight-unit fence only              e5ac6f5  global route  +8.9      0         +7.4       2         --   5,398, 34,566
 routed, post-route hold repair      e5ac6f5  final         +8.6      0         +9.1       2         0    5,402, 34,692
+release 1.0, clean checkout         58ad768  final         +8.6      0         +9.1       2         0    5,402, 34,692
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -41,6 +42,7 @@ routed and extracted                  a2ed69f  final         +9.5      0        
 slew repair on the global routes      a8bc0cd  final         +12.6     0         +7.7       138       0    3,657, 24,571
 M8 and M9 straps twice as dense       6fc376a  final         +26.6     0         +8.8       44        0    --, 23,925
 input port registers without gates    dc35f82  final         +65.1     0         +8.6       51        0    3,972, 27,169
+release 1.0, clean checkout           58ad768  final         +65.1     0         +8.6       51        0    3,972, 27,169
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs

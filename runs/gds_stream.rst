@@ -49,3 +49,19 @@ A copy with one coordinate bit changed failed as it should:
 The top merges the tile's stream as its macro, so its dates are cleared in the
 same way, and a new tile stream gives a new top stream only when a shape of the
 tile changes.
+
+Rebuild
+-------
+
+The release build ran ``make signoff`` from a clean checkout of commit 58ad768
+with an empty build folder and the thread counts pinned at 4. Its final DEFs are byte-identical to those
+of the build of commit e205d20. The streams of that earlier build, with their
+dates cleared by the same script, are byte-identical to the new ones at both
+levels, so the earlier difference was the dates alone there too:
+
+=============  ==============  ==================================================================
+Level          Date records    SHA-256 of both streams
+=============  ==============  ==================================================================
+``attn_tile``  235             ``f712f86b123990ec764eb8bbcf053cb453da0d610ef82cb5c65d4f070666a5fc``
+``attn_top``   273             ``0b5e00db552409f81eca875d56bb7e1eeeec7e528751641638f8d4fc07bf4a1b``
+=============  ==============  ==================================================================
