@@ -20,4 +20,15 @@ foreach {line layer kohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 write_spef $::env(HANDOFF_SPEF)
+
+# Clear the header's date
+# The writer stamps the time of writing, so without this a rebuild of the same layout gives
+# other bytes and the manifest's checksum changes.
+set handle [open $::env(HANDOFF_SPEF)]
+set text [read $handle]
+close $handle
+if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} { error "handoff_spef: no *DATE line" }
+set handle [open $::env(HANDOFF_SPEF) w]
+puts -nonewline $handle $text
+close $handle
 puts "handoff_spef: wrote $::env(HANDOFF_SPEF)"
