@@ -209,8 +209,10 @@ handoff-check-selftest: $(HANDOFF)/attn_tile/attn_tile.func.slow.sdc $(HANDOFF)/
 	echo "handoff-check-selftest: failed as expected at the tile's outputs"
 
 # Whole sign-off of both levels, tile first, then the own checks
-# SIGNOFF_FLAGS passes --record or --release to both runs. The model check is last, because it
-# is an open item and stops make.
+# SIGNOFF_FLAGS passes --record or --release to both runs. The own checks run in a make of their
+# own, because the choice between the routed and the placed top is made when make reads its
+# files, before this make has built anything. The model check is last, because it is an open
+# item and stops make.
 SIGNOFF_FLAGS ?=
 
 signoff-tile: tile-final tile-views
@@ -219,7 +221,9 @@ signoff-tile: tile-final tile-views
 signoff-top: top-final signoff-tile
 	$(SIGNOFF) run signoff/attn_top.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-top views handoff-check own-signoff tile top model-check
+signoff: signoff-top views handoff-check tile top
+	$(MAKE) --no-print-directory own-signoff
+	$(MAKE) --no-print-directory model-check
 
 # Own checks on the final layouts
 FANOUT_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef
