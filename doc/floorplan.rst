@@ -31,8 +31,9 @@ The flow builds this floorplan from ``flow/attn_top/``. ``floorplan.tcl`` sizes
 the die, ``macro_place.tcl`` places the tiles and SRAMs and trims the rows,
 ``pins.tcl`` constrains the pins and ``pdn.tcl`` draws the power grid. Each
 script reads the macro sizes from their LEF files and the netlist's cell area
-from the database, so you never edit a coordinate by hand. A picture of the
-floorplan is written to ``build/attn_top/2_floorplan.png``.
+from the database, so you never edit a coordinate by hand. The flow draws the
+placed and the routed top to ``build/attn_top/3_place.png`` and
+``build/attn_top/6_final.png``.
 
 Sizes
 -----

@@ -101,13 +101,13 @@ Outline and pins
 The macro is 314.658 x 310.230 um. Signals use M1 to M7, and the supply grid
 reaches M8 and M9.
 
-=====================================  ====================================================
-Pins                                   Edge
-=====================================  ====================================================
-``clk``, ``rst_n``, both streams,      south, across the spine, on M5
+======================================  ====================================================
+Pins                                    Edge
+======================================  ====================================================
+``clk``, ``rst_n``, both streams,       south, across the spine, on M5
 ``scan_en``, ``scan_in``, ``scan_out``
-AHB-Lite, ``hclk``, ``hresetn``        west, at the mouth of the middle channel
-=====================================  ====================================================
+AHB-Lite, ``hclk``, ``hresetn``         west, at the mouth of the middle channel
+======================================  ====================================================
 
 Clocks and resets
 -----------------
@@ -139,13 +139,13 @@ through the tiles (tile ``t``, chain ``i`` is chain ``4t + i``), chains 32 to
 both clocks run at 10 ns with ``scan_en`` high. ASAP7's scan flops have only an
 inverted output, so a chain with an odd number of flops inverts its data.
 
-==========  ====================  ==============
-Chains      Clock                 Flops
-==========  ====================  ==============
+==========  =====================  ==============
+Chains      Clock                  Flops
+==========  =====================  ==============
 0 to 31     ``clk``, in the tiles  1,625 or 1,626
-32 to 35    ``clk``               1,368
-36          ``hclk``              75
-==========  ====================  ==============
+32 to 35    ``clk``                1,368
+36          ``hclk``               75
+==========  =====================  ==============
 
 Power
 -----

@@ -45,18 +45,18 @@ keys and values past them (1 <= ``L`` <= 4,096). For each tile, with query
 ``q`` and keys ``k_j`` and values ``v_j`` (j = 0 to L - 1), the tile computes
 the following, exactly as stated, in this order of keys.
 
-=====================  ========================================================================
-Quantity               Definition
-=====================  ========================================================================
-score ``s_j``          ``sum over d of q[d] * k_j[d]``, d = 0 to 63, exact, 22-bit signed
-argument ``x_j``       ``floor(s_j * SCALE / 2^8)``, a signed integer that holds x with 8 fraction bits
-ceiling ``c_j``        ``floor((x_j + 255) / 2^8)``, the integer ceiling of x
-maximum ``m_j``        ``c_0`` for the first key, then ``max(m_(j-1), c_j)``
-shift ``h_j``          0 for the first key, then ``min(m_j - m_(j-1), 31)``
-weight ``w_j``         ``weight(m_j * 2^8 - x_j)``, an unsigned 8-bit fraction (table below)
-row sum ``r_j``        ``(r_(j-1) >> h_j) + w_j``, 32 bits, ``r_(-1)`` = 0
+======================  ==========================================================================================
+Quantity                Definition
+======================  ==========================================================================================
+score ``s_j``           ``sum over d of q[d] * k_j[d]``, d = 0 to 63, exact, 22-bit signed
+argument ``x_j``        ``floor(s_j * SCALE / 2^8)``, a signed integer that holds x with 8 fraction bits
+ceiling ``c_j``         ``floor((x_j + 255) / 2^8)``, the integer ceiling of x
+maximum ``m_j``         ``c_0`` for the first key, then ``max(m_(j-1), c_j)``
+shift ``h_j``           0 for the first key, then ``min(m_j - m_(j-1), 31)``
+weight ``w_j``          ``weight(m_j * 2^8 - x_j)``, an unsigned 8-bit fraction (table below)
+row sum ``r_j``         ``(r_(j-1) >> h_j) + w_j``, 32 bits, ``r_(-1)`` = 0
 accumulator ``a_j[d]``  ``(a_(j-1)[d] >>> h_j) + w_j * v_j[d]``, 32-bit two's complement, ``a_(-1)`` = 0
-=====================  ========================================================================
+======================  ==========================================================================================
 
 Q, K and V bytes are two's-complement INT8. ``SCALE`` is an unsigned 16-bit
 fraction with the value ``SCALE / 2^16``. Division by a power of two is
@@ -130,21 +130,21 @@ Cycle 0 is the cycle in which beat 0 of a key is on the tile's key port. The
 four beats of a key arrive in consecutive cycles. The key port is registered
 once; the beat then moves down the chain one element per cycle.
 
-=================================================  ========================
-Step                                               Cycle
-=================================================  ========================
-key beat ``b`` on the key port                     ``b``
-product of element ``p``, beat ``b``, registered   ``1 + b + p``
-add of element ``p``, beat ``b``                   ``2 + b + p``
-beat sum ``b`` leaves element 15                   ``18 + b``
-last beat sum leaves element 15                    21
-weight and shift leave the weight unit             30 (``T_WEIGHT``)
-value beat ``b`` on the value port                 ``29 + b`` (``T_VALUE`` = 29)
-value port register, joined with the weight        ``30 + b``
-product of element ``p``, value beat ``b``         ``30 + b + (15 - p)``
-accumulator add of element ``p``, value beat ``b``  ``31 + b + (15 - p)``
-last accumulator add (element 0, beat 3)           49
-=================================================  ========================
+===================================================  ========================
+Step                                                 Cycle
+===================================================  ========================
+key beat ``b`` on the key port                       ``b``
+product of element ``p``, beat ``b``, registered     ``1 + b + p``
+add of element ``p``, beat ``b``                     ``2 + b + p``
+beat sum ``b`` leaves element 15                     ``18 + b``
+last beat sum leaves element 15                      21
+weight and shift leave the weight unit               30 (``T_WEIGHT``)
+value beat ``b`` on the value port                   ``29 + b`` (``T_VALUE`` = 29)
+value port register, joined with the weight          ``30 + b``
+product of element ``p``, value beat ``b``           ``30 + b + (15 - p)``
+accumulator add of element ``p``, value beat ``b``   ``31 + b + (15 - p)``
+last accumulator add (element 0, beat 3)             49
+===================================================  ========================
 
 The key-to-weight latency is 30 cycles, within the limit of 32. It is fixed:
 nothing stalls a tile, and a starved feeder sends bubbles with the valid bits
@@ -246,15 +246,15 @@ Every SRAM is single-ported, and at full rate the input brings exactly the 256
 bits a cycle that the feeders read, so the schedule has no slack. With ``W``
 the cycle in which chunk ``c``'s first key transfer is accepted:
 
-=====================================  =====================================
-Event                                  Cycle (full rate)
-=====================================  =====================================
-chunk ``c`` keys written, half ``c mod 2``    ``W`` to ``W + 255`` (plus the write pipeline)
-chunk ``c`` values written                    ``W + 256`` to ``W + 511``
-chunk ``c`` key reads                         ``W + 512 + t`` to ``W + 1023 + t``
-chunk ``c`` value reads                       29 cycles after its key reads
-chunk ``c + 2`` key writes into the same half  from ``W + 1024`` plus the write pipeline
-=====================================  =====================================
+===============================================  =====================================
+Event                                            Cycle (full rate)
+===============================================  =====================================
+chunk ``c`` keys written, half ``c mod 2``       ``W`` to ``W + 255`` (plus the write pipeline)
+chunk ``c`` values written                       ``W + 256`` to ``W + 511``
+chunk ``c`` key reads                            ``W + 512 + t`` to ``W + 1023 + t``
+chunk ``c`` value reads                          29 cycles after its key reads
+chunk ``c + 2`` key writes into the same half    from ``W + 1024`` plus the write pipeline
+===============================================  =====================================
 
 The key reads of a chunk start when its last value transfer has been accepted
 and the previous chunk's key reads have ended, ``t`` cycles later (the trigger
