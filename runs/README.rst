@@ -22,6 +22,7 @@ serpentine fences, global route     e5ac6f5  global route  +11.6     0         +
 weight-unit fence only              e5ac6f5  global route  +8.9      0         +7.4       2         --   5,398, 34,566
 routed, post-route hold repair      e5ac6f5  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.0, clean checkout         58ad768  final         +8.6      0         +9.1       2         0    5,402, 34,692
+release 1.0, second clean checkout  f1681b1  final         +8.6      0         +9.1       2         0    5,402, 34,692
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -43,11 +44,25 @@ slew repair on the global routes      a8bc0cd  final         +12.6     0        
 M8 and M9 straps twice as dense       6fc376a  final         +26.6     0         +8.8       44        0    --, 23,925
 input port registers without gates    dc35f82  final         +65.1     0         +8.6       51        0    3,972, 27,169
 release 1.0, clean checkout           58ad768  final         +65.1     0         +8.6       51        0    3,972, 27,169
+release 1.0, second clean checkout    f1681b1  final         +65.1     0         +8.6       51        0    3,972, 27,169
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
 -------------
 
-The sign-off command's recorded figures are in ``signoff.csv``. The runs of
-the frozen design, both SIGNOFF PASS, and a first top run that failed only
-because it ran alongside the tile's, are described in ``signoff.rst``.
+The sign-off command's recorded figures are in ``signoff.csv``. The sign-off
+runs of release 1.0, with and without the release bars, are described in
+``signoff.rst``, and the two clean-checkout builds of the release, the first
+of which failed in the own checks, in ``release_1.0.rst``.
+
+Other records
+-------------
+
+================================  ======================================================================
+Record                            Run
+================================  ======================================================================
+``gds_stream.rst``                the cause of GDS streams that differed between builds, and the fix
+``handoff_sdc.rst``               the hand-off constraints against sign-off, per level, mode and corner
+``timing_models.rst``             the top's timing models against its extracted layout, an open item
+``attn_tile/04_supply_drop.rst``  where the tile's supply drop is taken
+================================  ======================================================================

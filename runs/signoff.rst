@@ -1,45 +1,45 @@
-Sign-off of the frozen design
-=============================
+Sign-off of release 1.0
+=======================
 
-Both levels were rebuilt from a clean build folder at commit e600c93, whose RTL,
-constraints and flow scripts equal those of the RTL freeze (dc35f82). The rebuild
-gave the same layouts as the runs recorded in the table of runs: the tile's slow
-view read +8.6 ps of setup and the top's final report +65.1 ps, as before, with no
-router violation at either level. The sign-off command then ran every check on
-each level with ``--record``.
+Release 1.0 was built by ``make signoff`` from a clean checkout with an empty
+build folder, twice (``runs/release_1.0.rst``). The first run, at commit
+58ad768 with ``SIGNOFF_FLAGS=--record``, rebuilt both levels from the frozen
+RTL (dc35f82) to GDS with the same placed and final DEFs, byte for byte, as the
+build of commit e205d20, signed off the tile and then the top, and wrote the
+same figures to ``runs/signoff.csv``. Sign-off then ran with ``--release`` on
+those layouts from the main checkout at commit 5014487, whose build inputs
+equal those of 58ad768 and where the locked limits are compared. The second
+clean run, at commit f1681b1 with ``SIGNOFF_FLAGS=--release``, rebuilt the
+same layouts and signed them off with the release bars again, with no locked
+folder to compare.
 
-First top run
--------------
+Before the rebuild, the limits were copied again from the specification's
+locked folder, which now holds each level's outline as a goal on
+``die_area_um2``. A first ``--release`` run of each level on the layouts of
+e205d20 passed, so the release needed no fix.
 
-The tile and the top were started a minute apart, side by side. The top failed
-one check and passed every other:
-
-.. code-block:: text
-
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail attn_tile: no run of its own has judged this GDS; see 'signoff help levels'
-   SIGNOFF FAIL attn_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
-
-The check reads the tile's own report, which the tile run had not yet written
-when the top run looked for it. The same run also counted the tiles without
-their own power (94.3 mW in place of 297.7 mW). The fix is the order that the
-``signoff`` make target already keeps: the tile first, then the top.
-
-Second top run and the runs of record
--------------------------------------
-
-The top was run again at commit c373e86 once the tile had passed, on the same
-layouts, and passed. The scan-chain and unrouting code of the flow was then
-shared between the levels (commit e205d20). The rebuilt placed and final DEFs
-of both levels were byte-identical to the signed-off ones. The GDS files were
-not byte-identical, and the cause was not looked into, so the tile and then
-the top were run again in order at e205d20. They gave the same figures as
-before. These are the runs of record.
+Runs of record
+--------------
 
 .. code-block:: text
 
-   SIGNOFF PASS attn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, record
-   SIGNOFF PASS attn_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   make signoff SIGNOFF_FLAGS=--record, clean checkout of 58ad768
+   SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS attn_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+   signoff run --release, main checkout at 5014487, the same layouts
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attn_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+   make signoff SIGNOFF_FLAGS=--release, clean checkout of f1681b1
+   SIGNOFF PASS attn_tile: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS attn_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+All runs gave the same figures:
 
 ==========================  ===============  ===============  ==================
 Figure                      ``attn_tile``    ``attn_top``     Limit
@@ -49,9 +49,11 @@ hold slack, FF, ``func``    +8.8 ps          +8.5 ps          0
 setup slack, SS, ``shift``  +5,625 ps        +509.3 ps        0
 hold slack, FF, ``shift``   +8.8 ps          +8.5 ps          0
 static IR drop              0.464%           2.246%           0.5% and 2.5%
+die area                    7,953.12 um2     97,616.35 um2    goals 7,960 and 97,700
 router and DRC violations   0 and 0          0 and 0          0
 lines and branches covered  100% and 100%    99.5% and 99.1%  90%
-mutants caught              96.7% (85.0%)    90.0% (75.0%)    the command's own
+mutants caught              96.7% (85.0%)    90.0% (75.0%)    85% (70%)
+synthesized cells           32,062           13,499           1.5 x 76,000 and 50,000
 power, workload             25.4 mW          297.7 mW         none
 placed cells                34,692           27,169           none
 ==========================  ===============  ===============  ==================
@@ -60,7 +62,42 @@ The mutant figures in parentheses are those of the control mutants. Every
 survivor is traced in the testbench's notes. The top's power and drop count
 each SRAM at 3 mW and each tile at its own run's power, so they are estimates.
 The top's slack comes from the tile's timing views, and the flat timing of the
-whole die is the project's own check (``make flat-timing``).
+whole core is the project's own check (``make flat-timing``).
+
+What a release run counts differently
+-------------------------------------
+
+A ``--release`` run applies the release bars. Compared item by item with the
+``--record`` run on the same layouts, it differed in these checks alone:
+
+=========  ==================================  ==================================
+Check      ``--record`` run                    ``--release`` run
+=========  ==================================  ==================================
+record     not applicable, figures written     figures compared with
+                                               ``runs/signoff.csv`` within 2%
+                                               (14 in the tile, 20 in the top)
+lock       not applicable in the clean         compared with the locked limits
+           checkout, which has no locked       in the main checkout
+           folder
+=========  ==================================  ==================================
+
+The lock row comes from where the runs were made, not from the release bars.
+The rules that the release changes do not touch this design:
+
+* An open item fails a release, where an ordinary run gives SIGNOFF OPEN.
+  ``signoff/pending`` holds only ``model_check``, one of the project's own
+  checks, which sign-off does not judge, so no sign-off item was open.
+* Extra benches do not count at a release. The project has none, so the
+  bench, gate-level, coverage and mutant checks held the same items (11 bench
+  items in the tile and 15 in the top) with the same results.
+* Faults marked for the release alone run only then. The project's four faults
+  (one in the tile, three in the top) run in every whole run, and each was
+  caught in both.
+* The kit's extra rules that a release leaves out belong to another kit. The
+  ASAP7 deck ran the same sampled windows in both runs.
+* A release compares the figures with the record, and a run cannot record and
+  release at once. The record was therefore written by the clean-checkout run
+  first, and the release read it.
 
 What the runs did not check
 ---------------------------
@@ -70,4 +107,12 @@ the tile's 84 windows and 205 of the top's 1,024. Markers in the rules that
 stock blocks break too (17,662 in the tile, 206,905 in the top) are not judged.
 There is no LVS deck for the kit, so LVS traced metal and vias to the cell pins
 and extracted no device. The SRAM is a black box with a typical view only, and
-glitch power is not counted.
+glitch power is not counted, because the activity comes from a simulation
+without cell delays.
+
+Earlier runs
+------------
+
+The runs of the frozen design at commit e205d20 gave the same figures. A first
+top run then, started beside the tile's, failed ``levels`` alone, because the
+tile's report was not yet written: ``make signoff`` runs the tile first.

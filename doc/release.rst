@@ -1,0 +1,118 @@
+Release 1.0
+===========
+
+Bagnolite-ATTN 1.0 is the hardened ``attn_top`` macro for ASAP7 at 1.35 GHz:
+eight ``attn_tile`` row tiles of 16 processing elements each and ten 256x128
+SRAMs, 304,705 placed cells on 314.658 x 310.230 um, with its hand-off views.
+The RTL is the one frozen at commit dc35f82. Both levels were rebuilt for the
+release by ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit f1681b1 with an empty build folder, and every figure below comes from
+that build. The same layouts, byte for byte, were built once before from a
+clean checkout of commit 58ad768, whose run wrote the recorded figures, and
+were signed off with the release bars from the main checkout at commit
+5014487, where the specification's locked limits are compared. The annotated
+tag ``v1.0`` marks the commit that adds these notes, which differs from
+f1681b1 only in documents and run records.
+
+Verdicts
+--------
+
+Sign-off ran with ``--release`` on each level, the tile first.
+
+==============  ============  ===========  ===========  ==========  ==========
+Level           Verdict       Setup, SS    Hold, FF     Drop        Cells
+==============  ============  ===========  ===========  ==========  ==========
+``attn_tile``   SIGNOFF PASS  +19.8 ps     +8.8 ps      0.464%      32,062
+``attn_top``    SIGNOFF PASS  +14.4 ps     +8.5 ps      2.246%      13,499
+==============  ============  ===========  ===========  ==========  ==========
+
+``runs/signoff.rst`` gives the report lines of these runs and what the release
+counts differently from an ordinary run. The project's own checks passed on
+the same layouts, except the model check below.
+
+Hand-off views
+--------------
+
+``make views`` wrote these files to ``build/handoff/``. The manifest lists
+each file's SHA-256 and size in bytes. The two clean builds gave the same bytes
+in every file but the SPEF, whose header date the second build writes empty
+and whose other lines were equal (``runs/release_1.0.rst``).
+
+.. code-block:: text
+
+   # SHA-256, size in bytes and file of each hand-off view
+   f712f86b123990ec764eb8bbcf053cb453da0d610ef82cb5c65d4f070666a5fc  46464142  attn_tile/6_final.gds
+   4809638e6b304b419a1850f5deecb03ff9c46b4fcf13f4eb6efa8e75b5b2e8cb  4440393  attn_tile/6_final.v
+   e260a4b62369446c7eb8bcb26ef4c441a15dc0ba6dccbd31acba770ca0307778  68728  attn_tile/attn_tile.lef
+   99cbaadda7c30cc0282d47bb2aec6395da1dc1f6efd3bed09f75fc2e8574ba09  1075846  attn_tile/attn_tile_slow.lib
+   64909f41ed5af5948bfee2b7b1e011f4207563d55959db20619e881e3912e6ab  1084143  attn_tile/attn_tile_typical.lib
+   c967570245765b6eb385195dd269e6dada35531c89053e30935a6358f4f02f6e  1096915  attn_tile/attn_tile_fast.lib
+   7150ab512709cce69e1410b5cb0f05bb7346d0fcaef6a22c67fa0dfe927a5acc  57976951  attn_tile/attn_tile_slow.spef
+   7150ab512709cce69e1410b5cb0f05bb7346d0fcaef6a22c67fa0dfe927a5acc  57976951  attn_tile/attn_tile_typical.spef
+   7150ab512709cce69e1410b5cb0f05bb7346d0fcaef6a22c67fa0dfe927a5acc  57976951  attn_tile/attn_tile_fast.spef
+   0b5e00db552409f81eca875d56bb7e1eeeec7e528751641638f8d4fc07bf4a1b  95358590  attn_top/6_final.gds
+   81b0f7618fb189b31a4ad1fc043f9ed7a1c8328dc2da70a8299a81e0e8cfcc1b  3339923  attn_top/6_final.v
+   be466397247b19e14a3e311df6471b7f1044b04491e29dc366567192b7ca90f7  111202  attn_top/attn_top.lef
+   59468f9bf875fecfce323269e258534a87b5ea8c0aa262afdcf9972e4f3f03f7  1493255  attn_top/attn_top_slow.lib
+   deed1a3a8d06e0f4ed31e62c924ffd4eae1c5bfd9467cb1ca1e8b72b70fd8181  1467662  attn_top/attn_top_typical.lib
+   65ece16eeaf418bdc15ace41982a8abd567da8ff80690ca123b32047f631203a  1429943  attn_top/attn_top_fast.lib
+   65d60ef0528654737f9c092a6adc531d56891b58bd2e70f2c69249d308a5694a  55527881  attn_top/attn_top_slow.spef
+   65d60ef0528654737f9c092a6adc531d56891b58bd2e70f2c69249d308a5694a  55527881  attn_top/attn_top_typical.spef
+   65d60ef0528654737f9c092a6adc531d56891b58bd2e70f2c69249d308a5694a  55527881  attn_top/attn_top_fast.spef
+   a675996f99679007df1d65bf9cfbb8f3d9cb7c1d1e6b3d511413eb96a8dfe359  1925  attn_tile/attn_tile.func.slow.sdc
+   a47772cbaae6a84b63e1f4a9dce4452a05b4bbed2885767446ee885d3f308a1b  1931  attn_tile/attn_tile.func.typical.sdc
+   04a3724cbdddf5bd481400502e7e51ee8202e4183de8a8d4e46cd50dca52e26c  1925  attn_tile/attn_tile.func.fast.sdc
+   99c593087be7d1cf3278a095d516645d1aa8af3430b963d65381d38c5f12319d  1900  attn_tile/attn_tile.shift.slow.sdc
+   c5eee8e36e9af03a1f6abb79b1a2af77ebf62c18be53c1e1b7eb7bfa9239e1e1  1906  attn_tile/attn_tile.shift.typical.sdc
+   74f381a9643c18ae3b2a38c7e3becb2a4348f7811d2e26d49f057e1611918edf  1900  attn_tile/attn_tile.shift.fast.sdc
+   d20a9abd849a091fb674680e707a935b7d4e992bdf2d8bf79050a594d90157cc  8189  attn_top/attn_top.func.slow.sdc
+   98f866e74870d602e17d1dca3d7ee35ab229cf09509c298405cb872043e89563  8230  attn_top/attn_top.func.typical.sdc
+   b54dc8b8c1a276214a17ae4bd7b9b2a993ce3d9ac66f6545522d642b8af5ed38  8195  attn_top/attn_top.func.fast.sdc
+   12afd0a9f1e26347fc678ba65311358fec2634585e812c93ff860a5806394690  6556  attn_top/attn_top.shift.slow.sdc
+   e67a78b6ef71ace23e73c07585780001f01a920a2954b950d19861b1b0553c6a  6571  attn_top/attn_top.shift.typical.sdc
+   286aa6e8547f8492cecf63fba52c3005983c7134534482e00660775a77234d6c  6558  attn_top/attn_top.shift.fast.sdc
+
+Open items
+----------
+
+``signoff/pending`` lists one item, the model check. The top's Liberty models
+agree with the extracted layout within 0.8 ps at every output, but at the
+inputs they are up to 16.1 ps pessimistic for setup and up to 13.0 ps
+optimistic for hold at the slow corner (8.2 ps at the fast corner), worst at
+``scan_in[25]``. The first cells behind the stream and AHB inputs stand about
+100 um from their pins, and a model shows that wire only as a lumped pin
+capacitance. The integration notes say how to allow for it.
+
+These are not open but have little margin:
+
+* The tile's supply drop is 0.464% against its share of 0.5%. Most of it lies
+  on the M1 and M2 rails (``runs/attn_tile/04_supply_drop.rst``).
+* Hold inside the tile is +8.8 ps in the tile's own sign-off and +8.6 ps
+  in the flat timing of the top with its eight tiles.
+
+What sign-off did not check
+---------------------------
+
+* DRC ran on a random draw of windows: 36 of the tile's 84 and 205 of the
+  top's 1,024. Markers in the rules that stock blocks break too are not
+  judged.
+* The kit has no LVS deck. LVS traced the metal and vias to the cells' pins
+  and extracted no device.
+* The SRAM has a typical timing view only. Paths through it carry twice the
+  derate and are estimates, and each SRAM is counted at 3 mW in power and
+  drop.
+* Power comes from activity of a simulation without cell delays, so glitch
+  power is left out. The idle power ratio of the own checks rests on the same
+  kind of activity.
+* The top is timed by the tile's timing models. Flat timing of the whole core
+  is the project's own check.
+
+Building the release
+--------------------
+
+``git checkout v1.0`` and ``make signoff`` rebuild both levels and the views
+of this release, run the whole sign-off and then the own checks. The command
+stops at the model check, which is open. Later work changes the block through
+its own configuration and scripts, and a layout that differs from this one is
+a new release with its own runs. Nothing that ``make signoff`` rebuilds for 1.0
+is edited without one.
