@@ -90,8 +90,8 @@ not.
 The tile's models, with which the top was placed, routed and signed off, are
 checked in context by the flat timing (``make flat-timing``). It times the top
 with all eight tiles linked as their final netlists with extracted parasitics,
-in both modes at the slow and the fast corner. On the layouts of commit
-e205d20 it gave, in ``func``, setup slack of +8.6 ps at the slow corner and
+in both modes at the slow and the fast corner. In the release build it gave,
+in ``func``, setup slack of +8.6 ps at the slow corner and
 hold slack of +8.6 ps at the fast corner, and in ``shift`` setup slack of
 +497.7 ps at the slow corner and +626.8 ps at the fast corner.
 

@@ -11,7 +11,7 @@ that build. The same layouts, byte for byte, were built once before from a
 clean checkout of commit 58ad768, whose run wrote the recorded figures, and
 were signed off with the release bars from the main checkout at commit
 5014487, where the specification's locked limits are compared. The annotated
-tag ``v1.0`` marks the commit that adds these notes, which differs from
+tag ``v1.0`` marks the commit that completes these notes, which differs from
 f1681b1 only in documents and run records.
 
 Verdicts
