@@ -1,9 +1,11 @@
-Scan, flat timing and idle power checks
-=======================================
+Own checks
+==========
 
-These three checks cover what the sign-off command does not measure: that
-every scan chain shifts, that the top meets timing with all eight tiles linked
-flat, and that the idle core stays under its power share. Each is a make
+Three checks cover what the sign-off command does not measure: that every scan
+chain shifts, that the top meets timing with all eight tiles linked flat, and
+that the idle core stays under its power share. Three more hold the hand-off
+to the layout: the hand-off constraints, the top's timing models and the GDS
+stream. Each is a make
 target, reads its inputs from make variables, and fails when an input is
 missing or a report cannot be read. The tool commands live in
 ``tools/own_checks.mk``, and the scripts in ``scripts/`` hold the method.
@@ -90,26 +92,61 @@ The check prints ``FIGURE idle_power_mw``, ``FIGURE busy_power_mw`` and
 ``FIGURE idle_ratio_pct``, and fails above 15%. A full run takes about ten
 minutes, most of it in the two recording runs.
 
+Hand-off constraints
+--------------------
+
+``make handoff-check`` reads each level's hand-off netlist, SPEF, Liberty and
+constraints into a fresh timing session, one mode and corner at a time, and
+compares the worst setup and hold slack of every port group with sign-off's
+final timing of the same corner. It fails when a group differs by more than
+1 ps, when a figure is missing, or when the constraints written back differ
+from the ones that sign-off applied. ``runs/handoff_sdc.rst`` gives the method
+and the figures.
+
+Timing models
+-------------
+
+``make model-check`` times every port of the top's Liberty model in a wrapper
+and the same port on the extracted layout, with the same port delays, driver,
+load and derates, at each corner. It fails when a model's setup, hold or
+output slack differs from the layout's by more than 1 ps at any port, when a
+port group matches no port, or when a session fails. It fails on the release
+(``runs/timing_models.rst``), and the item is open.
+
+GDS stream
+----------
+
+``scripts/gds_stream.py compare`` reads two streams record by record and fails
+when any record differs, saying whether only the dates differ.
+``scripts/gds_stream.py clear-dates`` is the step of the flow that clears the
+dates after each merge.
+
 Bad inputs
 ----------
 
 Each of these targets passes only when the check fails on its bad input for
 the stated reason. The inputs are in ``tests/cases/checks/``.
 
-=========================  ==================================================  ==============================
-Target                     Bad input                                           Expected failure
-=========================  ==================================================  ==============================
-``scan-selftest``          ``scan_skip.v``, where one SI skips a flop          flop on no chain
-``scan-selftest``          ``scan_tied.v``, where one SI is tied low           chain tied off
-``scan-selftest``          ``scan_gated.v``, where a chain sits behind a       every bit of that chain wrong
-                           clock gate that stays closed
-``scan-selftest``          the tile's final netlist with one flop skipped      flop on no chain
-                           by ``skip_flop.awk``
-``flat-timing-selftest``   ``flat_half_period.sdc`` on a small top and tile    negative setup slack
-``flat-timing-selftest``   no tile SPEF                                        missing input
-``idle-power-selftest``    ``idle_power_swapped.txt``, with the windows        ratio above 15%
-                           swapped
-=========================  ==================================================  ==============================
+==========================  ==================================================  ==============================
+Target                      Bad input                                           Expected failure
+==========================  ==================================================  ==============================
+``scan-selftest``           ``scan_skip.v``, where one SI skips a flop          flop on no chain
+``scan-selftest``           ``scan_tied.v``, where one SI is tied low           chain tied off
+``scan-selftest``           ``scan_gated.v``, where a chain sits behind a       every bit of that chain wrong
+                            clock gate that stays closed
+``scan-selftest``           the tile's final netlist with one flop skipped      flop on no chain
+                            by ``skip_flop.awk``
+``flat-timing-selftest``    ``flat_half_period.sdc`` on a small top and tile    negative setup slack
+``flat-timing-selftest``    no tile SPEF                                        missing input
+``idle-power-selftest``     ``idle_power_swapped.txt``, with the windows        ratio above 15%
+                            swapped
+``handoff-check-selftest``  the tile's constraints with the output budget       10 ps apart from sign-off
+                            10 ps short, by ``handoff_budget.awk``
+``model-check-selftest``    the slow model with one input's setup 50 ps         difference beyond 1 ps
+                            earlier, by ``shift_setup.awk``
+``own-checks``              ``gds_box_dated.gds`` and ``gds_box_moved.gds``     dates differ, shapes differ
+                            against ``gds_box.gds``
+==========================  ==================================================  ==============================
 
 ``scan-selftest`` also flushes the good ``scan_small.v``, and
 ``flat-timing-selftest`` times the small top at its own period, and both of
@@ -123,7 +160,9 @@ Last results
 
 These figures come from the routed tile (final netlist and views) and the
 routed top (final netlist and extracted SPEF). The tile's SPEF is read into all
-eight copies. The checks ran on the layouts of commit dc35f82.
+eight copies. The checks ran on the layouts of commit dc35f82, and again in the
+release build (``make signoff`` from a clean checkout of commit f1681b1) with
+the same figures.
 
 Scan shift flush:
 
