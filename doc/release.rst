@@ -10,9 +10,10 @@ commit f1681b1 with an empty build folder, and every figure below comes from
 that build. The same layouts, byte for byte, were built once before from a
 clean checkout of commit 58ad768, whose run wrote the recorded figures, and
 were signed off with the release bars from the main checkout at commit
-5014487, where the specification's locked limits are compared. The annotated
-tag ``v1.0`` marks the commit that completes these notes, which differs from
-f1681b1 only in documents and run records.
+5014487, where the specification's locked limits are compared. Release 1.0
+is commit c734d08, which completes these notes and differs from f1681b1 only
+in documents and run records. The repository carries no tags, so the releases
+are named by commit.
 
 Verdicts
 --------
@@ -110,8 +111,8 @@ What sign-off did not check
 Building the release
 --------------------
 
-``git checkout v1.0`` and ``make signoff`` rebuild both levels and the views
-of this release, run the whole sign-off and then the own checks. The command
+``git checkout c734d08`` and ``make signoff`` rebuild both levels and the
+views of this release from an empty build folder, run the whole sign-off and then the own checks. The command
 stops at the model check, which is open. Later work changes the block through
 its own configuration and scripts, and a layout that differs from this one is
 a new release with its own runs. Nothing that ``make signoff`` rebuilds for 1.0
