@@ -15,9 +15,14 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # edge through the clock gates, and the shift paths behind them would get no hold repair.
 
 # Port environment
-# Inputs get a transition instead of a driving cell, to match the tiles' views, which are written
-# without one.
-set_input_transition 15 [all_inputs]
+# Every input, the clocks too, is driven by BUFx4 into 5 fF output loads as in sign-off, so that
+# repair sees the wire behind each pin. The timing views take a 15 ps edge instead, because a
+# timing model counts the driving cell into every arc (attn_top.views.sdc).
+if {[info exists port_edge_only] && $port_edge_only} {
+    set_input_transition 15 [all_inputs]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Input and output streams

@@ -41,7 +41,7 @@ TOP_SYNTH_LIBS = $(TILE_SYNTH_LIBS) $(TILE_VIEWS)/attn_tile_slow.lib $(PLATFORM_
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 TOP_SYNTH_INPUTS = $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_BLACKBOX_FILES) $(TILE_VIEWS)/attn_tile_slow.lib \
-    tools/synth.tcl tools/tools.mk constraints/attn_top.flow.sdc
+    tools/synth.tcl tools/tools.mk constraints/attn_top.edge.sdc constraints/attn_top.flow.sdc
 TOP_SYNTH_SETTINGS = $(TOP_SYNTH_LIBS) $(TOP_SYNTH_DONT_USE) $(SYNTH_EFFORT)
 
 $(TOP)/stamps/synth: $(TOP_TILE_VIEWS) FORCE
@@ -51,7 +51,7 @@ $(TOP_NETLIST): $(TOP)/stamps/synth
 	@echo "top: synthesis"
 	@mkdir -p $(TOP)/synth
 	DESIGN_NAME=attn_top SYNTH_DIR=$(TOP)/synth RTL_FILE_LIST=$(TOP_FILE_LIST) \
-	SDC_FILE=constraints/attn_top.flow.sdc SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
+	SDC_FILE=constraints/attn_top.edge.sdc SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_BLACKBOXES=attn_tile SYNTH_BLACKBOX_FILES="$(TOP_BLACKBOX_FILES)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(SYNTH_CMD) 2>&1 | tee $(TOP)/synth/synth.log
