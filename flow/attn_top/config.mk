@@ -45,6 +45,14 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+# Boundary buffers
+# Every south input drives one fixed buffer in the lowest rows beside its pin, and clk a clock
+# buffer that becomes the root of its tree, before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/boundary_buffers.tcl
+export PIN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export PIN_CLOCK_BUFFER_CELL = BUFx12_ASAP7_75t_L
+export PIN_BUFFER_ROWS = 4
+
 # Placement
 # The tile chains are wired through the tiles in the netlist. The stitch builds the top's own
 # chains, four on clk and one on hclk.

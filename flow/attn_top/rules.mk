@@ -75,7 +75,7 @@ top-sources: $(TOP)/2_floorplan.def
 
 # Placement and scan stitch
 # The picture colours the AHB slave, the feeders and the beat distribution.
-TOP_PLACE_INPUTS := flow/attn_top/scan_stitch.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl
+TOP_PLACE_INPUTS := flow/attn_top/boundary_buffers.tcl flow/attn_top/pin_buffers.tcl flow/attn_top/scan_stitch.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl
 TOP_PICTURE_GROUPS := {u_ahb_regs.*} {u_feeder.*} {u_beat_dist.*}
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.def FORCE

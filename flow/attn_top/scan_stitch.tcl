@@ -115,3 +115,11 @@ foreach {root chains} $::env(SCAN_CHAINS) {
             $chain $root [llength $path] $length [[lindex $path end 2] getName]]
     }
 }
+
+# Buffer the top chains' scan inputs at their pins
+# These ports have loads only from the stitch on, so their buffers are added here, fixed beside
+# their pins like the other south inputs, and each chain starts from its buffer's output.
+source [file join [file dirname [info script]] pin_buffers.tcl]
+set chain_ports [lmap chain $chains_of_top { $block findBTerm "scan_in\[$chain\]" }]
+insert_pin_buffers $block $chain_ports [$db findMaster $::env(PIN_BUFFER_CELL)] \
+    [$db findMaster $::env(PIN_CLOCK_BUFFER_CELL)] $::env(PIN_BUFFER_ROWS)
