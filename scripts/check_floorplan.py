@@ -13,6 +13,25 @@ TILE_CHAINS = 4
 TOP_CHAINS = 37
 TOP_TILE_CHAINS = 32
 PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
+ROW_HEIGHT = 0.27
+ROW_KEEP_OUT_UM = 1.0
+WEST_PORTS = re.compile(r"(ahb_|hclk|hresetn)")
+
+# Top inputs held to one fixed boundary buffer in the south band, by group
+# The AHB inputs, hresetn and hclk stay off the list, because the tile column leaves no place for a cell
+# within 10 um of their pins on the west edge.
+BOUNDARY_INPUTS = {
+    "clock": ["clk"],
+    "reset": ["rst_n"],
+    "input stream": ["s_axis_tvalid", "s_axis_tdata[0:255]", "s_axis_tlast"],
+    "output ready": ["m_axis_tready"],
+    "scan enable": ["scan_en"],
+    "tile chains": ["scan_in[0:31]"],
+    "top chains": ["scan_in[32:36]"],
+}
+CLOCK_INPUTS = {"clk"}
+FIRST_CELL_WIRE_UM = 10.0
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
 def read_lef(paths):
@@ -39,8 +58,59 @@ def read_lef(paths):
     return sizes, layers
 
 
-def read_def(path):
-    """Die, rows, components, pins and nets of a DEF file."""
+def read_cells(paths):
+    """Class, size, origin and pin shapes of every macro in the LEF files."""
+    cells = {}
+    for path in paths:
+        name = macro = pin = None
+        properties = False
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "PROPERTYDEFINITIONS":
+                properties = True
+            elif properties:
+                properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+            elif words[0] == "MACRO":
+                name, pin = words[1], None
+                macro = cells[name] = {"class": None, "size": None, "origin": (0.0, 0.0), "pins": {}}
+            elif macro is None:
+                continue
+            elif words[0] == "END" and words[1:] == [name]:
+                macro = None
+            elif pin is not None:
+                if words[0] == "END" and words[1:] == [pin_name]:
+                    pin = None
+                elif words[0] == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif re.match(r"-?[\d.]+$", words[0]):
+                    pin["unparsed"] = line.strip()
+                elif words[0] in ("RECT", "POLYGON"):
+                    numbers = words[3:] if words[1] == "MASK" else words[1:]
+                    try:
+                        values = [float(v) for v in numbers]
+                    except ValueError:
+                        values = []
+                    if len(values) < 4 or len(values) % 2:
+                        pin["unparsed"] = line.strip()
+                    else:
+                        pin["boxes"].append((min(values[0::2]), min(values[1::2]),
+                                             max(values[0::2]), max(values[1::2])))
+            elif words[0] == "CLASS":
+                macro["class"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "ORIGIN":
+                macro["origin"] = (float(words[1]), float(words[2]))
+            elif words[0] == "PIN":
+                pin_name = words[1]
+                pin = macro["pins"][pin_name] = {"direction": None, "boxes": [], "unparsed": None}
+    return cells
+
+
+def read_def(path, wiring=()):
+    """Die, rows, components, pins and nets of a DEF file, with the wiring of the given ports' nets."""
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(
@@ -50,7 +120,7 @@ def read_def(path):
             r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count, _, step, _ = (int(v) for v in match.groups())
         rows.append((x / units, y / units, (x + count * step) / units))
-    components = {}
+    components, status, halos = {}, {}, {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     for entry in section.group(1).split(";"):
         words = entry.split()
@@ -60,7 +130,21 @@ def read_def(path):
         where = None
         if place:
             where = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
+            status[words[1]] = place.group(1)
         components[words[1]] = (words[2], where)
+        halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", entry)
+        if halo:
+            halos[words[1]] = tuple(float(v) / units for v in halo.groups())
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            if re.match(r"\s*- PLACEMENT", entry):
+                for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                    blockages.append(tuple(float(v) / units for v in box))
+                if "POLYGON" in entry:
+                    points = [float(v) / units for v in re.findall(r"-?\d+", entry.split("POLYGON", 1)[1])]
+                    blockages.append((min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2])))
     pins = {}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     for entry in section.group(1).split(";"):
@@ -68,21 +152,33 @@ def read_def(path):
         if len(words) < 2 or words[0] != "-":
             continue
         layer = re.search(r"\+ LAYER (\S+)", entry)
-        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        shape = re.search(r"\+ LAYER \S+ [^()+]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
         use = re.search(r"\+ USE (\S+)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        net = re.search(r"\+ NET (\S+)", entry)
         pins[words[1]] = {
             "layer": layer.group(1) if layer else None,
             "at": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "net": net.group(1) if net else None,
+            "direction": direction.group(1) if direction else None,
+            "ports": entry.count("+ PORT"),
+            "shape": tuple(float(v) / units for v in shape.groups()) if shape else None,
+            "orient": place.group(4) if place else None,
         }
-    nets = {}
+    nets, wires = {}, {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section:
         for entry in section.group(1).split(";"):
             head = re.match(r"\s*- (\S+)", entry)
             if head:
-                nets[head.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+                members = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+                nets[head.group(1)] = members
+                if wiring and any(instance == "PIN" and pin in wiring for instance, pin in members):
+                    wires[head.group(1)] = entry
+    return {"die": die, "rows": rows, "components": components, "status": status, "halos": halos,
+            "blockages": blockages, "pins": pins, "nets": nets, "wires": wires, "units": units}
 
 
 def read_config(path):
@@ -117,7 +213,7 @@ def cell_area(design, sizes, skip=re.compile(r"^(TAPCELL|FILLER|DECAP)")):
 def core_box(design):
     rows = design["rows"]
     return (min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+            max(r[2] for r in rows), max(r[1] for r in rows) + ROW_HEIGHT)
 
 
 def trace_chains(design, expected, check, ports=None):
@@ -207,6 +303,364 @@ def check_tile(args, settings, sizes, layers, check):
     trace_chains(placed, TILE_CHAINS, check)
 
 
+def expand(patterns):
+    """Port names of a list of names and buses written as name[low:high]."""
+    names = []
+    for pattern in patterns:
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", pattern)
+        if bus:
+            low, high = sorted((int(bus.group(2)), int(bus.group(3))))
+            names += [f"{bus.group(1)}[{bit}]" for bit in range(low, high + 1)]
+        else:
+            names.append(pattern)
+    return names
+
+
+def boundary_inputs(patterns=None):
+    """Listed inputs and their groups, in the order of the list."""
+    groups = {name: group for group, members in BOUNDARY_INPUTS.items() for name in expand(members)}
+    names = expand(patterns) if patterns else list(groups)
+    return [(name, groups.get(name, "other")) for name in names]
+
+
+
+def cell_box(where, size):
+    left, bottom, orient = where
+    width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+    return left, bottom, left + width, bottom + height
+
+
+def cell_point(x, y, where, size):
+    """A point of a cell, given in its LEF coordinates, on the die."""
+    left, bottom, orient = where
+    width, height = size
+    turned = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+              "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}
+    dx, dy = turned[orient]
+    return left + dx, bottom + dy
+
+
+def port_point(pin):
+    """Centre of a port's pin shape on the die."""
+    x0, y0, x1, y1 = pin["shape"]
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    turned = {"N": (x, y), "S": (-x, -y), "E": (y, -x), "W": (-y, x),
+              "FN": (-x, y), "FS": (x, -y), "FE": (-y, -x), "FW": (y, x)}
+    dx, dy = turned[pin["orient"]]
+    return pin["at"][0] + dx, pin["at"][1] + dy
+
+
+def overlaps(a, b, margin=1e-3):
+    return a[0] < b[2] - margin and a[2] > b[0] + margin and a[1] < b[3] - margin and a[3] > b[1] + margin
+
+
+def wire_length(entry, units):
+    """Length in um of a net's routed wiring, and what could not be read."""
+    tokens = entry.replace("(", " ( ").replace(")", " ) ").split()
+    length, wired, wiring, last, virtual = 0.0, False, False, None, False
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            wiring = index + 1 < len(tokens) and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            wired = wired or wiring
+            last = None
+            index += 3 if wiring else 2
+        elif not wiring:
+            index += 1
+        elif token == "NEW":
+            last = None
+            index += 2
+        elif token == "RECT":
+            index = tokens.index(")", index) + 1
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif token == "VIRTUAL":
+            virtual = True
+            index += 1
+        elif token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            if len(values) not in (2, 3) or ("*" in values[:2] and last is None):
+                return None, "routing point " + " ".join(tokens[index:close + 1])
+            x = last[0] if values[0] == "*" else float(values[0]) / units
+            y = last[1] if values[1] == "*" else float(values[1]) / units
+            if last and not virtual:
+                length += abs(x - last[0]) + abs(y - last[1])
+            last, virtual = (x, y), False
+            index = close + 1
+        elif re.fullmatch(r"-?[\d.]+", token):
+            return None, f"number {token} outside a routing point"
+        else:
+            index += 1
+    return (length, None) if wired else (None, "no wiring")
+
+
+def boundary_band(floorplan, cells, check):
+    """Rowed band under the south SRAM row, held clear of blockages and halos."""
+    rams = [where for master, where in floorplan["components"].values() if master.startswith("fakeram") and where]
+    rows = floorplan["rows"]
+    check.expect(bool(rams) and bool(rows), f"{len(rams)} SRAMs and {len(rows)} rows in the floorplan bound the band")
+    if not rams or not rows:
+        return None
+    ram_bottom = min(where[1] for where in rams)
+    low, high = min(r[0] for r in rows), max(r[2] for r in rows)
+    band = (low, floorplan["die"][1], high, ram_bottom - ROW_KEEP_OUT_UM)
+    print(f"      band {band[0]:.3f} to {band[2]:.3f} um across and {band[1]:.3f} to {band[3]:.3f} um up, "
+          f"under the south SRAM row at {ram_bottom:.3f} um")
+
+    # Placement blockages and halos
+    blocked = [box for box in floorplan["blockages"] if overlaps(box, band)]
+    check.expect(not blocked, f"{len(blocked)} of {len(floorplan['blockages'])} placement blockages cover the band"
+                 + (f"; ({blocked[0][0]:.3f}, {blocked[0][1]:.3f}) to ({blocked[0][2]:.3f}, {blocked[0][3]:.3f})"
+                    if blocked else ""))
+    haloed = []
+    for name, (left, bottom, right, top) in sorted(floorplan["halos"].items()):
+        master, where = floorplan["components"][name]
+        if where is None or master not in cells or cells[master]["size"] is None:
+            haloed.append(f"{name} (halo not measured)")
+            continue
+        x0, y0, x1, y1 = cell_box(where, cells[master]["size"])
+        if overlaps((x0 - left, y0 - bottom, x1 + right, y1 + top), band):
+            haloed.append(name)
+    check.expect(not haloed, f"{len(haloed)} of {len(floorplan['halos'])} macro halos cover the band"
+                 + (f"; {haloed[0]}" if haloed else ""))
+
+    # Whole rows from the south edge up
+    count = int((band[3] - band[1]) / ROW_HEIGHT + 1e-6)
+    broken = []
+    for index in range(count):
+        y = band[1] + index * ROW_HEIGHT
+        reach = low
+        for start, end in sorted((r[0], r[2]) for r in rows if abs(r[1] - y) < 1e-3):
+            if start > reach + 1e-3:
+                break
+            reach = max(reach, end)
+        if reach < high - 1e-3:
+            broken.append((y, reach))
+    check.expect(not broken, f"{count - len(broken)} of {count} rows of the band whole across the spine"
+                 + (f"; the row at {broken[0][0]:.2f} um stops at {broken[0][1]:.3f} um" if broken else ""))
+    return band
+
+
+def find_loads(design, net, cells):
+    """Every other pin on a port's net, with its cell and where its pin stands."""
+    loads = []
+    for instance, name in design["nets"].get(net, []):
+        load = {"instance": instance, "pin": name, "master": None, "problem": None, "point": None, "box": None,
+                "status": design["status"].get(instance)}
+        loads.append(load)
+        if instance == "PIN":
+            load["problem"] = f"port {name}"
+            continue
+        if instance not in design["components"]:
+            load["problem"] = f"{instance} is not among the components"
+            continue
+        master, where = design["components"][instance]
+        load["master"] = master
+        cell = cells.get(master)
+        if cell is None:
+            load["problem"] = f"no LEF for {master} of {instance}"
+            continue
+        lef_pin = cell["pins"].get(name)
+        if lef_pin is None:
+            load["problem"] = f"no pin {name} in the LEF of {master}"
+            continue
+        if lef_pin["unparsed"] or not lef_pin["boxes"] or cell["size"] is None:
+            load["problem"] = f"pin {name} of {master} not read from its LEF"
+            continue
+        if where is not None and where[2] in ORIENTATIONS:
+            x0 = min(b[0] for b in lef_pin["boxes"]) + cell["origin"][0]
+            y0 = min(b[1] for b in lef_pin["boxes"]) + cell["origin"][1]
+            x1 = max(b[2] for b in lef_pin["boxes"]) + cell["origin"][0]
+            y1 = max(b[3] for b in lef_pin["boxes"]) + cell["origin"][1]
+            load["point"] = cell_point((x0 + x1) / 2, (y0 + y1) / 2, where, cell["size"])
+            load["box"] = cell_box(where, cell["size"])
+        if cell["class"] != "CORE":
+            load["problem"] = f"{instance} {name} is a pin of {master}, class {cell['class']}, not a standard cell"
+        elif lef_pin["direction"] != "INPUT":
+            load["problem"] = f"{instance} {name} is not an input of {master}"
+        elif load["point"] is None:
+            load["problem"] = f"{instance} is not placed"
+    return loads
+
+
+def worst(results, key):
+    """The input with the largest figure, or the first without one."""
+    unmeasured = [r for r in results if r[key] is None]
+    return unmeasured[0] if unmeasured else max(results, key=lambda r: r[key])
+
+
+def measure_first_cells(design, port, cells, band, routed):
+    """Loads of one listed input, where they stand and what they break."""
+    result = {"port": port, "found": False, "loads": [], "names": "", "faults": [], "single": False,
+              "distance": None, "fixed": False, "top": None, "inside": False, "x": None, "length": None}
+    pin = design["pins"].get(port)
+    if pin is None:
+        result["faults"].append("not in the DEF")
+        return result
+    if pin["direction"] != "INPUT" or pin["ports"] > 1 or pin["at"] is None or pin["shape"] is None \
+            or pin["orient"] not in ORIENTATIONS or pin["net"] is None:
+        result["faults"].append("pin not read as one placed input shape on a net")
+        return result
+    result["found"] = True
+    start = result["start"] = port_point(pin)
+    loads = result["loads"] = [load for load in find_loads(design, pin["net"], cells)
+                               if (load["instance"], load["pin"]) != ("PIN", port)]
+    if not loads:
+        result["faults"].append("no load")
+        return result
+    result["names"] = ", ".join(f"{load['instance']} ({load['master']})" for load in loads[:2]) + \
+        (", ..." if len(loads) > 2 else "")
+    problems = [load["problem"] for load in loads if load["problem"]]
+    result["single"] = len(loads) == 1 and not problems
+    if len(loads) > 1:
+        result["faults"].append(f"{len(loads)} loads")
+    elif problems:
+        result["faults"].append(problems[0])
+
+    # Wire from the pin
+    if all(load["point"] for load in loads):
+        result["distance"] = max(abs(load["point"][0] - start[0]) + abs(load["point"][1] - start[1])
+                                 for load in loads)
+        if result["distance"] > FIRST_CELL_WIRE_UM:
+            result["faults"].append(f"{result['distance']:.2f} um of wire from the pin")
+    else:
+        result["faults"].append("wire not measured")
+    if len(loads) == 1 and loads[0]["point"]:
+        result["x"] = loads[0]["point"][0]
+
+    # Fixed, in the band
+    loose = [load for load in loads if load["status"] != "FIXED"]
+    result["fixed"] = not loose
+    if loose:
+        result["loose"] = f"{loose[0]['instance']} {loose[0]['status'] or 'not placed'}, not FIXED"
+        result["faults"].append(result["loose"])
+    if all(load["box"] for load in loads):
+        result["top"] = max(load["box"][3] for load in loads)
+        outside = [load["box"] for load in loads if band is None or not (
+            load["box"][0] >= band[0] - 1e-3 and load["box"][1] >= band[1] - 1e-3 and
+            load["box"][2] <= band[2] + 1e-3 and load["box"][3] <= band[3] + 1e-3)]
+        result["inside"] = not outside
+        if outside:
+            result["faults"].append(f"outside the band at ({outside[0][0]:.3f}, {outside[0][1]:.3f})")
+    else:
+        result["faults"].append("band not measured")
+
+    # Routed length of the net
+    if routed:
+        entry = design["wires"].get(pin["net"])
+        length, problem = wire_length(entry, design["units"]) if entry else (None, "no wiring read")
+        result["length"] = length
+        if problem:
+            result["faults"].append(f"route not measured, {problem}")
+        elif length > FIRST_CELL_WIRE_UM:
+            result["faults"].append(f"routed {length:.2f} um")
+    return result
+
+
+def in_um(value, lead="at "):
+    return f"{lead}{value:.2f} um" if value is not None else "not measured"
+
+
+def check_first_cells(design, stage, inputs, cells, band, check, routed=False):
+    """Hold each listed input to one first cell near its pin, fixed, in the band and in pin order."""
+    print(f"check_floorplan: first cells of {len(inputs)} listed inputs, {stage}")
+    results = []
+    for port, group in inputs:
+        result = measure_first_cells(design, port, cells, band, routed)
+        result["group"] = group
+        results.append(result)
+    total = len(results)
+
+    # Listed inputs against the DEF
+    missing = [r for r in results if not r["found"]]
+    check.expect(not missing, f"{stage}: {total - len(missing)} of {total} listed inputs on the DEF as placed "
+                 "input pins" + (f"; {missing[0]['port']} {missing[0]['faults'][0]}" if missing else ""))
+    listed = {r["port"] for r in results}
+    unlisted = sorted(name for name, pin in design["pins"].items() if pin["direction"] == "INPUT"
+                      and pin["use"] not in ("POWER", "GROUND") and name not in listed and not WEST_PORTS.match(name))
+    west = sorted(name for name in listed if WEST_PORTS.match(name))
+    check.expect(not unlisted and not west, f"{stage}: every south input listed, and no AHB, hresetn or hclk port"
+                 + (f"; {unlisted[0]} not listed" if unlisted else "") + (f"; {west[0]} listed" if west else ""))
+
+    # One load, a standard-cell input
+    single = sum(r["single"] for r in results)
+    message = f"{stage}: {single} of {total} listed inputs drive exactly one load, a standard-cell input"
+    most = max(results, key=lambda r: len(r["loads"]))
+    odd = [r for r in results if r["found"] and not r["single"]]
+    if len(most["loads"]) > 1:
+        message += f"; worst {most['port']} with {len(most['loads'])} loads"
+    elif odd:
+        message += f"; {odd[0]['port']}: {odd[0]['faults'][0]}"
+    check.expect(single == total, message)
+
+    # Wire from the pin to the first cell
+    near = sum(r["distance"] is not None and r["distance"] <= FIRST_CELL_WIRE_UM for r in results)
+    far = worst(results, "distance")
+    check.expect(near == total, f"{stage}: {near} of {total} first cells within {FIRST_CELL_WIRE_UM:g} um of wire "
+                 f"of their pin; worst {far['port']} {in_um(far['distance'])}")
+
+    # Fixed cells in the band
+    loose = [r for r in results if not r["fixed"]]
+    check.expect(not loose, f"{stage}: {total - len(loose)} of {total} first cells FIXED"
+                 + (f"; {loose[0]['port']}: " + loose[0].get("loose", loose[0]["faults"][0]) if loose else ""))
+    outside = [r for r in results if not r["inside"]]
+    high = worst(outside, "top") if outside else None
+    limit = f"{band[3]:.2f} um" if band else "an unknown height"
+    check.expect(not outside, f"{stage}: {total - len(outside)} of {total} first cells in the band below {limit}"
+                 + (f"; worst {high['port']} {in_um(high['top'], 'reaching ')}" if high else ""))
+
+    # Pin order along the south edge
+    data = [r for r in results if r["port"] not in CLOCK_INPUTS]
+    ordered = sorted((r for r in data if r["x"] is not None), key=lambda r: r["start"][0])
+    turns = []
+    for previous, current in zip(ordered, ordered[1:]):
+        step = previous["x"] - current["x"]
+        if step > 1e-3:
+            turns.append((step, current, previous))
+            current["faults"].append(f"{step:.2f} um west of the cell of {previous['port']}, out of pin order")
+    message = f"{stage}: {len(ordered) - len(turns)} of {len(data)} first cells of data inputs in pin order along x"
+    if turns:
+        step, current, previous = max(turns, key=lambda turn: turn[0])
+        message += f"; worst {current['port']}, {step:.2f} um west of the cell of {previous['port']}"
+    elif len(ordered) < len(data):
+        message += f"; {len(data) - len(ordered)} without one placed first cell"
+    check.expect(not turns and len(ordered) == len(data), message)
+
+    # Routed length of the net
+    if routed:
+        short = sum(r["length"] is not None and r["length"] <= FIRST_CELL_WIRE_UM for r in results)
+        long = worst(results, "length")
+        check.expect(short == total, f"{stage}: {short} of {total} listed nets routed within "
+                     f"{FIRST_CELL_WIRE_UM:g} um; worst {long['port']} {in_um(long['length'])}")
+
+    # Figures by group, then every input that fails
+    for group in dict.fromkeys(r["group"] for r in results):
+        members = [r for r in results if r["group"] == group]
+        far = worst(members, "distance")
+        line = f"      {group}: {len(members)} inputs, worst wire {far['port']} {in_um(far['distance'], '')}"
+        if routed:
+            long = worst(members, "length")
+            line += f", longest route {long['port']} {in_um(long['length'], '')}"
+        print(line)
+    for r in results:
+        if r["faults"]:
+            print(f"      {r['port']}: " + (f"{r['names']}: " if r["names"] else "") + "; ".join(r["faults"]))
+
+
+def check_boundary_inputs(args, floorplan, placed, check):
+    cells = read_cells(args.lef)
+    inputs = boundary_inputs(args.inputs)
+    print(f"check_floorplan: band for the boundary buffers in {args.floorplan}")
+    band = boundary_band(floorplan, cells, check)
+    check_first_cells(placed, "placed", inputs, cells, band, check)
+    if args.routed:
+        print(f"check_floorplan: reading {args.routed}")
+        routed = read_def(args.routed, wiring={port for port, _ in inputs})
+        check_first_cells(routed, "routed", inputs, cells, band, check, routed=True)
+
+
 def check_top(args, settings, sizes, layers, check):
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
@@ -256,7 +710,7 @@ def check_top(args, settings, sizes, layers, check):
         ram_boxes.append((where[0], where[1], where[0] + ram_width, where[1] + ram_height))
     halo = 1.0 - 1e-3
     rows_near = [r for r in placed["rows"] for x0, y0, x1, y1 in ram_boxes
-                 if r[0] < x1 + halo and r[2] > x0 - halo and r[1] < y1 + halo and r[1] + 0.27 > y0 - halo]
+                 if r[0] < x1 + halo and r[2] > x0 - halo and r[1] < y1 + halo and r[1] + ROW_HEIGHT > y0 - halo]
     check.expect(not rows_near, f"{len(rows_near)} rows within 1 um of an SRAM")
     stray = [n for n, (master, where) in components.items()
              if where and not skip.match(master) and not spine_low - 1e-3 <= where[0] <= spine_high + 1e-3]
@@ -271,7 +725,7 @@ def check_top(args, settings, sizes, layers, check):
         if pin["use"] in ("POWER", "GROUND") or pin["at"] is None:
             continue
         x, y = pin["at"]
-        west = re.match(r"(ahb_|hclk|hresetn)", name)
+        west = WEST_PORTS.match(name)
         on_edge = abs(x - die[0]) < 0.5 if west else abs(y - die[1]) < 0.5
         if not on_edge or pin["layer"] not in allowed:
             misplaced.append(f"{name} at ({x:.2f}, {y:.2f}) on {pin['layer']}")
@@ -305,6 +759,9 @@ def check_top(args, settings, sizes, layers, check):
     ports = [f"scan_in[{chain}]" for chain in range(TOP_TILE_CHAINS, TOP_CHAINS)]
     trace_chains(placed, len(ports), check, ports)
 
+    # First cells of the south inputs
+    check_boundary_inputs(args, floorplan, placed, check)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -313,13 +770,20 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", help="routed DEF of the top, whose first cells and wires are checked too")
+    parser.add_argument("--only", choices=("first-cells",), help="run only these rules of the top")
+    parser.add_argument("--inputs", nargs="+", help="inputs held to one first cell, in place of the list")
     args = parser.parse_args()
+    if args.level == "top" and not args.floorplan:
+        parser.error("the top needs its floorplan DEF")
     sizes, layers = read_lef(args.lef)
     settings = read_config(args.config)
     check = Check()
     print(f"check_floorplan: {args.level} from {args.placed}")
     if args.level == "tile":
         check_tile(args, settings, sizes, layers, check)
+    elif args.only == "first-cells":
+        check_boundary_inputs(args, read_def(args.floorplan), read_def(args.placed), check)
     else:
         check_top(args, settings, sizes, layers, check)
     print(f"check_floorplan: {check.failures} failed")
