@@ -5,7 +5,8 @@
 SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
-ci: model-test own-checks poweron bench-tile bench-top tile top early-tile early-top flow-tile flow-top
+ci: model-test own-checks poweron bench-tile bench-top tile top early-tile early-top flow-tile flow-top \
+    top-first-cells
 
 # Model and vectors
 model-test:
@@ -53,6 +54,39 @@ flow-tile: $(TILE)/6_final.gds $(TOP_TILE_VIEWS)
 flow-top: $(TOP)/6_final.gds
 	python3 scripts/check_flow.py --level attn_top --setup $(TOP)/6_final_figures.rpt:setup_wns_clk_ps \
 	    --hold $(TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $(TOP)/5_route_drc.rpt
+
+# First cells of the top's south inputs
+# The floorplan check of the placed top holds them already. This adds the routed top, where repair
+# may have put a cell in front of a boundary buffer, and the routed length of each listed net.
+FIRST_CELLS := $(CHECKS)/first_cells
+FIRST_CELLS_RUN = python3 scripts/check_floorplan.py --level top --only first-cells \
+    --config flow/attn_top/config.mk --floorplan $(TOP)/2_floorplan.def --lef $(TOP_LEFS)
+FIRST_CELLS_SELFTEST_PORT ?= rst_n
+
+.PHONY: top-first-cells top-floorplan-selftest
+top-first-cells: $(TOP)/6_final.gds
+	@mkdir -p $(FIRST_CELLS)
+	$(FIRST_CELLS_RUN) --placed $(TOP)/3_place.def --routed $(TOP)/6_final.def | tee $(FIRST_CELLS)/first_cells.log
+
+# The placed top with the first cell of one listed input moved 20 um north must fail the wire rule
+# at that input. The unmoved top is checked first, so that the failure is known to come from the move.
+top-floorplan-selftest: $(TOP)/3_place.def
+	@mkdir -p $(FIRST_CELLS)/selftest
+	awk -v port='$(FIRST_CELLS_SELFTEST_PORT)' -v shift=20 -f tests/cases/checks/move_first_cell.awk $< $< \
+	    > $(FIRST_CELLS)/selftest/3_place.def
+	$(FIRST_CELLS_RUN) --placed $< > $(FIRST_CELLS)/selftest/unmoved.log || true
+	@grep -q "^check_floorplan: [0-9]* failed" $(FIRST_CELLS)/selftest/unmoved.log || \
+	    { tail -5 $(FIRST_CELLS)/selftest/unmoved.log; echo "top-floorplan-selftest: FAIL, the check did not finish"; exit 1; }
+	@! grep -F "      $(FIRST_CELLS_SELFTEST_PORT): " $(FIRST_CELLS)/selftest/unmoved.log | grep "um of wire" || \
+	    { echo "top-floorplan-selftest: FAIL, $(FIRST_CELLS_SELFTEST_PORT) is too far before the move"; exit 1; }
+	@echo "top-floorplan-selftest: expecting a failure"
+	@status=0; $(FIRST_CELLS_RUN) --placed $(FIRST_CELLS)/selftest/3_place.def > $(FIRST_CELLS)/selftest/moved.log \
+	    || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "top-floorplan-selftest: FAIL, the check passed"; exit 1; fi; \
+	grep -F "      $(FIRST_CELLS_SELFTEST_PORT): " $(FIRST_CELLS)/selftest/moved.log | grep "um of wire from the pin" || \
+	    { tail -5 $(FIRST_CELLS)/selftest/moved.log; echo "top-floorplan-selftest: FAIL, it failed for another reason"; \
+	    exit 1; }; \
+	echo "top-floorplan-selftest: failed as expected at $(FIRST_CELLS_SELFTEST_PORT)"
 
 # Timing models of the top against its layout
 # The bound is the largest difference in ps between the model's port slack and the layout's. With
