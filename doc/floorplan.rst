@@ -390,3 +390,22 @@ them, so about 2,700 nets crossed one column boundary against about 2,470
 horizontal tracks. With only the weight unit fenced, global routing leaves 2
 tracks over the derated capacity on 2 edges and none short of real tracks.
 
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` runs after placement at each level and writes
+``check_floorplan.log`` beside the placed DEF. It holds the placed layout and
+the flow's settings to this floorplan: utilization, die height, tile columns
+and orientation, channels of at most 12 um, upright SRAMs, rows and cells only
+in the spine and 1 um clear of every SRAM, pins on their edges, the routing
+layers and the scan chains.
+
+At the top it also holds the south inputs to their boundary buffers. Every
+south input that reaches a register or gate, and ``clk``, must drive exactly
+one cell input, at most 10 um of wire from its pin. That cell must be FIXED,
+stand in the rows between the south edge and the south SRAM row, and keep the
+order of the pins. No placement blockage or macro halo may cover those rows.
+The rules, the list of inputs and the figures of release 1.0 are in "First
+cells of the top's inputs" of the own checks, and ``make top-first-cells``
+applies the same rules to the routed top.

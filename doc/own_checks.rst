@@ -5,7 +5,8 @@ Three checks cover what the sign-off command does not measure: that every scan
 chain shifts, that the top meets timing with all eight tiles linked flat, and
 that the idle core stays under its power share. Three more hold the hand-off
 to the layout: the hand-off constraints, the top's timing models and the GDS
-stream. Each is a make
+stream. The floorplan check holds each placed level to its floorplan, and at
+the top the south inputs to their boundary buffers. Each is a make
 target, reads its inputs from make variables, and fails when an input is
 missing or a report cannot be read. The tool commands live in
 ``tools/own_checks.mk``, and the scripts in ``scripts/`` hold the method.
@@ -121,6 +122,61 @@ when any record differs, saying whether only the dates differ.
 ``scripts/gds_stream.py clear-dates`` is the step of the flow that clears the
 dates after each merge.
 
+First cells of the top's inputs
+-------------------------------
+
+The floorplan check (``scripts/check_floorplan.py``) runs after placement of
+each level and holds it to the floorplan. At the top it also holds every south
+input that reaches a register or gate to one boundary buffer at its pin. The
+inputs are listed once, at the head of the script:
+
+==============  ================================================================
+Group           Inputs
+==============  ================================================================
+clock           ``clk``
+reset           ``rst_n``
+input stream    ``s_axis_tvalid``, ``s_axis_tdata[255:0]``, ``s_axis_tlast``
+output ready    ``m_axis_tready``
+scan enable     ``scan_en``
+tile chains     ``scan_in[31:0]``
+top chains      ``scan_in[36:32]``
+==============  ================================================================
+
+The AHB inputs, ``hresetn`` and ``hclk`` are not listed, because no cell can
+stand within 10 um of their pins on the west edge. The check fails when a south
+input is missing from the list or a west port is on it.
+
+The check finds each input's first cell by connectivity, never by instance
+name, and holds it to five rules:
+
+- The port's net has exactly one load, an input pin of a standard cell. A
+  second cell, a macro pin or another port on the net fails.
+- The wire from the port to that pin is at most 10 um. It is taken as the
+  Manhattan distance from the centre of the port's pin shape to the centre of
+  the load pin's shapes in the cell LEF, placed with the instance's origin and
+  orientation.
+- The cell is FIXED.
+- The cell lies in the band, which spans the spine's rows from the south edge
+  up to the 1 um keep-out below the lowest SRAM (16.28 um).
+- The first cells of all listed inputs except ``clk`` stand in the x order of
+  their pins. Cells at the same x pass.
+
+The floorplan DEF must also have no placement blockage and no macro halo over
+the band, and every row of the band must run unbroken across the spine.
+
+Given a routed DEF with ``--routed``, the check applies the same rules to it,
+because repair can put a cell in front of a boundary buffer, and it measures
+each listed net's routed length from its wiring, which must also be at most
+10 um. ``make top-first-cells`` checks the placed and the routed top this way,
+and continuous integration runs it after the routed flow.
+
+Each rule prints its count and its worst input with the figure, then the worst
+figures of each group, then one line for every input that breaks a rule, with
+the reasons. A listed port that is missing from the DEF, a pin that cannot be
+read, a load whose master has no LEF or whose pin has no shape, and a routing
+statement that cannot be read each fail the check. ``--inputs`` replaces the
+list, which only the small known inputs need.
+
 Bad inputs
 ----------
 
@@ -146,11 +202,31 @@ Target                      Bad input                                           
                             earlier, by ``shift_setup.awk``
 ``own-checks``              ``gds_box_dated.gds`` and ``gds_box_moved.gds``     dates differ, shapes differ
                             against ``gds_box.gds``
+``own-checks``              ``first_cell_moved.def``, with the buffer of        20.41 um of wire at
+                            ``s_axis_tdata[1]`` 20 um north                     ``s_axis_tdata[1]``
+``own-checks``              ``first_cell_two_loads.def``, with ``rst_n`` on     two loads at ``rst_n``
+                            a buffer and a register
+``own-checks``              ``first_cell_detour.def`` as the routed DEF, a      routed 14.24 um at
+                            14.24 um route to a buffer 3.59 um away             ``scan_in[0]``
+``own-checks``              ``first_cell_blocked.def`` as the floorplan, with   blockage and halo over the
+                            a placement blockage and an SRAM halo over the      band
+                            band
+``own-checks``              ``first_cell_unplaced.def``, with a ``clk`` pin     pin not read
+                            that has no place
+``own-checks``              ``first_cell_good.def`` with ``s_axis_tlast``       input missing from the DEF
+                            listed
+``own-checks``              ``first_cell_good.def`` without the cell LEF        no LEF for a first cell
+``top-floorplan-selftest``  the placed top with the first cell of ``rst_n``     more than 10 um of wire at
+                            20 um north, by ``move_first_cell.awk``             ``rst_n``
 ==========================  ==================================================  ==============================
 
 ``scan-selftest`` also flushes the good ``scan_small.v``, and
 ``flat-timing-selftest`` times the small top at its own period, and both of
 those must pass. ``make own-selftest`` runs all three targets.
+The own checks also pass ``first_cell_good.def``, five inputs with their
+buffers and routes, as floorplan, placed and routed DEF.
+``top-floorplan-selftest`` first checks that the input passes the wire rule
+before the move, and ``FIRST_CELLS_SELFTEST_PORT`` picks another input.
 ``idle-power-selftest`` reuses the activity that ``make idle-power`` recorded
 in the same ``POWER_OUT`` folder from the same netlists, and records it again
 otherwise.
@@ -223,3 +299,27 @@ had activity. The activity comes from a zero-delay simulation, so glitch power
 is not counted, and the SRAMs are not counted, because the limit covers
 standard cells only. On the layouts of commit a2ed69f, whose input port
 registers sat behind clock gates, the ratio was 0.99%.
+
+First cells of the top's inputs, on the placed and routed DEFs of release 1.0,
+in um:
+
+============  ======  ==============================  ==============================  ==============================
+Group         Inputs  Worst wire, placed              Worst wire, routed              Longest route
+============  ======  ==============================  ==============================  ==============================
+clock         1       315.96, ``clk``                 136.37, ``clk``                 136.58, ``clk``
+reset         1       8.18, ``rst_n``                 9.37, ``rst_n``                 9.32, ``rst_n``
+input stream  258     111.06, ``s_axis_tdata[88]``    110.95, ``s_axis_tdata[88]``    122.28, ``s_axis_tdata[176]``
+output ready  1       6.05, ``m_axis_tready``         6.12, ``m_axis_tready``         6.08, ``m_axis_tready``
+scan enable   1       0.38, ``scan_en``               0.72, ``scan_en``               0.71, ``scan_en``
+tile chains   32      109.33, ``scan_in[25]``         109.22, ``scan_in[25]``         124.90, ``scan_in[26]``
+top chains    5       64.32, ``scan_in[36]``          64.27, ``scan_in[36]``          65.47, ``scan_in[36]``
+============  ======  ==============================  ==============================  ==============================
+
+The check fails on release 1.0, as it must. No first cell is FIXED, and only
+10 of the 299 inputs have one within 10 um (``rst_n``, ``s_axis_tlast``,
+``m_axis_tready``, ``scan_en`` and ``scan_in`` 2, 3, 16, 18, 19 and 34). The
+median stream input has 103.73 um. The placed ``clk`` drives 746 loads before
+the clock tree, so its figure is the farthest of them, and the routed figure is
+its root buffer. In the routed top, repair had put a hold buffer in front of
+the first cell of 83 listed inputs (``rst_n`` among them), which the routed
+rules would catch in a new layout.
