@@ -4,7 +4,8 @@
 
 # Top abstract and timing models
 # Each corner is written in a session of its own, as for the tile. The macros' views of that
-# corner are read with the cells, and the SRAM has only its typical view.
+# corner are read with the cells, and the SRAM has only its typical view. The top's models then
+# get the port checks of paths through output-to-output arcs, which the model writer leaves out.
 TOP_VIEWS := $(TOP)/views
 top_view_libs = $(call tile_view_libs,$(2)) $(TILE_VIEWS)/attn_tile_$(1).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -12,13 +13,14 @@ define top_view
 	VIEW_CORNER=$(1) VIEW_LIBS="$(call top_view_libs,$(1),$(2))" \
 	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/attn_top.flow.sdc VIEW_DIR=$(TOP_VIEWS) \
 	VIEW_DESIGN=attn_top VIEW_EXTRACT=1 VIEW_LEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_CMD) -threads $(PNR_THREADS) flow/write_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || \
+	    $(PNR_CMD) -threads $(PNR_THREADS) flow/write_top_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || \
 	    { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
 endef
 
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,attn_top.lef \
     $(foreach corner,slow typical fast,attn_top_$(corner).lib attn_top_$(corner).spef))
-TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb flow/write_views.tcl constraints/attn_top.flow.sdc tools/tools.mk \
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb flow/write_top_views.tcl flow/write_views.tcl flow/model_output_arcs.tcl \
+    constraints/attn_top.flow.sdc tools/tools.mk \
     $(foreach corner,slow typical fast,$(TILE_VIEWS)/attn_tile_$(corner).lib)
 
 $(TOP)/stamps/views: $(TOP)/6_final.gds $(TILE_VIEWS)/source_stage FORCE
