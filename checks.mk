@@ -59,12 +59,13 @@ flow-top: $(TOP)/6_final.gds
 # sharp edges at the ports the two agree to 0.13 ps, so 1 ps leaves room for rounding alone.
 MODEL_CHECK := $(BUILD)/model_check
 MODEL_CHECK_BOUND ?= 1
+MODEL_CHECK_JOBS ?= 4
 MODEL_CHECK_MODEL ?= $(TOP)/views/attn_top_{corner}.lib
 MODEL_CHECK_CORNERS ?= --corner "slow=$(call tile_view_libs,SS)" --corner "typical=$(call tile_view_libs,TT)" \
     --corner "fast=$(call tile_view_libs,FF)"
 MODEL_CHECK_RUN = python3 scripts/model_check.py --command "$(PNR_CMD)" --netlist $(TOP)/6_final.v \
     --spef $(TOP)/views/attn_top_{corner}.spef --macro-lib $(TILE_VIEWS)/attn_tile_{corner}.lib \
-    --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --bound $(MODEL_CHECK_BOUND)
+    --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --bound $(MODEL_CHECK_BOUND) --jobs $(MODEL_CHECK_JOBS)
 
 .PHONY: model-check model-check-selftest
 model-check:
@@ -79,9 +80,10 @@ model-check-selftest:
 	@status=0; $(MODEL_CHECK_RUN) --corner "slow=$(call tile_view_libs,SS)" \
 	    --model $(MODEL_CHECK)/selftest/attn_top_{corner}.lib --out $(MODEL_CHECK)/selftest \
 	    > $(MODEL_CHECK)/selftest/model_check.log 2>&1 || status=$$?; \
-	grep "^model_check: FAIL" $(MODEL_CHECK)/selftest/model_check.log || tail -5 $(MODEL_CHECK)/selftest/model_check.log; \
+	grep "^model_check: verdict\|^model_check: FAIL" $(MODEL_CHECK)/selftest/model_check.log || \
+	    tail -5 $(MODEL_CHECK)/selftest/model_check.log; \
 	if [ $$status -eq 0 ]; then echo "model-check-selftest: FAIL, the check passed"; exit 1; fi; \
-	grep -q "FAIL slow func stream setup +[0-9.]* ps at s_axis_tdata\[17\]" $(MODEL_CHECK)/selftest/model_check.log || \
+	grep -q "verdict slow  *stream  *FAIL  *+[0-9.]* ps  setup at s_axis_tdata\[17\]," $(MODEL_CHECK)/selftest/model_check.log || \
 	    { echo "model-check-selftest: FAIL, it failed for another reason"; exit 1; }; \
 	echo "model-check-selftest: failed as expected at s_axis_tdata[17]"
 

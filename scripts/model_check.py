@@ -11,13 +11,21 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# Data ports are timed with both clocks at a fixed edge, so that each is judged on its own pin.
 GROUPS = (
     ("stream", r"[sm]_axis_\w+(\[\d+\])?"),
-    ("AHB", r"ahb_\w+(\[\d+\])?|hresetn"),
-    ("scan", r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]"),
     ("reset", r"rst_n"),
+    ("scan", r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]"),
+    ("AHB", r"ahb_\w+(\[\d+\])?|hresetn"),
 )
+
+# Each clock port is judged by how far the model and the layout drift apart at every port when
+# that clock alone is driven as sign-off drives it.
+CLOCKS = ("clk", "hclk")
+SETTINGS = ("",) + CLOCKS
+ROWS = [group for group, _ in GROUPS] + list(CLOCKS)
 CHECKS = (("setup", "setup"), ("hold", "hold"), ("max", "output max"), ("min", "output min"))
+MODES = ("func", "free")
 
 
 def write_wrapper(netlist, design, path):
@@ -59,66 +67,143 @@ def group_of(port):
     return None
 
 
-def compare(model, layout, modes, bound):
-    """Return the worst difference per mode, group and check, and the problems found."""
+def differences(model, layout):
+    """Return the model's slack minus the layout's at each timed key, the keys untimed on both
+    sides, and the problems found."""
+    result = {}
+    untimed = set()
     problems = []
-    worst = {}
-    untimed = {}
-    keys = sorted(set(model) | set(layout))
-    for key in keys:
+    for key in sorted(set(model) | set(layout)):
         mode, port, check = key
-        group = group_of(port)
-        if group is None:
-            continue
-        worst.setdefault((mode, group, check), None)
         if key not in model or key not in layout:
-            problems.append(f"{mode} {port} {check}: timed in one session only")
-            continue
-        if model[key] is None and layout[key] is None:
-            untimed.setdefault((mode, group), set()).add(port)
-            continue
-        if model[key] is None or layout[key] is None:
+            problems.append((port, f"{mode} {port} {check}: timed in one session only"))
+        elif model[key] is None and layout[key] is None:
+            untimed.add(key)
+        elif model[key] is None or layout[key] is None:
             side = "model" if model[key] is None else "layout"
-            problems.append(f"{mode} {port} {check}: no path in the {side}")
+            problems.append((port, f"{mode} {port} {check}: no path in the {side}"))
+        else:
+            result[key] = model[key] - layout[key]
+    return result, untimed, problems
+
+
+def keep_worst(rows, row, figure, port):
+    current = rows.get(row)
+    if current is None or abs(figure) > abs(current[0]):
+        rows[row] = (figure, port)
+
+
+def judge(slacks):
+    """Return the worst figure of each group, mode and check, the untimed ports of each group and
+    mode, and the problems of each group."""
+    rows = {}
+    untimed = {}
+    problems = {group: [] for group, _ in GROUPS}
+    problems.update({clock: [] for clock in CLOCKS})
+
+    # Data ports with both clocks at a fixed edge
+    base, base_untimed, base_problems = differences(*slacks[""])
+    for port, problem in base_problems:
+        problems.setdefault(group_of(port) or "ungrouped", []).append(problem)
+    for mode, port, check in sorted(set(base) | base_untimed):
+        group = group_of(port)
+        if group is not None:
+            rows.setdefault((group, mode, check), None)
+    for (mode, port, check), figure in base.items():
+        group = group_of(port)
+        if group is not None:
+            keep_worst(rows, (group, mode, check), figure, port)
+    for mode, port, _ in base_untimed:
+        if group_of(port) is not None:
+            untimed.setdefault((group_of(port), mode), set()).add(port)
+
+    # Change at every port when one clock is driven
+    changes = {}
+    for clock in CLOCKS:
+        driven, _, driven_problems = differences(*slacks[clock])
+        problems[clock] += [problem for _, problem in driven_problems]
+        for key in sorted(set(base) ^ set(driven)):
+            setting = "at a fixed edge" if key in base else f"with {clock} driven"
+            problems[clock].append(f"{' '.join(key)}: timed only {setting}")
+        for mode, port, check in sorted(set(base) & set(driven)):
+            change = driven[(mode, port, check)] - base[(mode, port, check)]
+            changes[(clock, mode, port, check)] = change
+            keep_worst(rows, (clock, mode, check), change, port)
+
+    for group in ROWS:
+        if not any(row[0] == group for row in rows):
+            problems[group].append("the group matched no port")
+    for (group, mode, check), figure in rows.items():
+        if figure is None:
+            problems[group].append(f"{mode} {check}: figure missing, no port timed on both sides")
+    return rows, untimed, problems, base, changes
+
+
+def verdicts(corner, rows, problems, bound):
+    """Return one verdict line per group, and the groups beyond the bound."""
+    lines = []
+    beyond = []
+    for group in ROWS:
+        worst = None
+        for mode in MODES:
+            for check, title in CHECKS:
+                figure = rows.get((group, mode, check))
+                if figure is not None and (worst is None or abs(figure[0]) > abs(worst[0])):
+                    worst = (figure[0], title, figure[1], mode)
+        if worst is None:
+            lines.append(f"{corner:<8} {group:<7} FAIL  no figure")
             continue
-        difference = model[key] - layout[key]
-        current = worst[(mode, group, check)]
-        if current is None or abs(difference) > abs(current[0]):
-            worst[(mode, group, check)] = (difference, port)
-    for mode in modes:
-        for group, _ in GROUPS:
-            checks = [check for check, _ in CHECKS if (mode, group, check) in worst]
-            if not checks:
-                problems.append(f"{mode} {group}: the group matched no port")
-                continue
-            for check in checks:
-                figure = worst[(mode, group, check)]
-                if figure is None:
-                    problems.append(f"{mode} {group} {check}: figure missing, no port timed on both sides")
-                elif abs(figure[0]) > bound:
-                    problems.append(f"{mode} {group} {check} {figure[0]:+.1f} ps at {figure[1]}, "
-                                    f"beyond {bound:g} ps")
-    return worst, untimed, problems
+        figure, check, port, mode = worst
+        failed = abs(figure) > bound or bool(problems[group])
+        lines.append(f"{corner:<8} {group:<7} {'FAIL' if failed else 'PASS'}  {figure:+6.1f} ps  "
+                     f"{check} at {port}, {mode}")
+        if abs(figure) > bound:
+            beyond.append(f"{corner} {group}: {figure:+.1f} ps {check} at {port}, {mode}, beyond {bound:g} ps")
+    return lines, beyond
 
 
-def table(corner, worst, untimed, modes):
+def table(corner, rows, untimed):
     width = 26
-    lines = [f"corner {corner}: model slack minus layout slack in ps, largest at each check",
+    lines = [f"corner {corner}: model slack minus layout slack in ps, largest at each check; for clk and hclk,",
+             "the largest change of that difference at any port when that clock alone is driven by BUFx4",
              f"{'group':<8} {'mode':<5} " + " ".join(f"{title:<{width}}" for _, title in CHECKS) + " untimed"]
-    for group, _ in GROUPS:
-        for mode in modes:
+    for group in ROWS:
+        for mode in MODES:
             cells = []
             for check, _ in CHECKS:
-                if (mode, group, check) not in worst:
+                if (group, mode, check) not in rows:
                     cells.append("--")
-                elif worst[(mode, group, check)] is None:
+                elif rows[(group, mode, check)] is None:
                     cells.append("missing")
                 else:
-                    difference, port = worst[(mode, group, check)]
-                    cells.append(f"{difference:+.1f} {port}")
-            count = len(untimed.get((mode, group), ()))
+                    figure, port = rows[(group, mode, check)]
+                    cells.append(f"{figure:+.1f} {port}")
+            count = "--" if group in CLOCKS else len(untimed.get((group, mode), ()))
             lines.append(f"{group:<8} {mode:<5} " + " ".join(f"{cell:<{width}}" for cell in cells) + f" {count}")
     return lines
+
+
+def run_sessions(tasks, command, jobs):
+    """Run the timing sessions, at most jobs at a time, and return the exit status of each."""
+    waiting = list(tasks)
+    running = {}
+    status = {}
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            name, environment, log_path = waiting.pop(0)
+            log = open(log_path, "w")
+            process = subprocess.Popen(shlex.split(command) + [os.path.join(HERE, "model_check.tcl")],
+                                       env=dict(os.environ, **environment), stdout=log, stderr=subprocess.STDOUT)
+            running[name] = (process, log, time.time())
+        for name, (process, log, started) in list(running.items()):
+            if process.poll() is not None:
+                log.close()
+                status[name] = process.returncode
+                del running[name]
+                print(f"model_check: {name} done in {time.time() - started:.0f} s, status {process.returncode}",
+                      flush=True)
+        time.sleep(0.2)
+    return status
 
 
 def main():
@@ -129,8 +214,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="the layout's netlist")
     parser.add_argument("--spef", required=True, help="the layout's SPEF, with {corner} for the corner's name")
     parser.add_argument("--model", required=True, help="the design's timing model, with {corner}")
+    parser.add_argument("--reference-model", help="a model, with {corner}, timed in place of the layout")
     parser.add_argument("--macro-lib", action="append", default=[], help="macro Liberty file, with {corner}")
     parser.add_argument("--bound", type=float, default=1.0, help="largest difference allowed, in ps")
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions at a time, one thread each")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -146,73 +233,101 @@ def main():
         return 1
     print(f"model_check: wrapper with {count} ports written to {wrapper}", flush=True)
 
-    modes = ("func", "free")
-    report = []
-    failures = []
+    # List the sessions: each corner times the model and the layout with both clocks at a fixed
+    # edge, then with each clock driven in turn
+    corners = []
+    tasks = []
     for spec in args.corner:
         corner, cells = spec.split("=", 1)
-        model_lib = args.model.format(corner=corner)
-        macro_libs = " ".join(lib.format(corner=corner) for lib in args.macro_lib)
-        sessions = {
-            "model": dict(MODEL_CHECK_LIBS=f"{cells} {model_lib}", MODEL_CHECK_NETLIST=wrapper,
-                          MODEL_CHECK_DESIGN=f"{args.design}_wrapper"),
-            "layout": dict(MODEL_CHECK_LIBS=f"{cells} {macro_libs}", MODEL_CHECK_NETLIST=args.netlist,
-                           MODEL_CHECK_DESIGN=args.design, MODEL_CHECK_SPEF=args.spef.format(corner=corner)),
-        }
+        corners.append(corner)
+        model = dict(MODEL_CHECK_LIBS=f"{cells} {args.model.format(corner=corner)}",
+                     MODEL_CHECK_NETLIST=wrapper, MODEL_CHECK_DESIGN=f"{args.design}_wrapper")
+        if args.reference_model:
+            reference = dict(MODEL_CHECK_SIDE="reference",
+                             MODEL_CHECK_LIBS=f"{cells} {args.reference_model.format(corner=corner)}",
+                             MODEL_CHECK_NETLIST=wrapper, MODEL_CHECK_DESIGN=f"{args.design}_wrapper")
+        else:
+            macro_libs = " ".join(lib.format(corner=corner) for lib in args.macro_lib)
+            reference = dict(MODEL_CHECK_SIDE="layout", MODEL_CHECK_LIBS=f"{cells} {macro_libs}",
+                             MODEL_CHECK_NETLIST=args.netlist, MODEL_CHECK_DESIGN=args.design,
+                             MODEL_CHECK_SPEF=args.spef.format(corner=corner))
+        for setting in SETTINGS:
+            for side, settings in (("model", dict(model, MODEL_CHECK_SIDE="model")), ("layout", reference)):
+                name = f"{corner}_{setting or 'fixed'}_{side}"
+                slacks = os.path.join(args.out, f"{name}.slacks")
+                if os.path.exists(slacks):
+                    os.remove(slacks)
+                environment = dict(settings, MODEL_CHECK_CORNER=corner, MODEL_CHECK_DRIVEN_CLOCK=setting,
+                                   MODEL_CHECK_FIGURES=slacks)
+                tasks.append((name, environment, os.path.join(args.out, f"{name}.log")))
+    print(f"model_check: {len(tasks)} sessions, {args.jobs} at a time; the layout side is "
+          f"{'the model ' + args.reference_model if args.reference_model else 'the extracted layout'}", flush=True)
+    status = run_sessions(tasks, args.command, args.jobs)
 
-        # Time the model and the layout side by side, one thread each
-        print(f"model_check: {corner}: timing {model_lib} and the layout", flush=True)
-        started = time.time()
-        running = {}
-        for side, settings in sessions.items():
-            slacks = os.path.join(args.out, f"{corner}_{side}.slacks")
-            if os.path.exists(slacks):
-                os.remove(slacks)
-            environment = dict(os.environ, MODEL_CHECK_SIDE=side, MODEL_CHECK_CORNER=corner,
-                               MODEL_CHECK_FIGURES=slacks, **settings)
-            log = open(os.path.join(args.out, f"{corner}_{side}.log"), "w")
-            process = subprocess.Popen(shlex.split(args.command) + [os.path.join(HERE, "model_check.tcl")],
-                                       env=environment, stdout=log, stderr=subprocess.STDOUT)
-            running[side] = (process, log, slacks)
-        results = {}
-        for side, (process, log, slacks) in running.items():
-            status = process.wait()
-            log.close()
-            results[side] = read_slacks(slacks)
-            if status != 0 or not results[side]:
-                with open(log.name) as handle:
-                    reason = re.findall(r"^model_check: FAIL.*$", handle.read(), re.M)
-                failures.append(f"{corner}: the {side} session ended with status {status}"
-                                f"{': ' + reason[0][len('model_check: '):] if reason else ''}, see {log.name}")
-        if len(results["model"]) == 0 or len(results["layout"]) == 0:
+    report = []
+    failures = []
+    exceeded = []
+    quoted = []
+    for corner in corners:
+        # Read each session's slacks
+        slacks = {}
+        broken = []
+        for setting in SETTINGS:
+            pair = []
+            for side in ("model", "layout"):
+                name = f"{corner}_{setting or 'fixed'}_{side}"
+                figures = read_slacks(os.path.join(args.out, f"{name}.slacks"))
+                if status[name] != 0 or not figures:
+                    log = os.path.join(args.out, f"{name}.log")
+                    with open(log) as handle:
+                        reason = re.findall(r"^model_check: FAIL.*$", handle.read(), re.M)
+                    broken.append(f"{corner}: session {name} ended with status {status[name]}"
+                                  f"{': ' + reason[0][len('model_check: '):] if reason else ''}, see {log}")
+                pair.append(figures)
+            slacks[setting] = tuple(pair)
+        if broken:
+            failures += broken
+            quoted += [f"{corner:<8} {group:<7} FAIL  a session failed" for group in ROWS]
             continue
-        print(f"model_check: {corner}: both sessions done in {time.time() - started:.0f} s", flush=True)
 
         # Compare every port and check
-        worst, untimed, problems = compare(results["model"], results["layout"], modes, args.bound)
-        failures += [f"{corner} {problem}" for problem in problems]
+        rows, untimed, problems, base, changes = judge(slacks)
+        for group, texts in problems.items():
+            failures += [f"{corner} {group}: {text}" for text in texts]
         with open(os.path.join(args.out, f"{corner}_ports.txt"), "w") as handle:
             handle.write("mode port check model_ps layout_ps difference_ps\n")
-            for key in sorted(results["model"]):
-                model, layout = results["model"][key], results["layout"].get(key)
-                difference = "--" if model is None or layout is None else f"{model - layout:+.2f}"
-                handle.write(f"{' '.join(key)} {model} {layout} {difference}\n")
-        lines = table(corner, worst, untimed, modes)
-        for mode in modes:
-            names = sorted(set().union(*[ports for (each, _), ports in untimed.items() if each == mode]))
+            model, layout = slacks[""]
+            for key in sorted(model):
+                difference = f"{base[key]:+.2f}" if key in base else "--"
+                handle.write(f"{' '.join(key)} {model[key]} {layout.get(key)} {difference}\n")
+        with open(os.path.join(args.out, f"{corner}_clock_ports.txt"), "w") as handle:
+            handle.write("clock mode port check change_ps\n")
+            for key in sorted(changes):
+                handle.write(f"{' '.join(key)} {changes[key]:+.2f}\n")
+        lines = table(corner, rows, untimed)
+        for mode in MODES:
+            names = sorted(set().union(*[ports for (_, each), ports in untimed.items() if each == mode]))
             if names:
                 lines.append(f"untimed on both sides, {mode}: {' '.join(names)}")
         report += lines + [""]
         for line in lines:
             print(f"model_check: {line}")
+        corner_verdicts, beyond = verdicts(corner, rows, problems, args.bound)
+        quoted += corner_verdicts
+        exceeded += beyond
 
+    # Write one verdict line per corner and group, then the overall verdict
     with open(os.path.join(args.out, "model_check.rpt"), "w") as handle:
-        handle.write("\n".join(report + [f"FAIL {failure}" for failure in failures]) + "\n")
+        handle.write("\n".join(report + [f"verdict {line}" for line in quoted] +
+                               [f"FAIL {failure}" for failure in failures + exceeded]) + "\n")
+    for line in quoted:
+        print(f"model_check: verdict {line}")
     for failure in failures:
         print(f"model_check: FAIL {failure}")
-    print(f"model_check: {'FAIL' if failures else 'PASS'}, bound {args.bound:g} ps, "
+    failed = failures or exceeded
+    print(f"model_check: {'FAIL' if failed else 'PASS'}, bound {args.bound:g} ps, "
           f"report in {os.path.join(args.out, 'model_check.rpt')}")
-    return 1 if failures else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

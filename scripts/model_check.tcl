@@ -38,10 +38,23 @@ set_clock_uncertainty -setup 25 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Clocks are ideal at the ports and propagate through the layout's trees, which the model holds
-# in its arcs. The clock ports get the 15 ps edge that the model was written with, because a
-# driving cell there would charge the model's pin capacitance as one lumped load.
+# in its arcs. The clock ports get the 15 ps edge that the model was written with, so that the
+# data ports are judged on their own pins. A session for one clock's pin drives that clock as
+# sign-off does, and the model then charges the pin's capacitance as one lumped load.
 set_propagated_clock [all_clocks]
-set_input_transition 15 [get_ports {clk hclk}]
+set driven_clock $::env(MODEL_CHECK_DRIVEN_CLOCK)
+if {$driven_clock ne "" && [lsearch -exact {clk hclk} $driven_clock] < 0} {
+    puts "model_check: FAIL no clock port $driven_clock"
+    exit 1
+}
+foreach clock_port {clk hclk} {
+    if {$clock_port eq $driven_clock} {
+        puts "model_check: $side: $clock_port driven by BUFx4_ASAP7_75t_R"
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports $clock_port]
+    } else {
+        set_input_transition 15 [get_ports $clock_port]
+    }
+}
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
