@@ -83,6 +83,12 @@ hold on the hand-off netlist and SPEF. A weaker driver or a slower edge makes
 the error larger. The check is listed as open, and ``runs/timing_models.rst``
 gives every port group.
 
+The clock pins have the same lumped load, with the root buffers of ``clk`` and
+``hclk`` 136 um and 147 um from their pins. If your tree drives either pin
+through a cell of the size of ``BUFx4``, the model's clock arrives late. The
+model is then optimistic by up to 5.5 ps for input setup and output min, and
+pessimistic by up to 6.3 ps for input hold and output max, at the slow corner.
+
 Time the die with the same 5% derates on the model as on your own cells. The
 model's input checks already carry the block's derate, and its output arcs do
 not.

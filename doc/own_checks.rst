@@ -108,9 +108,12 @@ Timing models
 
 ``make model-check`` times every port of the top's Liberty model in a wrapper
 and the same port on the extracted layout, with the same port delays, driver,
-load and derates, at each corner. It fails when a model's setup, hold or
-output slack differs from the layout's by more than 1 ps at any port, when a
-port group matches no port, or when a session fails. It fails on the release
+load and derates, at each corner. The data ports are timed with both clocks at
+a fixed edge, in the stream, reset, scan and AHB groups. The ``clk`` and
+``hclk`` rows give the change at any port when that clock alone is driven by
+``BUFx4``. The check prints one verdict line per corner and group. It fails
+when a figure is beyond 1 ps, when a port group matches no port, when a port is
+timed on one side only, or when a session fails. It fails on the release
 (``runs/timing_models.rst``), and the item is open.
 
 GDS stream
@@ -127,30 +130,34 @@ Bad inputs
 Each of these targets passes only when the check fails on its bad input for
 the stated reason. The inputs are in ``tests/cases/checks/``.
 
-==========================  ==================================================  ==============================
-Target                      Bad input                                           Expected failure
-==========================  ==================================================  ==============================
-``scan-selftest``           ``scan_skip.v``, where one SI skips a flop          flop on no chain
-``scan-selftest``           ``scan_tied.v``, where one SI is tied low           chain tied off
-``scan-selftest``           ``scan_gated.v``, where a chain sits behind a       every bit of that chain wrong
-                            clock gate that stays closed
-``scan-selftest``           the tile's final netlist with one flop skipped      flop on no chain
-                            by ``skip_flop.awk``
-``flat-timing-selftest``    ``flat_half_period.sdc`` on a small top and tile    negative setup slack
-``flat-timing-selftest``    no tile SPEF                                        missing input
-``idle-power-selftest``     ``idle_power_swapped.txt``, with the windows        ratio above 15%
-                            swapped
-``handoff-check-selftest``  the tile's constraints with the output budget       10 ps apart from sign-off
-                            10 ps short, by ``handoff_budget.awk``
-``model-check-selftest``    the slow model with one input's setup 50 ps         difference beyond 1 ps
-                            earlier, by ``shift_setup.awk``
-``own-checks``              ``gds_box_dated.gds`` and ``gds_box_moved.gds``     dates differ, shapes differ
-                            against ``gds_box.gds``
-==========================  ==================================================  ==============================
+==============================  ==================================================  ==============================
+Target                          Bad input                                           Expected failure
+==============================  ==================================================  ==============================
+``scan-selftest``               ``scan_skip.v``, where one SI skips a flop          flop on no chain
+``scan-selftest``               ``scan_tied.v``, where one SI is tied low           chain tied off
+``scan-selftest``               ``scan_gated.v``, where a chain sits behind a       every bit of that chain wrong
+                                clock gate that stays closed
+``scan-selftest``               the tile's final netlist with one flop skipped      flop on no chain
+                                by ``skip_flop.awk``
+``flat-timing-selftest``        ``flat_half_period.sdc`` on a small top and tile    negative setup slack
+``flat-timing-selftest``        no tile SPEF                                        missing input
+``idle-power-selftest``         ``idle_power_swapped.txt``, with the windows        ratio above 15%
+                                swapped
+``handoff-check-selftest``      the tile's constraints with the output budget       10 ps apart from sign-off
+                                10 ps short, by ``handoff_budget.awk``
+``model-check-selftest``        the slow model with one input's setup 50 ps         difference beyond 1 ps
+                                earlier, by ``shift_setup.awk``
+``model-check-clock-selftest``  the slow model with 10% more ``clk`` pin            ``clk`` row beyond 1 ps, every
+                                capacitance, by ``scale_pin_cap.awk``, against      other row within it
+                                the true model
+``own-checks``                  ``gds_box_dated.gds`` and ``gds_box_moved.gds``     dates differ, shapes differ
+                                against ``gds_box.gds``
+==============================  ==================================================  ==============================
 
-``scan-selftest`` also flushes the good ``scan_small.v``, and
-``flat-timing-selftest`` times the small top at its own period, and both of
-those must pass. ``make own-selftest`` runs all three targets.
+``scan-selftest`` also flushes the good ``scan_small.v``,
+``flat-timing-selftest`` times the small top at its own period, and
+``model-check-clock-selftest`` times the true model against itself, and each
+of these must pass. ``make own-selftest`` runs the first three targets.
 ``idle-power-selftest`` reuses the activity that ``make idle-power`` recorded
 in the same ``POWER_OUT`` folder from the same netlists, and records it again
 otherwise.
