@@ -21,7 +21,7 @@ $(UNIT_SIZE)/attn_top/modules.rpt: $(TOP_SYNTH_INPUTS) tools/unit_size.tcl tools
 	@echo "unit size: top synthesis"
 	@mkdir -p $(@D)
 	DESIGN_NAME=attn_top SYNTH_DIR=$(@D) RTL_FILE_LIST=$(TOP_FILE_LIST) \
-	SDC_FILE=constraints/attn_top.flow.sdc SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
+	SDC_FILE=constraints/attn_top.edge.sdc SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_BLACKBOXES=attn_tile SYNTH_BLACKBOX_FILES="$(TOP_BLACKBOX_FILES)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(UNIT_SIZE_CMD) 2>&1 | tee $(@D)/synth.log
