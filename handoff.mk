@@ -223,7 +223,7 @@ signoff-tile: tile-final tile-views
 signoff-top: top-final signoff-tile
 	$(SIGNOFF) run signoff/attn_top.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-top views handoff-check tile top
+signoff: signoff-top views handoff-check tile top top-first-cells
 	$(MAKE) --no-print-directory own-signoff
 	$(MAKE) --no-print-directory model-check
 
