@@ -198,3 +198,74 @@ for the tile testbench) and the project's own scripts.
      - minor
      - Those two SRAMs face the empty centre slots, where the feeders sit.
      - Top global route (run record *Top placement: middle-row SRAMs turned to the island*).
+
+Release 1.1
+-----------
+
+The change of release 1.1, a boundary buffer at each south input and a clock
+buffer at ``clk``, was reviewed before the layout work against the same
+requirements. Its cases B1 to B6 follow the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - With a 0 ps input edge every input of the top's model agrees with the
+       layout within 0.13 ps except ``m_axis_tready``, whose fast-corner
+       setup is 2.3 ps optimistic at a register behind a clock gate. A pin
+       buffer does not remove this error.
+     - serious
+     - The cause is the model writer, which follows no arc that starts at an
+       output pin (the full adder's CON to SN on the drain's skid counter).
+       The top's views now time each check table of an input whose paths
+       pass such an arc with and without it and add the difference
+       (``flow/model_output_arcs.tcl``).
+     - ``make model-check`` at the fast corner on ``m_axis_tready``; the run
+       record *Timing models of the top*.
+   * - B2
+     - Any cell within 10 um of an AHB, ``hresetn`` or ``hclk`` pin on the
+       west edge would stand in a plain channel, which the floorplan rule
+       keeps free of cells.
+     - serious
+     - No buffers there. These ports keep the 1.0 structure, and their model
+       error stays an open item with its figures and cause.
+     - The floorplan check (no AHB, ``hresetn`` or ``hclk`` port on the list
+       of first cells) and the model check's AHB and ``hclk`` rows.
+   * - B3
+     - ``scan_in[32]`` to ``scan_in[36]`` have no loads until the scan stitch
+       after global placement, which connects the first flop to the port net
+       itself, so a buffer placed before global placement would be bypassed.
+     - serious
+     - The stitch adds and fixes these five buffers right after it connects
+       the chains, and each chain starts from its buffer's output.
+     - The floorplan check's first-cell rule on the placed and routed top,
+       and the model check at ``scan_in[36]``.
+   * - B4
+     - The first plan put the ``hclk`` and ``hresetn`` buffers in the south
+       band, 250 um of wire from their pins on the west edge.
+     - minor
+     - The band holds the buffers of ``clk``, ``rst_n`` and the stream and
+       scan inputs only.
+     - The floorplan check's list of first cells and its distance rule.
+   * - B5
+     - The layout constraints drove the inputs with a fixed 15 ps edge, where
+       sign-off uses ``BUFx4_ASAP7_75t_R``, so the flow read the stream inputs
+       at +65.1 ps where sign-off read +14.4 ps, and repair would not act on
+       the cost of a pin buffer.
+     - minor
+     - The layout constraints drive every input with ``BUFx4_ASAP7_75t_R``
+       into 5 fF loads. Synthesis and the timing views keep the fixed edge.
+     - The flow's and sign-off's worst stream input slack side by side on the
+       1.1 layout (run record *Top boundary buffers*).
+   * - B6
+     - ``--release`` holds the main figures within 2% of the recorded ones,
+       so a new layout fails against the record of 1.0.
+     - minor
+     - A ``--record`` run of the 1.1 layout first, then ``--release``.
+     - Both runs in the sign-off record of release 1.1.
