@@ -121,15 +121,15 @@ model-check-selftest:
 	    { echo "model-check-selftest: FAIL, it failed for another reason"; exit 1; }; \
 	echo "model-check-selftest: failed as expected at s_axis_tdata[17]"
 
-# The slow model timed against itself must pass. With 10% more capacitance on its clk pin, which
-# only a driven clock charges, it must fail at the clk row and pass every other row.
+# The slow model timed against itself must pass. With 2 fF more on its clk pin, which only a
+# driven clock charges, it must fail at the clk row and pass every other row.
 CLOCK_SELFTEST := $(MODEL_CHECK)/clock_selftest
 CLOCK_SELFTEST_RUN = $(MODEL_CHECK_RUN) --corner "slow=$(call tile_view_libs,SS)" \
     --reference-model $(TOP)/views/attn_top_{corner}.lib
 
 model-check-clock-selftest:
 	@mkdir -p $(CLOCK_SELFTEST)
-	awk -v port=clk -v scale=1.1 -f tests/cases/checks/scale_pin_cap.awk \
+	awk -v port=clk -v add=2 -f tests/cases/checks/add_pin_cap.awk \
 	    $(TOP)/views/attn_top_slow.lib > $(CLOCK_SELFTEST)/attn_top_slow.lib
 	@echo "model-check-clock-selftest: the model against itself, expecting a pass"
 	@$(CLOCK_SELFTEST_RUN) --model $(TOP)/views/attn_top_{corner}.lib --out $(CLOCK_SELFTEST)/same \
@@ -137,14 +137,14 @@ model-check-clock-selftest:
 	    { grep "^model_check: verdict\|^model_check: FAIL" $(CLOCK_SELFTEST)/same.log || tail -5 $(CLOCK_SELFTEST)/same.log; \
 	      echo "model-check-clock-selftest: FAIL, the model differs from itself"; exit 1; }
 	@grep "^model_check: verdict\|^model_check: PASS" $(CLOCK_SELFTEST)/same.log
-	@echo "model-check-clock-selftest: scaled clk pin capacitance, expecting a failure at clk alone"
-	@status=0; $(CLOCK_SELFTEST_RUN) --model $(CLOCK_SELFTEST)/attn_top_{corner}.lib --out $(CLOCK_SELFTEST)/scaled \
-	    > $(CLOCK_SELFTEST)/scaled.log 2>&1 || status=$$?; \
-	grep "^model_check: verdict\|^model_check: FAIL" $(CLOCK_SELFTEST)/scaled.log || tail -5 $(CLOCK_SELFTEST)/scaled.log; \
+	@echo "model-check-clock-selftest: 2 fF more on the clk pin, expecting a failure at clk alone"
+	@status=0; $(CLOCK_SELFTEST_RUN) --model $(CLOCK_SELFTEST)/attn_top_{corner}.lib --out $(CLOCK_SELFTEST)/added \
+	    > $(CLOCK_SELFTEST)/added.log 2>&1 || status=$$?; \
+	grep "^model_check: verdict\|^model_check: FAIL" $(CLOCK_SELFTEST)/added.log || tail -5 $(CLOCK_SELFTEST)/added.log; \
 	if [ $$status -eq 0 ]; then echo "model-check-clock-selftest: FAIL, the check passed"; exit 1; fi; \
-	grep -q "verdict slow  *clk  *FAIL " $(CLOCK_SELFTEST)/scaled.log || \
+	grep -q "verdict slow  *clk  *FAIL " $(CLOCK_SELFTEST)/added.log || \
 	    { echo "model-check-clock-selftest: FAIL, the clk row passed"; exit 1; }; \
-	if grep "verdict slow " $(CLOCK_SELFTEST)/scaled.log | grep -v " clk " | grep -q " FAIL "; then \
+	if grep "verdict slow " $(CLOCK_SELFTEST)/added.log | grep -v " clk " | grep -q " FAIL "; then \
 	    echo "model-check-clock-selftest: FAIL, another row failed too"; exit 1; fi; \
 	echo "model-check-clock-selftest: failed as expected at the clk row alone"
 

@@ -203,8 +203,8 @@ Target                          Bad input                                       
                                 10 ps short, by ``handoff_budget.awk``
 ``model-check-selftest``        the slow model with one input's setup 50 ps         difference beyond 1 ps
                                 earlier, by ``shift_setup.awk``
-``model-check-clock-selftest``  the slow model with 10% more ``clk`` pin            ``clk`` row beyond 1 ps, every
-                                capacitance, by ``scale_pin_cap.awk``, against      other row within it
+``model-check-clock-selftest``  the slow model with 2 fF more on the ``clk`` pin,   ``clk`` row beyond 1 ps, every
+                                by ``add_pin_cap.awk``, against                     other row within it
                                 the true model
 ``own-checks``                  ``gds_box_dated.gds`` and ``gds_box_moved.gds``     dates differ, shapes differ
                                 against ``gds_box.gds``

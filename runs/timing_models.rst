@@ -304,16 +304,26 @@ puts at -4.2 ps:
    model-check-selftest: failed as expected at s_axis_tdata[17]
 
 ``make model-check-clock-selftest`` times the slow model against itself in
-place of the layout, which must pass with every row at 0.0 ps. It then raises
-the capacitance of the model's ``clk`` pin by 10% (2 fF) with
-``tests/cases/checks/scale_pin_cap.awk``. A fixed edge does not see that
-capacitance, so every data row passes, and the ``clk`` row fails:
+place of the layout, which must pass with every row at 0.0 ps. It then adds
+2 fF to the capacitance of the model's ``clk`` pin with
+``tests/cases/checks/add_pin_cap.awk``. A fixed edge does not see that
+capacitance, so every data row passes, and the ``clk`` row fails. On the 1.0
+models, with 10% more (2 fF of 20.2 fF):
 
 .. code-block:: text
 
    model_check: verdict slow     stream  PASS    +0.0 ps  setup at m_axis_tready, func
    model_check: verdict slow     clk     FAIL    -4.5 ps  output max at scan_out[12], func
    model_check: verdict slow     hclk    PASS    +0.0 ps  setup at ahb_haddr[0], func
+   model-check-clock-selftest: failed as expected at the clk row alone
+
+The 1.1 model's ``clk`` pin, the input of the clock buffer at the pin, has
+1.27 fF, so 10% more moved the row by 0.4 ps only and the check passed that
+input. The bad input therefore adds 2 fF now, and on the 1.1 models:
+
+.. code-block:: text
+
+   model_check: verdict slow     clk     FAIL    -6.5 ps  hold at rst_n, func
    model-check-clock-selftest: failed as expected at the clk row alone
 
 Not checked
