@@ -10,11 +10,12 @@ paths that the model writer leaves out (see `m_axis_tready at the fast
 corner`_). ``make model-check`` compares every port of each model with the
 same port of the extracted layout.
 
-Every figure below is from the release 1.0 layout (RTL dc35f82, layouts of
-commit e205d20) and the views written from it in ``build/attn_top/views/`` and
-``build/attn_tile/views/``. The first version of the check ran at commits
-37e7c06 and c734d08 with the same results. The present check ran at commit
-31bdb2c.
+The figures of the sections up to *Release 1.1* are from the release 1.0
+layout (RTL dc35f82, layouts of commit e205d20) and the views written from it
+in ``build/attn_top/views/`` and ``build/attn_tile/views/``. The first version
+of the check ran at commits 37e7c06 and c734d08 with the same results. The
+present check ran at commit 31bdb2c. *Release 1.1* gives the figures of the
+1.1 layout, with its boundary buffers.
 
 Method
 ------
@@ -150,6 +151,62 @@ both. The signs of the clock rows show that a driven clock reaches the model's
 registers later than the layout's. The model then turns pessimistic for output
 max and hold, and optimistic for setup and output min, by up to 5.5 ps at
 ``clk`` and 5.3 ps at ``hclk``.
+
+Release 1.1
+-----------
+
+Release 1.1 puts a fixed buffer within 1.2 um of every south input pin and a
+clock buffer at ``clk``, and leaves the AHB inputs, ``hresetn`` and ``hclk`` as
+they were (``runs/attn_top/08_boundary_buffers.rst``). The check ran in
+``make signoff`` from a clean checkout of commit 39f9684, on the views written
+from that build's final database. The stream, reset, scan and ``clk`` rows
+pass at every corner, and the AHB and ``hclk`` rows fail:
+
+.. code-block:: text
+
+   model_check: verdict slow     stream  PASS    -0.6 ps  output max at m_axis_tdata[95], func
+   model_check: verdict slow     reset   PASS    -0.0 ps  setup at rst_n, func
+   model_check: verdict slow     scan    PASS    -0.7 ps  output min at scan_out[30], func
+   model_check: verdict slow     AHB     FAIL   -11.6 ps  setup at ahb_haddr[11], func
+   model_check: verdict slow     clk     PASS    -0.1 ps  hold at s_axis_tdata[128], func
+   model_check: verdict slow     hclk    FAIL    -5.5 ps  output max at ahb_hrdata[13], func
+   model_check: verdict fast     stream  PASS    -0.2 ps  output max at m_axis_tdata[120], func
+   model_check: verdict fast     AHB     FAIL    -7.7 ps  setup at ahb_haddr[11], func
+   model_check: verdict fast     hclk    FAIL    -4.6 ps  output max at ahb_hrdata[17], func
+   model_check: FAIL, bound 1 ps, report in build/model_check/model_check.rpt
+
+Largest figure of each group and check, in ps, in ``func``:
+
+=======  ======  ==========================  ==========================  ==========================  ==========================
+Corner   Group   Setup                       Hold                        Output max                  Output min
+=======  ======  ==========================  ==========================  ==========================  ==========================
+slow     stream  -0.0 ``s_axis_tdata[206]``  +0.0 ``s_axis_tdata[128]``  -0.6 ``m_axis_tdata[95]``   -0.5 ``m_axis_tdata[23]``
+slow     reset   -0.0 ``rst_n``              +0.0 ``rst_n``              --                          --
+slow     scan    -0.0 ``scan_in[12]``        +0.0 ``scan_in[9]``         -0.6 ``scan_out[0]``        -0.7 ``scan_out[30]``
+slow     AHB     -11.6 ``ahb_haddr[11]``     +10.1 ``ahb_haddr[11]``     -0.2 ``ahb_hrdata[5]``      -0.7 ``ahb_hrdata[18]``
+slow     clk     +0.1 ``rst_n``              -0.1 ``s_axis_tdata[128]``  -0.1 ``m_axis_tdata[109]``  +0.1 ``m_axis_tdata[10]``
+slow     hclk    +4.7 ``ahb_htrans[1]``      -5.3 ``hresetn``            -5.5 ``ahb_hrdata[13]``     +4.9 ``ahb_hrdata[22]``
+typical  stream  -0.1 ``s_axis_tdata[128]``  +0.0 ``s_axis_tdata[100]``  -0.4 ``m_axis_tdata[95]``   -0.3 ``s_axis_tready``
+typical  reset   -0.0 ``rst_n``              +0.0 ``rst_n``              --                          --
+typical  scan    -0.0 ``scan_in[27]``        +0.0 ``scan_in[23]``        -0.5 ``scan_out[17]``       -0.7 ``scan_out[14]``
+typical  AHB     -9.6 ``ahb_haddr[11]``      +8.8 ``ahb_haddr[11]``      +0.2 ``ahb_hrdata[10]``     -0.5 ``ahb_hrdata[10]``
+typical  clk     +0.1 ``s_axis_tdata[141]``  -0.1 ``s_axis_tdata[100]``  -0.3 ``scan_out[24]``       +0.2 ``scan_out[10]``
+typical  hclk    +4.8 ``ahb_hwdata[10]``     -5.4 ``ahb_haddr[6]``       -5.5 ``ahb_hrdata[17]``     +5.0 ``ahb_hrdata[10]``
+fast     stream  -0.0 ``s_axis_tdata[8]``    +0.0 ``s_axis_tdata[0]``    -0.2 ``m_axis_tdata[120]``  -0.2 ``m_axis_tdata[99]``
+fast     reset   -0.0 ``rst_n``              +0.0 ``rst_n``              --                          --
+fast     scan    -0.0 ``scan_in[29]``        +0.0 ``scan_in[15]``        -0.3 ``scan_out[1]``        -0.4 ``scan_out[15]``
+fast     AHB     -7.7 ``ahb_haddr[11]``      +6.6 ``ahb_haddr[11]``      +0.2 ``ahb_hrdata[10]``     -0.4 ``ahb_hrdata[10]``
+fast     clk     +0.1 ``m_axis_tready``      -0.1 ``s_axis_tdata[232]``  -0.1 ``m_axis_tdata[5]``    +0.1 ``m_axis_tdata[123]``
+fast     hclk    +4.1 ``ahb_hwrite``         -4.6 ``ahb_hwdata[1]``      -4.6 ``ahb_hrdata[17]``     +4.2 ``ahb_hrdata[8]``
+=======  ======  ==========================  ==========================  ==========================  ==========================
+
+``scan_in[36]``, the ``hclk`` chain's input, is within the scan row. On the
+1.1 layout ``m_axis_tready`` still reaches the drain's two full adders, but no
+check table of it changes when their CON to SN arcs are taken into account
+(``model_arcs: m_axis_tready setup rise to clk: unchanged``, and ``views: 0
+of 4 check tables of m_axis_tready corrected`` at every corner), because its
+worst paths now run elsewhere. It agrees within 0.1 ps at every corner. The AHB inputs and ``hclk`` keep the error of 1.0 with the cause
+below. ``signoff/pending`` lists them with these figures.
 
 Cause of the pin errors
 -----------------------
