@@ -186,8 +186,8 @@ clean-top:
 # fence after global placement.
 FLOORPLAN_PICTURE := flow/floorplan_picture.py
 
-.PHONY: pictures top-floorplan-picture tile-floorplan-picture
-pictures: top-floorplan-picture tile-floorplan-picture
+.PHONY: pictures top-floorplan-picture tile-floorplan-picture top-band-picture top-routed-picture
+pictures: top-floorplan-picture tile-floorplan-picture top-band-picture top-routed-picture
 
 top-floorplan-picture:
 	python3 $(FLOORPLAN_PICTURE) --floorplan $(TOP)/2_floorplan.def --final $(TOP)/6_final.def \
@@ -196,3 +196,12 @@ top-floorplan-picture:
 tile-floorplan-picture:
 	python3 $(FLOORPLAN_PICTURE) --floorplan $(TILE)/2_floorplan.def --final $(TILE)/6_final.def \
 	    --png doc/images/attn_tile_floorplan.png
+
+# The routed south edge with its boundary buffers highlighted, 4 um high
+top-band-picture:
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/images/attn_top_band.png PICTURE_HEIGHT=4 \
+	    $(PICTURE_CMD) flow/attn_top/band_picture.tcl > $(TOP)/band_picture.log 2>&1 || { tail -5 $(TOP)/band_picture.log; exit 1; }
+
+# The routed top at the README's size
+top-routed-picture:
+	convert $(TOP)/6_final.png -resize 480x480 doc/images/attn_top_routed.png
