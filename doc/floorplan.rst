@@ -212,6 +212,28 @@ south   193.187 to 198.882    ``scan_in[31:16]``, ``scan_out[31:16]`` (tiles 4 t
 west    150.564 to 159.628    ``hclk``, ``hresetn`` and every ``ahb_*`` port (88 pins)
 ======  ====================  ====================================================================
 
+Boundary buffers
+~~~~~~~~~~~~~~~~
+
+Every south input that reaches a register or gate drives one fixed
+``BUFx4_ASAP7_75t_L`` in the lowest four rows of the band below the south
+SRAM row, and ``clk`` drives a ``BUFx12_ASAP7_75t_L`` there, which is the root
+of the core tree. The buffers stand within 1.2 um of their pins and in the
+pins' order, and they and the wires from the pins are ``dont_touch``, so the
+top's timing models see each pin as the layout does. ``scan_in[32]`` to
+``scan_in[36]`` get theirs right after the scan stitch, the others before
+global placement (``flow/attn_top/boundary_buffers.tcl``). The AHB pins,
+``hresetn`` and ``hclk`` have no buffers, because only the plain channels
+reach the spine from the west edge.
+
+.. image:: images/attn_top_band.png
+   :width: 100%
+   :alt: South edge of the routed top, boundary buffers highlighted
+
+The picture shows the lowest 4 um of the routed spine, from the west row end
+to the east one, with the boundary buffers highlighted and the M5 pins along
+the edge (``make top-band-picture``).
+
 Power grid
 ----------
 

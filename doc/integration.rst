@@ -35,8 +35,8 @@ with its reason. The port budgets count from the mean arrival of each clock at
 its registers and are given against the register nearest that mean. That
 register differs by corner, so each corner has its own file, with the port
 delays given by ``-reference_pin`` against that corner's register. A comment
-above them gives the clock's mean insertion delay at all three corners (459.2,
-334.1 and 264.0 ps for ``clk`` at the top). Read the file of the corner that
+above them gives the clock's mean insertion delay at all three corners (422.9,
+312.7 and 249.6 ps for ``clk`` at the top). Read the file of the corner that
 you time. The files set propagated clocks.
 
 In ``shift`` the kit's clock gates pass no rising edge in OpenSTA while
@@ -59,35 +59,34 @@ Timing models
 ``make model-check`` times every port of the top's models against the
 extracted layout at each corner, with the ``func`` port delays, a
 ``BUFx4_ASAP7_75t_R`` driver on every data input and the same 5% derates on
-both sides. The clock-to-output arcs agree within 0.8 ps. At the inputs the
-models are pessimistic for setup, by up to 16.1 ps, and optimistic for hold,
-by up to 13.0 ps at the slow corner, 10.5 ps at the typical corner and 8.2 ps
-at the fast corner, worst at ``scan_in[25]``. The stream, AHB and scan inputs
-are affected, and ``rst_n`` is not.
+both sides. Each clock gets a row of its own, the change in every port's
+figure when that clock alone is driven by ``BUFx4_ASAP7_75t_R``. Every south
+input drives one buffer within 1.2 um of its pin, and ``clk`` a clock buffer
+at its pin, so a model shows these pins as the layout does. The stream, reset
+and scan ports and the ``clk`` pin agree within 0.7 ps at every corner.
 
-=======  ==================  =================  ==================
-Corner   Setup (model less   Hold (model less   Outputs
-         layout)             layout)
-=======  ==================  =================  ==================
-slow     -16.1 ps            +13.0 ps           within 0.8 ps
-typical  -11.7 ps            +10.5 ps           within 0.6 ps
-fast     -9.1 ps             +8.2 ps            within 0.4 ps
-=======  ==================  =================  ==================
+The AHB inputs, ``hresetn`` and ``hclk`` are on the west edge, at the mouth
+of the middle channel, which holds no cells. Their first cells stand about
+120 um from the pins and the ``hclk`` root buffer 147 um, and a Liberty model
+shows that wire only as a lumped pin capacitance. The models are pessimistic
+for setup and optimistic for hold at these inputs:
 
-The first cell behind a stream input stands about 100 um from its pin, and
-behind an AHB input about 120 um, because the AHB pins face the middle channel,
-which holds no cells. A Liberty model shows that wire only as a lumped pin
-capacitance, so your driver's delay comes out too long in the model. Add the
-hold difference of the corner to the models' input hold checks, or time input
-hold on the hand-off netlist and SPEF. A weaker driver or a slower edge makes
-the error larger. The check is listed as open, and ``runs/timing_models.rst``
-gives every port group.
+=======  ======================  =====================  ======================
+Corner   AHB setup (model less   AHB hold (model less   ``hclk``, driven by
+         layout)                 layout)                ``BUFx4``
+=======  ======================  =====================  ======================
+slow     -11.6 ps                +10.1 ps               -5.5 to +4.9 ps
+typical  -9.6 ps                 +8.8 ps                -5.5 to +5.0 ps
+fast     -7.7 ps                 +6.6 ps                -4.6 to +4.2 ps
+=======  ======================  =====================  ======================
 
-The clock pins have the same lumped load, with the root buffers of ``clk`` and
-``hclk`` 136 um and 147 um from their pins. If your tree drives either pin
-through a cell of the size of ``BUFx4``, the model's clock arrives late. The
-model is then optimistic by up to 5.5 ps for input setup and output min, and
-pessimistic by up to 6.3 ps for input hold and output max, at the slow corner.
+Add the hold difference of the corner to the models' AHB input hold checks,
+or time those inputs on the hand-off netlist and SPEF. A weaker driver or a
+slower edge makes the error larger. If your tree drives ``hclk`` through a
+cell of the size of ``BUFx4``, the model's ``hclk`` arrives late, so the model
+is optimistic by up to 5.0 ps for AHB input setup and output min, and
+pessimistic by up to 5.5 ps for AHB input hold and output max. The check is
+listed as open, and ``runs/timing_models.rst`` gives every port group.
 
 Time the die with the same 5% derates on the model as on your own cells. The
 model's input checks already carry the block's derate, and its output arcs do
@@ -96,10 +95,10 @@ not.
 The tile's models, with which the top was placed, routed and signed off, are
 checked in context by the flat timing (``make flat-timing``). It times the top
 with all eight tiles linked as their final netlists with extracted parasitics,
-in both modes at the slow and the fast corner. In the release build it gave,
+in both modes at the slow and the fast corner. In the build of release 1.1 it gave,
 in ``func``, setup slack of +8.6 ps at the slow corner and
-hold slack of +8.6 ps at the fast corner, and in ``shift`` setup slack of
-+497.7 ps at the slow corner and +626.8 ps at the fast corner.
+hold slack of +9.1 ps at the fast corner, and in ``shift`` setup slack of
++490.3 ps at the slow corner and +624.3 ps at the fast corner.
 
 Outline and pins
 ----------------

@@ -23,6 +23,7 @@ weight-unit fence only              e5ac6f5  global route  +8.9      0         +
 routed, post-route hold repair      e5ac6f5  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.0, clean checkout         58ad768  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.0, second clean checkout  f1681b1  final         +8.6      0         +9.1       2         0    5,402, 34,692
+release 1.1, clean checkout         39f9684  final         +8.6      0         +9.1       2         0    5,402, 34,692
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -45,24 +46,31 @@ M8 and M9 straps twice as dense       6fc376a  final         +26.6     0        
 input port registers without gates    dc35f82  final         +65.1     0         +8.6       51        0    3,972, 27,169
 release 1.0, clean checkout           58ad768  final         +65.1     0         +8.6       51        0    3,972, 27,169
 release 1.0, second clean checkout    f1681b1  final         +65.1     0         +8.6       51        0    3,972, 27,169
+boundary buffers, inputs driven       57a7815  placement     -53.9     -6,832    -0.6       --        --   3,137, 18,607
+boundary buffers, inputs driven       57a7815  global route  +49.4     0         +13.8      52        --   3,513, 22,464
+boundary buffers, inputs driven       57a7815  final         +47.9     0         +14.2      52        0    3,515, 22,499
+release 1.1, clean checkout           39f9684  final         +47.9     0         +14.2      52        0    3,515, 22,499
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
 -------------
 
-The sign-off command's recorded figures are in ``signoff.csv``. The sign-off
-runs of release 1.0, with and without the release bars, are described in
-``signoff.rst``, and the two clean-checkout builds of the release, the first
-of which failed in the own checks, in ``release_1.0.rst``.
+The sign-off command's recorded figures are in ``signoff.csv``, now those of
+release 1.1. The sign-off runs of releases 1.0 and 1.1, with and without the
+release bars, are described in ``signoff.rst``, the two clean-checkout builds
+of release 1.0, the first of which failed in the own checks, in
+``release_1.0.rst``, and the build of release 1.1 in ``release_1.1.rst``.
 
 Other records
 -------------
 
-================================  ======================================================================
-Record                            Run
-================================  ======================================================================
-``gds_stream.rst``                the cause of GDS streams that differed between builds, and the fix
-``handoff_sdc.rst``               the hand-off constraints against sign-off, per level, mode and corner
-``timing_models.rst``             the top's timing models against its extracted layout, an open item
-``attn_tile/04_supply_drop.rst``  where the tile's supply drop is taken
-================================  ======================================================================
+====================================  ======================================================================
+Record                                Run
+====================================  ======================================================================
+``gds_stream.rst``                    the cause of GDS streams that differed between builds, and the fix
+``handoff_sdc.rst``                   the hand-off constraints against sign-off, per level, mode and corner
+``timing_models.rst``                 the top's timing models against its extracted layout, an open item
+``attn_tile/04_supply_drop.rst``      where the tile's supply drop is taken
+``attn_top/08_boundary_buffers.rst``  the top's boundary buffers of release 1.1, against 1.0
+``release_1.1.rst``                   the clean build of release 1.1 and its comparison with 1.0
+====================================  ======================================================================
