@@ -39,16 +39,18 @@ decaps.
 Level           Cells        RVT     LVT     SLVT    Limit
 ==============  ===========  ======  ======  ======  ====================
 ``attn_tile``   34,692       68.6%   25.5%   5.9%    35%
-``attn_top``    27,169       85.9%   7.7%    6.4%    35%
+``attn_top``    22,499       86.5%   8.1%    5.4%    35%
 ==============  ===========  ======  ======  ======  ====================
 
-Both figures come from the routed layouts of commit e5ac6f5 (tile) and
-dc35f82 (top).
+Both figures come from the routed layouts of release 1.1, the tile's built at
+commit e5ac6f5 and unchanged since, and the top's at commit 39f9684. The top
+had 27,169 cells and 6.4% SLVT in release 1.0, before its boundary buffers
+and new clock tree took away most of its hold buffers.
 
 Idle power
 ----------
 
-Idle standard-cell power at the typical corner is 1.36% of the sustained
+Idle standard-cell power at the typical corner is 1.64% of the sustained
 figure, against the limit of 15%. Between jobs every tile clock, the feeders,
 the distribution and the drain are gated, so the idle core costs the ungated
 control, the AHB slave and leakage.
@@ -56,12 +58,12 @@ control, the AHB slave and leakage.
 ==================================  ===========  ==============
 Window of the workload run          Cells (mW)   SRAMs (mW)
 ==================================  ===========  ==============
-sustained, 4,096 keys at full rate  243.3        38.0
-idle, after the packet has left     3.32         8.55
+sustained, 4,096 keys at full rate  241.3        38.0
+idle, after the packet has left     3.96         8.55
 ==================================  ===========  ==============
 
 The figures come from ``make idle-power`` on the routed top and the routed
-tile (commits dc35f82 and e5ac6f5), with the eight tiles simulated as their
+tile of release 1.1 (commits 39f9684 and e5ac6f5), with the eight tiles simulated as their
 final netlists and the top's extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is not counted. The SRAM
 figures are estimates from the macro's typical-only view and are not part of

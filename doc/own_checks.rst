@@ -291,15 +291,16 @@ On the placed top before its clock tree, with estimated parasitics, the same
 check gave hold WNS of -235.6 ps at slow and skew equal to the tile insertion
 delay (325 to 335 ps at slow), as expected without a top tree.
 
-Idle power, typical corner, on the layouts of commit dc35f82:
+Idle power, typical corner, on the layouts of release 1.1 (commit 39f9684)
+and, for comparison, of release 1.0 (commit dc35f82):
 
-============  ==============  =========
-Window        Standard cells  SRAMs
-============  ==============  =========
-busy          243.312 mW      38.021 mW
-idle          3.317 mW        8.552 mW
-ratio         1.36%
-============  ==============  =========
+============  ==================  ==================  =========
+Window        Cells, release 1.1  Cells, release 1.0  SRAMs
+============  ==================  ==================  =========
+busy          241.264 mW          243.312 mW          38.0 mW
+idle          3.955 mW            3.317 mW            8.552 mW
+ratio         1.64%               1.36%
+============  ==================  ==================  =========
 
 The busy window is 11,744.5 ns and the idle window 740 ns. Every driven net
 had activity. The activity comes from a zero-delay simulation, so glitch power

@@ -1,5 +1,103 @@
+Releases
+========
+
+Bagnolite-ATTN is released as the hardened ``attn_top`` macro for ASAP7 at
+1.35 GHz with its hand-off views. The repository keeps no tags, so each
+release is named by its commit. Check out that commit and run ``make signoff``
+with an empty build folder to rebuild its layouts, views and checks.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's layout alone. Every south input that reaches a
+register or gate (``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast``,
+``m_axis_tready``, ``rst_n``, ``scan_en`` and ``scan_in``) now drives one fixed
+buffer within 1.2 um of its pin, and ``clk`` drives a clock buffer at its pin,
+which is the root of the core tree. The top's timing models then agree with
+the extracted layout within 1 ps at these ports and at ``clk``, where 1.0 was
+off by up to 16.1 ps. The RTL (frozen at dc35f82), the synthesized netlist,
+the tile and its views, the outline, the SRAM grid, the pin order and the plain
+channels are those of 1.0, and the tile's GDS, netlist, abstract and models
+are the same bytes.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+* The top's flow places and fixes the boundary buffers before global
+  placement, and those of the top's own chains right after the scan stitch
+  (``runs/attn_top/08_boundary_buffers.rst``).
+* The layout constraints drive every input with ``BUFx4_ASAP7_75t_R`` into
+  5 fF loads, as sign-off does. Synthesis and the timing views keep the fixed
+  15 ps edge. The flow now reads the worst stream input within 3.4 ps of
+  sign-off, where 1.0 read it 50.7 ps better.
+* The top's timing models add the port checks of paths through the full
+  adders' CON to SN arcs, which the model writer leaves out (review item B1).
+* The model check gives ``clk`` and ``hclk`` rows of their own, and the
+  floorplan check holds each listed input to one fixed first cell within
+  10 um of wire, on the placed and the routed top.
+* The clock tree of ``clk`` came out with 57.6 ps of skew where 1.0 had
+  167.5 ps, so the top needs 3,213 hold buffers instead of 7,667 and has
+  22,499 placed cells instead of 27,169.
+
+Runs
+~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+39f9684 with an empty build folder. It rebuilt both levels, gave SIGNOFF PASS
+for ``attn_tile`` (27 passed) and ``attn_top`` (29 passed), wrote the hand-off
+views, passed the hand-off check, the floorplan check with the first-cell
+rule, the scan flush, the flat timing, the fanout rule, the Vt share and the
+idle power, and stopped at the model check, the open item. Its placed and
+final DEFs and its GDS equal those of the working build, byte for byte. The
+recorded figures went into ``runs/signoff.csv`` at commit 6b67f57, and from
+the main checkout at that commit, where the locked limits are compared, each
+level was signed off with ``--release`` on the same build
+(``runs/signoff.rst``). ``runs/release_1.1.rst`` compares every figure of the
+README with that of 1.0.
+
+==============  ============  ===========  ===========  ==========  ==========
+Level           Verdict       Setup, SS    Hold, FF     Drop        Cells
+==============  ============  ===========  ===========  ==========  ==========
+``attn_tile``   SIGNOFF PASS  +19.8 ps     +8.8 ps      0.464%      32,062
+``attn_top``    SIGNOFF PASS  +51.3 ps     +13.7 ps     2.247%      13,499
+==============  ============  ===========  ===========  ==========  ==========
+
+The tile's files of the manifest are those of 1.0. The top's are new:
+
+.. code-block:: text
+
+   cb3ee06e60bc0dd283545e0e535bcd1d5e9592218d4600108d2c5c8219b4c3dc  92750958  attn_top/6_final.gds
+   01637b660220d646528b693ce5e3c08b75e63d62b90c0915892438bb83a4feb9  3011600  attn_top/6_final.v
+   02c6d735f58043c8c9aea0b8dccccef4f54753100c2520ccaff42f215a6c5123  111191  attn_top/attn_top.lef
+   1d406a5ddf685d41e7c5a45cff38a578759a0dd0fa83356196ad7e5a4ef0388c  1430969  attn_top/attn_top_slow.lib
+   1166522f95ba9cc1a615d798888273f0abbb1dd8aaaccb2abd62eb858b406905  1432848  attn_top/attn_top_typical.lib
+   249991ea2732e9041e44998175b0b91dc1049a2bcf7048b5f55127bdc7620a54  1421488  attn_top/attn_top_fast.lib
+   50ff35228d9bb7d42568ad3fa2cab2b33d46feacc57e952f11e6ab90a6eb41eb  51092821  attn_top/attn_top_slow.spef
+   50ff35228d9bb7d42568ad3fa2cab2b33d46feacc57e952f11e6ab90a6eb41eb  51092821  attn_top/attn_top_typical.spef
+   50ff35228d9bb7d42568ad3fa2cab2b33d46feacc57e952f11e6ab90a6eb41eb  51092821  attn_top/attn_top_fast.spef
+   38bde053f4494d609a726fc64943b438c34f65cda7ac73cf34cd833844ddfd5e  8405  attn_top/attn_top.func.slow.sdc
+   a596ad1d49acc597241ec5b5394714cae6ec333cd780fc71cb79968d851338d8  8329  attn_top/attn_top.func.typical.sdc
+   7f0d3e2b31e3a35dc703f90f444319bf3e2d166c44a57066f7017b44b16d2560  8319  attn_top/attn_top.func.fast.sdc
+   dedceef8eb3883c533161463c0d047e7d83374e9c89561d73e7e5d7b27804150  6632  attn_top/attn_top.shift.slow.sdc
+   c8467a152f3d725f1212800289c3d33ddda5f470d5b069df03bf29b59a3c5c4d  6612  attn_top/attn_top.shift.typical.sdc
+   0a4b90deb1034519dd9a7a1e485d54eadcafcb3068c1fed4df5f80fe8e5bd851  6602  attn_top/attn_top.shift.fast.sdc
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` lists the model check, narrowed to the AHB inputs,
+``hresetn`` and ``hclk``. Their pins are on the west edge, where only the
+plain channels reach the spine, so no buffer can stand within 10 um of them,
+and they keep the structure of 1.0. The models differ from the layout there by
+up to 11.6 ps of setup and 10.1 ps of hold at the slow corner (6.6 ps of hold
+at the fast corner), and driving ``hclk`` with ``BUFx4`` adds up to 5.5 ps.
+The integration notes say how to allow for it. The other limits of 1.0 below
+(sampled DRC, no LVS deck, the SRAM's typical view, zero-delay activity) hold
+for 1.1 too. The tile's drop margin is unchanged, and hold inside the tiles
+is +9.1 ps in the flat timing of 1.1.
+
 Release 1.0
-===========
+-----------
 
 Bagnolite-ATTN 1.0 is the hardened ``attn_top`` macro for ASAP7 at 1.35 GHz:
 eight ``attn_tile`` row tiles of 16 processing elements each and ten 256x128
@@ -16,7 +114,7 @@ in documents and run records. The repository carries no tags, so the releases
 are named by commit.
 
 Verdicts
---------
+~~~~~~~~
 
 Sign-off ran with ``--release`` on each level, the tile first.
 
@@ -32,7 +130,7 @@ counts differently from an ordinary run. The project's own checks passed on
 the same layouts, except the model check below.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` wrote these files to ``build/handoff/``. The manifest lists
 each file's SHA-256 and size in bytes. The two clean builds gave the same bytes
@@ -74,7 +172,7 @@ and whose other lines were equal (``runs/release_1.0.rst``).
    286aa6e8547f8492cecf63fba52c3005983c7134534482e00660775a77234d6c  6558  attn_top/attn_top.shift.fast.sdc
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` lists one item, the model check. The top's Liberty models
 agree with the extracted layout within 0.8 ps at every output, but at the
@@ -92,7 +190,7 @@ These are not open but have little margin:
   in the flat timing of the top with its eight tiles.
 
 What sign-off did not check
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * DRC ran on a random draw of windows: 36 of the tile's 84 and 205 of the
   top's 1,024. Markers in the rules that stock blocks break too are not
@@ -109,7 +207,7 @@ What sign-off did not check
   is the project's own check.
 
 Building the release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``git checkout c734d08`` and ``make signoff`` rebuild both levels and the
 views of this release from an empty build folder, run the whole sign-off and then the own checks. The command

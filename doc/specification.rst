@@ -387,18 +387,19 @@ measured counts below are the specification's own figures.
 Level                      Estimate    Cell limit   Synthesized   Placed
 =========================  ==========  ===========  ============  =========
 ``attn_tile``              38,000      76,000       32,062        34,692
-``attn_top``, own logic    25,000      50,000       13,499        27,169
-Eight tiles and the top    330,000                  269,995       304,705
+``attn_top``, own logic    25,000      50,000       13,499        22,499
+Eight tiles and the top    330,000                  269,995       300,035
 =========================  ==========  ===========  ============  =========
 
 Synthesized counts are the standard cells of each level's netlist of record,
 with every register kept under its own name and before the scan swap. The top's
 count leaves out the eight tiles and the ten SRAMs. Placed counts are the logic
 cells of the final layouts, without taps, fillers and decaps. With 16 elements
-per row, the top of the accepted range, the core holds 8 x 34,692 + 27,169 =
-304,705 placed cells against the estimate of about 330,000. The top doubles in
-layout because 13,676 of its placed cells are buffers, against 5 after
-synthesis.
+per row, the top of the accepted range, the core holds 8 x 34,692 + 22,499 =
+300,035 placed cells against the estimate of about 330,000. The top grows in
+layout because 8,997 of its placed cells are buffers, against 5 after
+synthesis. Placed counts are those of release 1.1. In release 1.0 the top had
+27,169, of which 13,676 were buffers.
 
 Units
 ~~~~~

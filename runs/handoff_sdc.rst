@@ -11,6 +11,19 @@ final timing (``build/signoff/LEVEL/timing/MODE/CORNER/``). This record covers
 the runs on the layouts built at commit e205d20, compared with the latest
 sign-off runs of both levels (run with ``--release``, both SIGNOFF PASS).
 
+On the layouts of release 1.1 (clean checkout of commit 39f9684), ``make
+signoff`` wrote the top's constraints again and the check passed in the same
+way, with every port group equal to sign-off's to 0.000 ps:
+
+.. code-block:: text
+
+   handoff_check: attn_top func slow stream inputs        setup    +51.3 against    +51.3  hold    +60.0 against    +60.0 ps
+   handoff_check: attn_top func fast stream inputs        setup   +197.7 against   +197.7  hold    +28.9 against    +28.9 ps
+   handoff_check: largest difference +0.000 ps (attn_tile func slow inputs setup), bound 1.0 ps
+   handoff_check: PASS, 54 port groups within 1.0 ps of sign-off
+
+The tables below are those of release 1.0.
+
 Method
 ------
 

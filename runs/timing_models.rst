@@ -323,7 +323,7 @@ The check fails on any difference beyond 1 ps, in either direction
 (``MODEL_CHECK_BOUND``). With sharp edges the model reproduces the layout to
 0.13 ps, so 1 ps leaves room only for rounding and table interpolation. The
 block's own margins (25 ps and 8 ps of clock uncertainty, and the +8.5 ps of
-hold slack of the top's sign-off) stand for the clocks and the block's own
+hold slack of the top's sign-off in release 1.0, +13.7 ps in 1.1) stand for the clocks and the block's own
 variation, and a model error that used them up would not show in any report.
 The present errors exceed those margins too, at 13.0 ps of hold at the slow
 corner and 8.2 ps at the fast one.

@@ -1,5 +1,5 @@
 Top placement: scan ports timed at the core period
-=================================================
+===================================================
 
 The first placement of the full top netlist missed setup on ``clk`` by 331 ps,
 on 799 endpoints. The tiles were an abstract written from the tile's placed

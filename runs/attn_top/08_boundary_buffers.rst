@@ -53,6 +53,16 @@ The floorplan check's first-cell rule holds the placed and the routed top:
    ok    routed: 298 of 298 first cells of data inputs in pin order along x
    ok    routed: 299 of 299 listed nets routed within 10 um; worst s_axis_tdata[206] at 1.30 um
 
+On a copy of the placed top with the buffer of ``rst_n`` moved 20 um north
+(``make top-floorplan-selftest``), the rule fails at that port:
+
+.. code-block:: text
+
+   move_first_cell: pin_buffer_rst_n of rst_n from y 270 to 20270
+   FAIL  placed: 298 of 299 first cells within 10 um of wire of their pin; worst rst_n at 20.37 um
+   FAIL  placed: 298 of 299 first cells in the band below 16.28 um; worst rst_n reaching 20.54 um
+   top-floorplan-selftest: failed as expected at rst_n
+
 Input driver in the layout constraints
 --------------------------------------
 
