@@ -1,5 +1,58 @@
-Sign-off of release 1.0
-=======================
+Sign-off runs
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's layout alone (``runs/release_1.1.rst``). A
+release run holds the main figures within 2% of the recorded ones, and the
+top's slack and cell area moved far more than that from 1.0, so the new
+layout was recorded first and released second. No release run was made
+against the figures of 1.0. ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit 39f9684 with an empty build folder and wrote the top's
+figures to ``runs/signoff.csv``, which was committed at 6b67f57. Sign-off then
+ran with ``--release`` on the same build from the main checkout at that
+commit, where the locked limits are compared, the tile first.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record, clean checkout of 39f9684
+   SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS attn_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+   signoff run --release, main checkout at 6b67f57, the same build
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attn_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The tile's figures are those of 1.0 below. The top's, where they moved:
+
+==========================  ===============  ===============  ==================
+Figure                      1.0              1.1              Limit
+==========================  ===============  ===============  ==================
+setup slack, SS, ``func``   +14.4 ps         +51.3 ps         0
+hold slack, FF, ``func``    +8.5 ps          +13.7 ps         0
+setup slack, SS, ``shift``  +509.3 ps        +497.6 ps        0
+hold slack, FF, ``shift``   +8.5 ps          +13.7 ps         0
+static IR drop              2.246%           2.247%           2.5%
+power, workload             297.7 mW         296.0 mW         none
+placed cells                27,169           22,499           none
+cell area                   3,972.4 um2      3,514.5 um2      none
+clock skew                  167.5 ps         57.6 ps          none
+==========================  ===============  ===============  ==================
+
+The synthesized netlist, coverage, mutants, die area and DRC and router
+counts are those of 1.0. The hand-off check was run again after the release
+runs, which rewrite sign-off's reports, and passed with 54 port groups within
+0.000 ps. What sign-off leaves out is the same as for 1.0 below.
+
+Release 1.0
+-----------
 
 Release 1.0 was built by ``make signoff`` from a clean checkout with an empty
 build folder, twice (``runs/release_1.0.rst``). The first run, at commit
@@ -19,7 +72,7 @@ locked folder, which now holds each level's outline as a goal on
 e205d20 passed, so the release needed no fix.
 
 Runs of record
---------------
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -65,7 +118,7 @@ The top's slack comes from the tile's timing views, and the flat timing of the
 whole core is the project's own check (``make flat-timing``).
 
 What a release run counts differently
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``--release`` run applies the release bars. Compared item by item with the
 ``--record`` run on the same layouts, it differed in these checks alone:
@@ -100,7 +153,7 @@ The rules that the release changes do not touch this design:
   first, and the release read it.
 
 What the runs did not check
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The command's notes list what it leaves out. The DRC deck ran on a random 36 of
 the tile's 84 windows and 205 of the top's 1,024. Markers in the rules that
@@ -111,7 +164,7 @@ glitch power is not counted, because the activity comes from a simulation
 without cell delays.
 
 Earlier runs
-------------
+~~~~~~~~~~~~
 
 The runs of the frozen design at commit e205d20 gave the same figures. A first
 top run then, started beside the tile's, failed ``levels`` alone, because the
