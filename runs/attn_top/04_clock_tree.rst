@@ -86,6 +86,34 @@ the regions read -29.2 ps and -12.2 ps. The builder reports a tree skew of 24 ps
 derates included. Most of the hold buffers stand in front of the SRAM write data and the scan inputs
 (see the routed record).
 
+Release 1.1
+-----------
+
+In release 1.1 ``clk`` drives a ``BUFx12_ASAP7_75t_L`` fixed at its pin, and the tree is built
+from that buffer's output. The layout constraints also drive both clock ports with ``BUFx4``, as
+sign-off does, so the builder now sees the 147 um wire from the ``hclk`` pin to its root. The
+builder's report and sign-off's figures on the final layouts of the two releases
+(``runs/attn_top/08_boundary_buffers.rst``):
+
+==========================================  ==================  ==================
+Figure                                      Release 1.0         Release 1.1
+==========================================  ==================  ==================
+builder: insertion delay of ``clk``         200.7 to 420.5 ps   216.3 to 442.8 ps
+builder: skew of ``clk``, all sinks         219.8 ps            226.5 ps
+builder: registers apart, derates included  75.6 ps             84.1 ps
+builder: insertion delay of ``hclk``        96.0 to 96.8 ps     153.0 to 153.9 ps
+sign-off: mean register arrival, SS         459.2 ps            422.9 ps
+sign-off: mean register arrival, FF         264.0 ps            249.6 ps
+sign-off: clock skew                        167.5 ps            57.6 ps
+sign-off: port skew                         24.7 ps             9.7 ps
+final: latest ``clk`` register              592.8 ps            490.4 ps
+==========================================  ==================  ==================
+
+The builder's skew of ``clk`` counts the tile pins, which it clocks about 200 ps early on purpose.
+On 1.0 the registers of the central distribution stage were clocked up to 593 ps and took most of
+the 5,134 hold buffers of the repair after the tree. On 1.1 that repair needed 1,569. Why the
+builder made that late branch on 1.0 and not on 1.1 was not traced.
+
 Not tried
 ---------
 
