@@ -49,7 +49,9 @@ clock skew                  167.5 ps         57.6 ps          none
 The synthesized netlist, coverage, mutants, die area and DRC and router
 counts are those of 1.0. The hand-off check was run again after the release
 runs, which rewrite sign-off's reports, and passed with 54 port groups within
-0.000 ps. What sign-off leaves out is the same as for 1.0 below.
+0.000 ps. What sign-off leaves out is the same as for 1.0 below. The
+four-state power-up run passed in the test command from a clean checkout of
+commit 43aa0ff (18 minutes).
 
 Release 1.0
 -----------
