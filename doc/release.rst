@@ -20,6 +20,14 @@ the tile and its views, the outline, the SRAM grid, the pin order and the plain
 channels are those of 1.0, and the tile's GDS, netlist, abstract and models
 are the same bytes.
 
+Release 1.1 is commit 91d2fea, which completes these notes. It differs from
+39f9684, the commit of its build, in documents, run records, the recorded
+figures, the bad input of one own check and the targets that draw the
+pictures, none of which changes a built file. ``git checkout 91d2fea`` and
+``make signoff`` rebuild both levels and the views of this release from an
+empty build folder, run the whole sign-off and the own checks, and stop at
+the model check, which stays open for the AHB inputs and ``hclk``.
+
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
 
