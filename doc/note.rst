@@ -53,7 +53,11 @@ Idle power
 Idle standard-cell power at the typical corner is 1.64% of the sustained
 figure, against the limit of 15%. Between jobs every tile clock, the feeders,
 the distribution and the drain are gated, so the idle core costs the ungated
-control, the AHB slave and leakage.
+control, the AHB slave, the boundary buffers and leakage. The workload keeps
+changing the input data while the core is idle, and the 299 boundary buffers
+at the south pins then charge the wires to the stream registers, 0.89 mW of
+the idle figure. Release 1.0, without them, gave 3.32 mW idle and 243.3 mW
+sustained (1.36%).
 
 ==================================  ===========  ==============
 Window of the workload run          Cells (mW)   SRAMs (mW)
@@ -63,8 +67,8 @@ idle, after the packet has left     3.96         8.55
 ==================================  ===========  ==============
 
 The figures come from ``make idle-power`` on the routed top and the routed
-tile of release 1.1 (commits 39f9684 and e5ac6f5), with the eight tiles simulated as their
-final netlists and the top's extracted parasitics. The activity comes from a
+tile of release 1.1 (commits 39f9684 and e5ac6f5), with the eight tiles
+simulated as their final netlists and the top's extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is not counted. The SRAM
 figures are estimates from the macro's typical-only view and are not part of
 the ratio.

@@ -302,6 +302,11 @@ idle          3.955 mW            3.317 mW            8.552 mW
 ratio         1.64%               1.36%
 ============  ==================  ==================  =========
 
+In release 1.1 the boundary buffers at the south pins take 0.891 mW of the
+idle figure, because the workload keeps changing the input data while the
+core is idle, and those buffers now drive the wires that the outside driver
+charged in 1.0.
+
 The busy window is 11,744.5 ns and the idle window 740 ns. Every driven net
 had activity. The activity comes from a zero-delay simulation, so glitch power
 is not counted, and the SRAMs are not counted, because the limit covers

@@ -84,9 +84,15 @@ timing models of the top        16.1 ps setup, 13.0 ps  0.7 ps at the south     
 ==============================  ======================  ======================  ==========
 
 The idle power rose from 3.317 to 3.955 mW while the busy power fell from
-243.3 to 241.3 mW. The activity of both runs comes from the same zero-delay
-simulation of the workload, and the cause of the rise in the idle window was
-not traced. It stays far within the 15% limit. The top's SLVT share fell with
+243.3 to 241.3 mW. The testbench keeps changing ``s_axis_tdata`` while the
+core is idle (about 500 transitions a bit in the 740 ns window), and the
+boundary buffers now drive the wires from the pins to the stream registers,
+which the driver outside the block charged before. A diagnostic session,
+the idle-power session of this build with one more report of the buffers'
+instances, gave them 0.891 mW in the idle window (0.708 mW of it switching)
+and 0.886 mW in the busy one. Without them the idle figure would be 3.06 mW.
+The ratio stays far within the 15% limit, and it counts power that a real
+source would not spend if it held its data while idle. The top's SLVT share fell with
 the hold buffers that the new tree no longer needs. The four-state power-up
 run is not part of ``make signoff``, and its result is that of the test
 command (``runs/signoff.rst``).
