@@ -26,7 +26,8 @@ figures, the bad input of one own check and the targets that draw the
 pictures, none of which changes a built file. ``git checkout 91d2fea`` and
 ``make signoff`` rebuild both levels and the views of this release from an
 empty build folder, run the whole sign-off and the own checks, and stop at
-the model check, which stays open for the AHB inputs and ``hclk``.
+the model check, which stays open for the AHB inputs and ``hclk``. The
+commits after it add to the notes and run records only.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
