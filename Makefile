@@ -203,6 +203,7 @@ tile-views: $(TILE_VIEWS)/source_stage
 clean-tile:
 	rm -rf $(TILE)
 include flow/attn_top/rules.mk
+include eco.mk
 include checks.mk
 include handoff.mk
 include tools/unit_size.mk
