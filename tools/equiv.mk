@@ -120,3 +120,45 @@ equiv-selftest: $(EQUIV)/tile/in/ref.v $(EQUIV)/tile/in/net.v $(EQUIV)/tile/job.
 	@if cmp -s $(EQUIV)/tile/in/net.v $(EQUIV)/selftest/in/net.v; then echo "equiv: no gate to change"; exit 1; fi
 	@diff $(EQUIV)/tile/in/net.v $(EQUIV)/selftest/in/net.v | sed -n 's/^> */equiv: changed to /p' || true
 	$(call equiv_run,selftest,1)
+
+# Release 1.2 change
+# The changed top is proved against the patched RTL, and against the synthesized netlist of the
+# patched RTL, from which its patch was taken.
+.PHONY: eco-equiv eco-synth-equiv
+ci: eco-equiv eco-synth-equiv
+
+ECO_SOURCES = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^+/d' $(ECO_FILE_LIST))
+
+$(EQUIV)/eco/in/ref.v: $(ECO_SRC)/applied $(TOP_BLACKBOX_FILES) tools/equiv.mk
+	@echo "equiv: patched top reference"
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top attn_top $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB)) \
+	    --blackbox attn_tile --remove-port scan_out \
+	    --findings $@.findings -o $@ $(ECO_SOURCES) $(TOP_BLACKBOX_FILES) > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+$(EQUIV)/eco/in/net.v: $(ECO_TOP)/6_final.gds
+	@mkdir -p $(@D)
+	@echo "equiv: checking $(ECO_TOP)/6_final.v"
+	awk -v header=1 '$(EQUIV_STRIP_SCAN)' $(ECO_TOP)/6_final.v > $@
+
+$(EQUIV)/eco/job.yaml: tools/equiv_top.yaml tools/equiv.mk
+	$(call equiv_job,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB))
+
+eco-equiv: $(EQUIV)/eco/in/ref.v $(EQUIV)/eco/in/net.v $(EQUIV)/eco/job.yaml
+	$(call equiv_run,eco,0)
+
+# The synthesized netlist stands as the reference, with the boxes of the RTL's reference.
+$(EQUIV)/eco_synth/in/ref.v: $(ECO_NETLIST) $(EQUIV)/eco/in/ref.v
+	@mkdir -p $(@D)
+	awk -v header=1 '$(EQUIV_STRIP_SCAN)' $(ECO_NETLIST) > $@
+	cp $(EQUIV)/eco/in/ref.v.boxes $@.boxes
+
+$(EQUIV)/eco_synth/in/net.v: $(EQUIV)/eco/in/net.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(EQUIV)/eco_synth/job.yaml: tools/equiv_top.yaml tools/equiv.mk
+	$(call equiv_job,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB))
+
+eco-synth-equiv: $(EQUIV)/eco_synth/in/ref.v $(EQUIV)/eco_synth/in/net.v $(EQUIV)/eco_synth/job.yaml
+	$(call equiv_run,eco_synth,0)
