@@ -269,3 +269,54 @@ requirements. Its cases B1 to B6 follow the rows above.
      - minor
      - A ``--record`` run of the 1.1 layout first, then ``--release``.
      - Both runs in the sign-off record of release 1.1.
+
+Release 1.2
+-----------
+
+The change of release 1.2, STATUS bit 3 EARLY_LAST made as an ECO on the
+routed 1.1 top, was reviewed before the layout work against the same
+requirements. Its cases E1 and E2 follow. The benches and the model are those
+of the patched copy that ``make eco-sources`` writes, and the runs named here
+are those of the patched top testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - With LENGTH 100 and a source that sends 101 keys (``16 + 4 * 101``
+       transfers, TLAST on the last), the core takes transfers 216 and 217
+       (the source's key 100) as value 0, so every weight meets the previous
+       key's value. ``input_missing_last`` fires at transfer 415, FRAME_ERROR
+       is 1 and EARLY_LAST 0, and the corrupted packet is sent. The plan read
+       this status as good results.
+     - serious
+     - FRAME_ERROR 1 with EARLY_LAST 0 means that the packet ran past
+       ``16 + 4 * LENGTH`` transfers. The interface states that the packet
+       holds the job's results only if the source lost just its TLAST, and
+       that software compares its own key count with LENGTH.
+     - The patched top testbench's framing run: LENGTH 100 with a 101-key
+       packet (FRAME_ERROR 1, EARLY_LAST 0, one packet), beside the correctly
+       sized packet without TLAST. A fault that sets EARLY_LAST on a missing
+       TLAST must fail it. The patched model's self-test checks the framing
+       outcomes and the values that the core takes from the 101-key packet.
+   * - E2
+     - After an early TLAST (READY, FRAME_ERROR and EARLY_LAST all 1) a core
+       reset clears ``core_ready``, ``frame_error`` and ``frame_early`` on one
+       ``clk`` edge. Their synchronizers can resolve one ``hclk`` cycle apart,
+       so a STATUS read can return EARLY_LAST 1 with FRAME_ERROR 0.
+     - minor
+     - EARLY_LAST reads as the AND of the two synchronized flags. The
+       interface states that STATUS can mix old and new values for one
+       ``hclk`` cycle after a core reset starts.
+     - The testbench's assertion that no STATUS read gives EARLY_LAST 1 with
+       FRAME_ERROR 0, run by ``make eco-sync-jitter`` with a simulation model
+       of the synchronizer that lets each synchronizer take one cycle more at
+       random around core resets. The patched top testbench's STATUS read
+       sequence around a core reset with the flags set. A fault that removes
+       the AND must fail it.

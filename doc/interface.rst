@@ -120,14 +120,14 @@ All registers are 32 bits wide at word addresses. Only word transfers (HSIZE
 11:4 not zero), size or an unaligned address gets a two-cycle ERROR response
 and has no effect.
 
-=======  ======  ======  =====  =============================================================
+=======  ======  ======  =====  ==============================================================================
 Offset   Name    Access  Reset  Fields
-=======  ======  ======  =====  =============================================================
+=======  ======  ======  =====  ==============================================================================
 0x000    SCALE   RW      0      15:0 SCALE, the unsigned fraction ``SCALE / 2^16``; 31:16 read 0
 0x004    LENGTH  RW      0      12:0 keys in the next job, 1 to 4,096; 31:13 read 0
 0x008    CTRL    W       --     0 START; reads 0
-0x00C    STATUS  R       --     0 BUSY, 1 READY, 2 FRAME_ERROR; 31:3 read 0
-=======  ======  ======  =====  =============================================================
+0x00C    STATUS  R       --     0 BUSY, 1 READY, 2 FRAME_ERROR, 3 EARLY_LAST (new in release 1.2); 31:4 read 0
+=======  ======  ======  =====  ==============================================================================
 
 * BUSY is 1 while the synchronized core state reads busy; READY is 1 while it
   reads idle and ready. Both 0 means the core is in reset or in the 16 cycles
@@ -136,6 +136,20 @@ Offset   Name    Access  Reset  Fields
 * FRAME_ERROR is 1 when the last job ended on a misplaced TLAST. It is valid
   while BUSY is 0, is cleared when a START is committed, and is cleared by a
   core reset.
+* EARLY_LAST (new in release 1.2, where release 1.1 reads bit 3 as 0) is 1
+  when the last job ended on an early TLAST. It is 0 when FRAME_ERROR is 0 or
+  when the packet ran past ``16 + 4 * LENGTH`` transfers. It is set in the
+  core cycle in which FRAME_ERROR is set by an early TLAST, is cleared with
+  FRAME_ERROR, and is valid whenever FRAME_ERROR is. Both flags hold their
+  final values from the first read in which BUSY reads 0 after a job.
+* A core reset clears READY, FRAME_ERROR and EARLY_LAST in one core cycle,
+  and their synchronizers can take the new values one ``hclk`` cycle apart.
+  For one ``hclk`` cycle after a core reset starts, STATUS can therefore mix
+  old and new values: READY 1 with FRAME_ERROR 0, or FRAME_ERROR 1 with
+  EARLY_LAST 0. EARLY_LAST never reads 1 beside FRAME_ERROR 0.
+* An ``hresetn`` alone restarts the synchronizers and leaves the core's flags
+  as they are. FRAME_ERROR and EARLY_LAST read 0 in the two ``hclk`` cycles
+  in which STATUS reads BUSY, and then follow the core's flags again.
 * SCALE and LENGTH written while a job runs apply to the next job; the running
   job keeps the values captured at its start.
 * A write to STATUS, or to CTRL with bit 0 low, has no effect and gets OKAY.
@@ -192,6 +206,8 @@ AHB reset while a START is held                     no response (the master is r
 writes to SCALE or LENGTH during a START's wait     impossible: the bus is held
 STATUS read in the cycle after a START's OKAY       BUSY
 read in the cycle after a write, same register      the written value
+STATUS read in the ``hclk`` cycle in which a core   old and new values of READY, FRAME_ERROR and
+reset reaches the synchronizers                     EARLY_LAST can mix, as stated under Registers
 LENGTH of 0, 4,097 to 8,191                         START refused with ERROR
 ==================================================  ==============================================
 
@@ -212,23 +228,42 @@ no job runs. During the query transfers it is high at most every other cycle.
 During keys and values it is high in every cycle in which the write can
 proceed, so a source at full rate sees no stall after the first chunk.
 
-=========================================  =================================================
-Case                                       Outcome
-=========================================  =================================================
-TLAST on an earlier transfer (early)       The transfer is taken and the job ends: no new
-                                           key is read, the keys already read finish, the
-                                           tiles are cleared by the next query load, no
-                                           result packet is sent, and FRAME_ERROR is set.
-no TLAST on the last transfer (missing)    The job completes and sends its packet, FRAME_ERROR
-                                           is set, and later transfers are taken and
-                                           discarded through the next TLAST.
-core reset in mid-packet                   After reset, transfers are taken and discarded
-                                           through the next TLAST or until a START is
-                                           committed. A source cut by a core reset must
-                                           finish its packet before software writes START.
-transfers offered while no job runs        not taken (``s_axis_tready`` low), except while
-                                           discarding after a reset or a missing TLAST
-=========================================  =================================================
+Transfers are counted from 0 at the first transfer of the packet, and ``L`` is
+the job's LENGTH. FRAME_ERROR and EARLY_LAST are given as STATUS reads them
+once BUSY reads 0. EARLY_LAST is new in release 1.2.
+
+=====================================  =======  ===========  ==========  ========================================
+Case                                   Packet   FRAME_ERROR  EARLY_LAST  Input
+=====================================  =======  ===========  ==========  ========================================
+TLAST on transfer ``16 + 4L - 1``      sent     0            0           The job takes its transfers.
+TLAST on an earlier transfer (early)   none     1            1           The transfer is taken and the job ends:
+                                                                         no new key is read, the keys already
+                                                                         read finish, and the tiles are cleared
+                                                                         by the next query load.
+no TLAST on transfer ``16 + 4L - 1``   sent     1            0           The job completes on its first
+(missing)                                                                ``16 + 4L`` transfers, and later
+                                                                         transfers are taken and discarded
+                                                                         through the next TLAST.
+core reset in mid-packet               none     0            0           After reset, transfers are taken and
+                                                                         discarded through the next TLAST or
+                                                                         until a START is committed. A source
+                                                                         cut by a core reset must finish its
+                                                                         packet before software writes START.
+transfers offered while no job runs    --       unchanged    unchanged   Not taken (``s_axis_tready`` low),
+                                                                         except while discarding after a reset
+                                                                         or a missing TLAST.
+=====================================  =======  ===========  ==========  ========================================
+
+A packet that ran long holds the job's results only if the source lost just
+its TLAST. A source that sent more keys than LENGTH gets a packet whose values
+are shifted against their keys, and the core cannot tell it from a good one.
+With LENGTH 100 and a packet of 101 keys (``16 + 4 * 101`` = 420 transfers,
+TLAST on the last), the core takes transfers 216 and 217, which hold the
+source's key 100, as value 0, so every weight meets the previous key's value.
+The job ends at transfer 415 with FRAME_ERROR 1 and EARLY_LAST 0, sends the
+corrupted packet and discards transfers 416 to 419. When STATUS reads
+FRAME_ERROR 1 with EARLY_LAST 0, software must therefore compare its own key
+count with LENGTH before it keeps the packet.
 
 Output stream
 ~~~~~~~~~~~~~

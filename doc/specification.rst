@@ -112,6 +112,15 @@ Reference model
 is the reference for every bench. ``model/gen_cases.py`` writes the test
 vectors in ``tests/cases/`` from fixed seeds.
 
+Release 1.2 adds the framing outcome of a packet to the model.
+``framing_outcome`` takes LENGTH and the transfer that carries TLAST (or none)
+and gives whether a result packet is sent, FRAME_ERROR and EARLY_LAST.
+``core_sources`` and ``core_job`` give the vectors that the core takes as its
+keys and values when the source sends more keys than LENGTH. The model belongs
+to the frozen sources of release 1.1, so this addition is ``eco/model.patch``,
+which ``make eco-sources`` applies to a copy in ``build/eco/src/``. Run
+``python3 build/eco/src/model/test_model.py`` to check it.
+
 Tile
 ----
 
@@ -347,6 +356,81 @@ AHB reset (``hresetn`` low)    clears SCALE, LENGTH and the handshake; a running
 The 16 cycles of not ready are longer than three ``hclk`` periods, so the AHB
 side always sees a core reset and refuses a START that was pending across it.
 
+Framing flags (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 reports a misplaced TLAST only as FRAME_ERROR. Release 1.2 adds
+the cause as STATUS bit 3, EARLY_LAST, so that software can tell a job that
+was cut short from one whose packet ran past ``16 + 4 * LENGTH`` transfers.
+After an early TLAST no result packet comes and the job must run again. After
+a missing TLAST the packet was sent and later transfers were discarded through
+the next TLAST. The change is made as an ECO on the routed 1.1 top. The tile,
+the ports and the other registers and fields stay as they are.
+
+========================================  ===============  ===============
+Event in the core                         ``frame_error``  ``frame_early``
+========================================  ===============  ===============
+early TLAST (``input_abort``)             set              set
+missing TLAST (``input_missing_last``)    set              unchanged
+committed START (``commit``)              cleared          cleared
+core reset                                cleared          cleared
+AHB reset alone                           unchanged        unchanged
+========================================  ===============  ===============
+
+``u_job_ctrl.frame_early`` is one register beside ``frame_error``, with the
+same clear. Both flags are set on the same edge by an early TLAST and cleared
+on the same edge, and the core never holds ``frame_early`` at 1 with
+``frame_error`` at 0. The flag crosses into ``hclk`` through its own
+synchronizer, ``u_ahb_regs.u_frame_early_sync``, which is the AHB slave's
+fourth. It stands beside ``u_frame_error_sync`` and is reset to 0 by
+``hresetn``. STATUS bit 3 reads the AND of the two synchronized flags. The
+path is bounded like the other crossings, and sign-off lists
+``u_job_ctrl.frame_early`` with the other signals that cross through a
+two-flop synchronizer.
+
+EARLY_LAST is valid whenever FRAME_ERROR is, that is while BUSY reads 0. This
+holds in the first read in which BUSY reads 0 after an early TLAST, because
+the flags rise long before ``core_busy`` falls. Counted in ``clk`` edges from
+the edge that sets them:
+
+====  ==========================================================================
+Edge  Job control after an early TLAST
+====  ==========================================================================
+0     ``input_abort`` sets ``frame_error``, ``frame_early`` and ``aborted``
+1     ``PHASE_RUN`` to ``PHASE_END``, or later while ``feed_busy`` is high
+53    ``PHASE_CLOSE``, after ``END_CYCLES`` = 52 cycles in ``PHASE_END``
+54    ``close_shift[0]`` and ``core_ready`` set (request low)
+55    ``close_shift[1]`` set
+56    ``core_busy`` cleared, ``PHASE_IDLE``
+====  ==========================================================================
+
+The flags therefore rise at least 56 core periods (41.48 ns, 16.6 ``hclk``
+periods) before ``core_busy`` falls. A feeder that is still busy or a request
+that is still high in ``PHASE_CLOSE`` only adds to this. A synchronizer shows
+a change at the second or third ``hclk`` edge after the change reaches it, and
+the path to its first stage is bounded to one core period, so a flag reads
+its new value at most 3 x 2.5 + 0.74 = 8.24 ns after it changes. BUSY reads
+the fall of ``core_busy`` no earlier than 2.5 ns after it. The two agree when
+the flags rise more than 5.74 ns (two ``hclk`` periods and one core period)
+before ``core_busy`` falls, and they rise 41.48 ns before. A missing TLAST
+sets ``frame_error`` at the end of the input, and that job still drains its
+eight tiles before ``core_busy`` falls. Its margin is larger.
+
+A core reset clears ``core_ready``, ``core_busy``, ``frame_error`` and
+``frame_early`` on one ``clk`` edge, two edges after ``attn_reset`` registers
+``rst_n`` low. Their four synchronizers can take the new values one ``hclk``
+cycle apart. For that one ``hclk`` cycle STATUS can mix old and new values
+(READY 1 with FRAME_ERROR 0, or FRAME_ERROR 1 with EARLY_LAST 0). Without the
+AND a read could give EARLY_LAST 1 with FRAME_ERROR 0, a cause without an
+error. With it EARLY_LAST reads 1 only when both synchronized flags are 1.
+
+An ``hresetn`` alone resets the four synchronizers (READY 0, BUSY 1, both
+flags 0) and leaves the core's flags as they are. STATUS reads BUSY with both
+flags at 0 for the two ``hclk`` cycles that the synchronizers take, and then
+follows the core again, as FRAME_ERROR does in release 1.1. Because the
+core's flags do not change while it is idle, all four synchronizers take them
+on the same edge.
+
 Clock gating
 ------------
 
@@ -371,6 +455,13 @@ by location after global placement. Each tile has four chains; the top has 37:
 one for each of the 32 tile chains, four for the spine's core flops and one for
 the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
 never mix clock domains and never end on a synchronizer's first stage.
+
+In release 1.2 ``u_job_ctrl.frame_early`` joins one of the four spine core
+chains and both flops of ``u_frame_early_sync`` join the ``hclk`` chain, which
+still does not end on a synchronizer's first stage. That core chain then
+holds 1,369 flops and the ``hclk`` chain 77. The scan flops have only an
+inverted output, and a chain with an odd number of flops inverts its data.
+The core chain that takes ``frame_early`` therefore starts to invert.
 
 Size
 ----
@@ -484,6 +575,65 @@ smaller than their job suggests:
 The tile holds more flip-flops than the plan's 5,800 because the products of
 both chains are registered, the partial sums are 20 bits wide and the value
 word passes between elements.
+
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.2 adds three flip-flops and their logic to the routed
+1.1 top. Its size is estimated here from the RTL change and the kit's cells,
+before any layout work, and the ECO's goals hold the layout to twice this
+estimate in cells added and in nets routed again. The estimate follows the
+structures that synthesis built for the same logic in 1.1:
+
+* The kit's scan flop ``SDFHx1_ASAP7_75t_R`` has only the inverted output QN,
+  so logic that needs the true value adds an inverter.
+* A register with a synchronous reset takes the reset in its next-state logic.
+  ``frame_error`` is an ``OA21x2`` of its own value, its set term and the
+  inverted clear, and each synchronizer stage is a ``NOR2`` of the QN before
+  it and the inverted ``hresetn``.
+* The STATUS read of ``ahb_hrdata[3]`` gets one more term. In 1.1 its next
+  state is one ``AO332x1`` with no input free, so the term needs a gate of its
+  own.
+
+A net is counted as routed again when it is new or when it is changed, that
+is when a pin is added to it or taken from it. Fill and tap cells that are
+taken out and put back are not counted.
+
+=============================  =====  ========  ============  ===========================================
+Part                           Cells  New nets  Nets changed  Basis
+=============================  =====  ========  ============  ===========================================
+``frame_early`` flop           1      1         0             one ``SDFHx1`` on ``clk``
+``frame_early`` next state     3      3         3             ``INV`` for the true value, ``AND2`` of the
+                                                              two terms that make ``input_abort`` (it has
+                                                              no net of its own in 1.1), ``OA21`` with the
+                                                              inverted clear
+synchronizer flops             2      2         0             two ``SDFHx1`` on ``hclk``
+synchronizer next state        2      2         2             one ``NOR2`` a stage, with the inverted
+                                                              ``hresetn``
+STATUS read                    2      2         4             ``NOR2`` of the two QN for the AND, and
+                                                              ``AO31`` that adds the STATUS term to
+                                                              ``ahb_hrdata[3]``. Changed: the QN of
+                                                              ``u_frame_error_sync``, the two decode nets
+                                                              of a STATUS read and the next-state net of
+                                                              1.1
+scan links                     0      0         2             one link in a spine core chain, one for the
+                                                              pair in the ``hclk`` chain. The next flop's
+                                                              scan input moves to the new flop's QN
+clock leaves                   0      0         3             one ``clk`` leaf and up to two ``hclk``
+                                                              leaves, as in 1.1
+scan enable                    0      0         3             the scan enable of each new flop
+hold buffers (margin)          3      3         0             one for each new flop. 1.1 has 3,213 hold
+                                                              buffers for 5,547 flops, with 16 of the
+                                                              job control's 75 flops and none of the
+                                                              AHB slave's behind one
+Total                          13     13        17
+=============================  =====  ========  ============  ===========================================
+
+The estimate is 13 cells added and 30 nets routed again (13 new and 17
+changed), so the ECO's goals allow 26 cells and 60 nets. These are estimates.
+The cells can differ by a gate or two where the ECO maps the same logic to
+other cells of the kit, and the hold buffers are a margin, not a count of
+repair that has run.
 
 Outline
 -------
