@@ -126,3 +126,10 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/repair
 
 .PHONY: eco-final
 eco-final: $(ECO_TOP)/6_final.gds
+
+# The changed cells of the routed 1.2 top, for the documents
+.PHONY: eco-picture
+eco-picture:
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_TOP)/6_final.def PICTURE_PNG=doc/images/attn_top_eco.png PICTURE_MARGIN=3 \
+	    $(PICTURE_CMD) flow/attn_top/eco_picture.tcl > $(ECO_TOP)/eco_picture.log 2>&1 || { tail -5 $(ECO_TOP)/eco_picture.log; exit 1; }
+	grep "^picture:" $(ECO_TOP)/eco_picture.log

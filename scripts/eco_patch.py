@@ -263,19 +263,75 @@ class Prover:
             stack.pop()
         return names[(prefix, net)]
 
-    def equal(self, view_a, net_a, view_b, net_b):
+    def holds(self, nets, formula):
+        """True when the formula over the nets' symbols {0}, {1}, ... holds for every start state"""
         lines, names, starts = [], {}, {}
-        a = self.cone(view_a, net_a, "a", lines, names, starts)
-        b = self.cone(view_b, net_b, "b", lines, names, starts)
+        symbols = [self.cone(view, net, f"n{index}_", lines, names, starts)
+                   for index, (view, net) in enumerate(nets)]
         text = "".join(f"(declare-const {symbol} Bool)\n" for symbol in starts.values())
-        text += "\n".join(lines) + f"\n(assert (not (= {a} {b})))\n(check-sat)\n"
+        text += "\n".join(lines) + f"\n(assert (not {formula.format(*symbols)}))\n(check-sat)\n"
         self.calls += 1
         result = subprocess.run([self.solver, "-in", "-smt2"], input=text, capture_output=True, text=True,
                                 timeout=600)
         answer = result.stdout.strip()
         if answer not in ("sat", "unsat"):
-            fail(f"the solver gave no answer ({answer or result.stderr.strip()})")
+            fail(f"the solver gave no answer ({answer[:200] or result.stderr.strip()[:200]})")
         return answer == "unsat"
+
+    def equal(self, view_a, net_a, view_b, net_b):
+        return self.holds([(view_a, net_a), (view_b, net_b)], "(= {0} {1})")
+
+    def patterns(self, nets, formula, count):
+        """Up to count start-point assignments that satisfy the formula, each a different one"""
+        found = []
+        blocks = []
+        for _ in range(count):
+            blocked = formula if not blocks else f"(and {formula} {' '.join(blocks)})"
+            lines, names, starts = [], {}, {}
+            symbols = [self.cone(view, net, f"n{index}_", lines, names, starts)
+                       for index, (view, net) in enumerate(nets)]
+            keys = {symbol: key for key, symbol in starts.items()}
+            text = "".join(f"(declare-const {symbol} Bool)\n" for symbol in starts.values())
+            text += "\n".join(lines) + f"\n(assert {blocked.format(*symbols)})\n(check-sat)\n"
+            text += "(get-value (" + " ".join(keys) + "))\n"
+            self.calls += 1
+            result = subprocess.run([self.solver, "-in", "-smt2"], input=text, capture_output=True, text=True,
+                                    timeout=600)
+            answer = result.stdout.split("\n")[0].strip()
+            if answer == "unsat":
+                break
+            if answer != "sat":
+                fail(f"the solver gave no answer ({result.stdout.strip()[:200] or result.stderr.strip()[:200]})")
+            values = dict(re.findall(r"\((s\d+) (true|false)\)", result.stdout))
+            assignment = {keys[symbol]: value == "true" for symbol, value in values.items()}
+            found.append(assignment)
+            clause = " ".join(f"(not (= {symbol} {values[symbol]}))" for symbol in values)
+            blocks.append(f"(or {clause})".replace("{", "{{").replace("}", "}}"))
+        return found
+
+
+def pattern_value(view, net, patterns, cache):
+    """Value of a net under packed start-point patterns, one bit a pattern"""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in cache:
+            stack.pop()
+            continue
+        gate = view(current)
+        if gate[0] == "start":
+            cache[current] = patterns.get(gate[1], 0)
+            stack.pop()
+            continue
+        _, function, inputs = gate
+        missing = [n for n in inputs.values() if n not in cache]
+        if missing:
+            stack.extend(missing)
+            continue
+        variables = {pin: cache[n] for pin, n in inputs.items()}
+        cache[current] = eval(compile_function(function), {}, {"v": variables}) & MASK
+        stack.pop()
+    return cache[net]
 
 
 def main():
@@ -288,13 +344,16 @@ def main():
     parser.add_argument("--register-cell", required=True, help="scan flop for new registers")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--candidates", type=int, default=8, help="reused nets tried for each new net")
+    parser.add_argument("--examples", type=int, default=16, help="solver examples of an added case")
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
+    parser.add_argument("--and-or-cell", default="AO21x1_ASAP7_75t_R")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     netlists = [read_netlist(arguments.base), read_netlist(arguments.changed)]
     wanted = {master for _, _, instances in netlists for master, _ in instances.values()}
-    wanted.add(arguments.register_cell)
+    wanted.update([arguments.register_cell, arguments.or_cell, arguments.and_or_cell])
     cells = read_liberty(arguments.liberty, wanted)
     log(f"{len(cells)} cells read from {len(arguments.liberty)} libraries")
     base = Design(netlists[0], cells, arguments.base)
@@ -474,6 +533,81 @@ def main():
         patched_drivers[output] = ("gate", function, inputs)
         return output
 
+    def create(master, inputs, pin, anchor):
+        output = f"eco_net_{len(created) + 1}"
+        created.append({"name": f"eco_cell_{len(created) + 1}", "master": master, "inputs": inputs,
+                        "output": {pin: output}, "anchor": anchor})
+        patched_drivers[output] = ("gate", cells[master]["pins"][pin][1], inputs)
+        return output
+
+    # A next state that only gains terms keeps its old cone
+    # Where the old next state implies the new one, the new one is sought as the old one OR a net,
+    # or OR the AND of two nets, of the changed netlist's cone, and only that term is built. The
+    # candidates must be 1 wherever the new next state is 1 and the old one 0, which the solver's
+    # examples of that case sift before each proof.
+    def added_term(old, new, anchor):
+        pair = [(base_view, old), (changed_view, new)]
+        if not prover.holds(pair, "(=> {0} {1})"):
+            return None
+        examples = prover.patterns(pair, "(and (not {0}) {1})", arguments.examples)
+        packed = {}
+        for index, example in enumerate(examples):
+            for key, value in example.items():
+                if value:
+                    packed[key] = packed.get(key, 0) | (1 << index)
+        everywhere = (1 << len(examples)) - 1
+        cone = []
+        seen = set()
+        frontier = [new]
+        while frontier:
+            net = frontier.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            cone.append(net)
+            gate = changed_view(net)
+            if gate[0] == "gate":
+                frontier.extend(gate[2].values())
+        cache = {}
+        new_value = changed.evaluate(new, start_values)
+        candidates = [net for net in cone[1:]
+                      if pattern_value(changed_view, net, packed, cache) & everywhere == everywhere]
+        value = {net: changed.evaluate(net, start_values) for net in candidates}
+
+        # Try the smallest cones first, since their terms are the cheapest to build
+        def cone_size(net):
+            seen = set()
+            frontier = [net]
+            while frontier:
+                current = frontier.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                gate = changed_view(current)
+                if gate[0] == "gate":
+                    frontier.extend(gate[2].values())
+            return len(seen)
+
+        size = {net: cone_size(net) for net in candidates}
+        candidates.sort(key=lambda net: (size[net], net))
+        log(f"{len(examples)} examples of the added case, {len(cone)} nets in the new cone, "
+            f"{len(candidates)} nets true in every example")
+        for net in candidates:
+            if value[net] & ~new_value:
+                continue
+            if prover.holds(pair + [(changed_view, net)], "(= {1} (or {0} {2}))"):
+                return create(arguments.or_cell, {"A": resolve(net, anchor), "B": old}, "Y", anchor)
+        pairs = sorted(((first, second) for index, first in enumerate(candidates) for second in candidates[index + 1:]),
+                       key=lambda item: (size[item[0]] + size[item[1]], item))
+        for first, second in pairs:
+            if value[first] & value[second] & ~new_value:
+                continue
+            nets = [(changed_view, first), (changed_view, second)]
+            if prover.holds(pair + nets, "(= {1} (or {0} (and {2} {3})))"):
+                inputs = {"A1": resolve(first, anchor), "A2": resolve(second, anchor), "B": old}
+                return create(arguments.and_or_cell, inputs, "Y", anchor)
+        return None
+
     registers = []
     rewired = []
     for kind, rtl_name in changed_ends:
@@ -483,7 +617,12 @@ def main():
             fail(f"{rtl_name} has no neighbour in the base (give --beside)")
         anchor = places.get(anchor_instance)
         instance = changed_registers[rtl_name]
-        target = resolve(changed.instances[instance][1]["D"], anchor)
+        target = None
+        if rtl_name not in new_registers:
+            target = added_term(base.instances[base_registers[rtl_name]][1]["D"],
+                                changed.instances[instance][1]["D"], anchor)
+        if target is None:
+            target = resolve(changed.instances[instance][1]["D"], anchor)
         if rtl_name in new_registers:
             registers.append({"name": instance, "rtl": rtl_name, "master": arguments.register_cell,
                               "d": target, "qn": f"eco_{rtl_name}_qn", "beside": anchor_instance,
