@@ -133,3 +133,16 @@ eco-picture:
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO_TOP)/6_final.def PICTURE_PNG=doc/images/attn_top_eco.png PICTURE_MARGIN=3 \
 	    $(PICTURE_CMD) flow/attn_top/eco_picture.tcl > $(ECO_TOP)/eco_picture.log 2>&1 || { tail -5 $(ECO_TOP)/eco_picture.log; exit 1; }
 	grep "^picture:" $(ECO_TOP)/eco_picture.log
+
+# Slack of the changed paths on the extracted top, one corner a session, with the layout constraints
+ECO_PATHS_LIBS = $(call tile_view_libs,$(1)) $(TILE_VIEWS)/attn_tile_$(2).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+ECO_PATHS_RUN = PATHS_ODB=$(ECO_RESULTS)/6_final.odb PATHS_SPEF=$(ECO_RESULTS)/6_final.spef \
+    PATHS_SDC=constraints/attn_top.flow.sdc PATHS_PATCH=$(ECO_PATCH) $(PNR_CMD) -threads $(PNR_THREADS) scripts/eco_paths.tcl
+
+.PHONY: eco-paths
+eco-paths: $(ECO_TOP)/6_final.gds
+	PATHS_LIBS="$(call ECO_PATHS_LIBS,SS,slow)" PATHS_CORNER=slow $(ECO_PATHS_RUN) > $(ECO_TOP)/eco_paths_slow.log 2>&1 || \
+	    { tail -5 $(ECO_TOP)/eco_paths_slow.log; exit 1; }
+	PATHS_LIBS="$(call ECO_PATHS_LIBS,FF,fast)" PATHS_CORNER=fast $(ECO_PATHS_RUN) > $(ECO_TOP)/eco_paths_fast.log 2>&1 || \
+	    { tail -5 $(ECO_TOP)/eco_paths_fast.log; exit 1; }
+	grep -h "^eco_paths:" $(ECO_TOP)/eco_paths_slow.log $(ECO_TOP)/eco_paths_fast.log | tee $(ECO_TOP)/eco_paths.rpt

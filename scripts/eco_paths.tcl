@@ -1,0 +1,39 @@
+# Slack of the paths that the functional change made or touched
+
+foreach lib $::env(PATHS_LIBS) { read_liberty $lib }
+read_db $::env(PATHS_ODB)
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+source $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
+set corner $::env(PATHS_CORNER)
+source $::env(PATHS_PATCH)
+
+proc slack_of {args} {
+    # Worst slack of the paths selected, or none
+    set paths [find_timing_paths {*}$args -group_path_count 1]
+    if {[llength $paths] == 0} { return "none" }
+    return [format "%+.1f ps" [get_property [lindex $paths 0] slack]]
+}
+
+# Report each new register, the moved pin and each new gate
+set points {}
+foreach register $eco_registers {
+    set name [dict get $register name]
+    lappend points "to $name" [list -to [get_pins "$name/D"]]
+    lappend points "from $name" [list -from [get_pins "$name/CLK"]]
+}
+foreach item $eco_rewire {
+    set name [dict get $item instance]
+    lappend points "to $name" [list -to [get_pins "$name/[dict get $item pin]"]]
+}
+foreach gate $eco_gates {
+    set name [dict get $gate name]
+    dict for {pin net} [dict get $gate output] {
+        lappend points "through $name" [list -through [get_pins "$name/$pin"]]
+    }
+}
+foreach {label selection} $points {
+    puts [format "eco_paths: %-5s %-60s setup %-10s hold %s" $corner $label \
+        [slack_of {*}$selection -path_delay max] [slack_of {*}$selection -path_delay min]]
+}
