@@ -134,15 +134,24 @@ eco-picture:
 	    $(PICTURE_CMD) flow/attn_top/eco_picture.tcl > $(ECO_TOP)/eco_picture.log 2>&1 || { tail -5 $(ECO_TOP)/eco_picture.log; exit 1; }
 	grep "^picture:" $(ECO_TOP)/eco_picture.log
 
-# Slack of the changed paths on the extracted top, one corner a session, with the layout constraints
+# Slack of the changed paths on the extracted top, and of each clock before and after the change,
+# one corner a session, with the sign-off constraints of the functional mode
 ECO_PATHS_LIBS = $(call tile_view_libs,$(1)) $(TILE_VIEWS)/attn_tile_$(2).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-ECO_PATHS_RUN = PATHS_ODB=$(ECO_RESULTS)/6_final.odb PATHS_SPEF=$(ECO_RESULTS)/6_final.spef \
-    PATHS_SDC=constraints/attn_top.flow.sdc PATHS_PATCH=$(ECO_PATCH) $(PNR_CMD) -threads $(PNR_THREADS) scripts/eco_paths.tcl
+ECO_PATHS_RUN = PATHS_SDC=constraints/attn_top.func.sdc $(PNR_CMD) -threads $(PNR_THREADS) scripts/eco_paths.tcl
+ECO_PATHS_LAYOUTS := 1.1=$(TOP_RESULTS) 1.2=$(ECO_RESULTS)
 
 .PHONY: eco-paths
 eco-paths: $(ECO_TOP)/6_final.gds
-	PATHS_LIBS="$(call ECO_PATHS_LIBS,SS,slow)" PATHS_CORNER=slow $(ECO_PATHS_RUN) > $(ECO_TOP)/eco_paths_slow.log 2>&1 || \
-	    { tail -5 $(ECO_TOP)/eco_paths_slow.log; exit 1; }
-	PATHS_LIBS="$(call ECO_PATHS_LIBS,FF,fast)" PATHS_CORNER=fast $(ECO_PATHS_RUN) > $(ECO_TOP)/eco_paths_fast.log 2>&1 || \
-	    { tail -5 $(ECO_TOP)/eco_paths_fast.log; exit 1; }
-	grep -h "^eco_paths:" $(ECO_TOP)/eco_paths_slow.log $(ECO_TOP)/eco_paths_fast.log | tee $(ECO_TOP)/eco_paths.rpt
+	@for layout in $(ECO_PATHS_LAYOUTS); do \
+	    release=$${layout%%=*}; results=$${layout#*=}; patch=; \
+	    if [ $$release = 1.2 ]; then patch=$(ECO_PATCH); fi; \
+	    for corner in slow fast; do \
+	        code=SS; if [ $$corner = fast ]; then code=FF; fi; \
+	        libs="$(call ECO_PATHS_LIBS,SS,slow)"; \
+	        if [ $$corner = fast ]; then libs="$(call ECO_PATHS_LIBS,FF,fast)"; fi; \
+	        log=$(ECO_TOP)/eco_paths_$${release}_$$corner.log; \
+	        PATHS_LIBS="$$libs" PATHS_ODB=$$results/6_final.odb PATHS_SPEF=$$results/6_final.spef PATHS_CORNER=$$corner \
+	        PATHS_LABEL=$$release PATHS_PATCH=$$patch $(ECO_PATHS_RUN) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	        grep "^eco_paths:" $$log; \
+	    done; \
+	done | tee $(ECO_TOP)/eco_paths.rpt

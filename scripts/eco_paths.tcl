@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 source $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(PATHS_CORNER)
-source $::env(PATHS_PATCH)
+set label $::env(PATHS_LABEL)
 
 proc slack_of {args} {
     # Worst slack of the paths selected, or none
@@ -15,6 +15,15 @@ proc slack_of {args} {
     if {[llength $paths] == 0} { return "none" }
     return [format "%+.1f ps" [get_property [lindex $paths 0] slack]]
 }
+
+# Report each clock's endpoints
+foreach clock {clk hclk} {
+    set group [list -path_group $clock]
+    puts [format "eco_paths: %-4s %-5s %-60s setup %-10s hold %s" $label $corner "clock $clock" \
+        [slack_of {*}$group -path_delay max] [slack_of {*}$group -path_delay min]]
+}
+if {$::env(PATHS_PATCH) eq ""} { exit 0 }
+source $::env(PATHS_PATCH)
 
 # Report each new register, the moved pin and each new gate
 set points {}
@@ -33,7 +42,7 @@ foreach gate $eco_gates {
         lappend points "through $name" [list -through [get_pins "$name/$pin"]]
     }
 }
-foreach {label selection} $points {
-    puts [format "eco_paths: %-5s %-60s setup %-10s hold %s" $corner $label \
+foreach {label_of_point selection} $points {
+    puts [format "eco_paths: %-4s %-5s %-60s setup %-10s hold %s" $label $corner $label_of_point \
         [slack_of {*}$selection -path_delay max] [slack_of {*}$selection -path_delay min]]
 }
