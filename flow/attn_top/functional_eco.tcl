@@ -157,47 +157,41 @@ proc is_buffer {inst} {
     return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
-proc trace_chain {block port} {
-    set flops {}
-    set net [[$block findBTerm $port] getNet]
-    for {set step 0} {$step < 100000} {incr step} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                lappend flops $inst
-                set next [[$inst findITerm QN] getNet]
-                break
-            }
-            if {$pin eq "A" && [is_buffer $inst]} {
-                set next [[$inst findITerm Y] getNet]
+proc next_scan_input {net} {
+    # The first SI pin reached from a net through buffers, breadth first, or nothing
+    set frontier [list $net]
+    for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} { return $iterm }
+                if {$pin eq "A" && [is_buffer [$iterm getInst]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                }
             }
         }
-        if {$next eq ""} { return $flops }
-        set net $next
+        set frontier $next
     }
-    error "eco: chain from $port does not end"
+    return ""
+}
+
+proc trace_chain {block port} {
+    set flops {}
+    set iterm [next_scan_input [[$block findBTerm $port] getNet]]
+    while {$iterm ne ""} {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $flops $inst] >= 0} { error "eco: chain from $port loops at [$inst getName]" }
+        lappend flops $inst
+        set iterm [next_scan_input [[$inst findITerm QN] getNet]]
+    }
+    return $flops
 }
 
 proc scan_input_of {flop} {
-    # The SI pin of the flop that follows this one on its chain, through any buffers
-    set net [[$flop findITerm QN] getNet]
-    for {set step 0} {$step < 64} {incr step} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} { return $iterm }
-            if {$pin eq "A" && [is_buffer [$iterm getInst]]} {
-                set buffer [$iterm getInst]
-            }
-        }
-        if {$buffer eq ""} { return "" }
-        set net [[$buffer findITerm Y] getNet]
-    }
-    return ""
+    # The SI pin of the flop that follows this one on its chain
+    return [next_scan_input [[$flop findITerm QN] getNet]]
 }
 
 set chains [dict create]
@@ -239,10 +233,15 @@ foreach inst $new_registers {
     puts [format "eco: %s on chain %d after %s (%.1f um away), before %s" [$inst getName] $best_chain \
         [$best getName] [expr {$best_distance / $dbu}] [[$successor getInst] getName]]
 }
-dict for {index flops} $chains {
+
+# Trace the chains again from their pins
+foreach index [dict keys $chains] {
+    set flops [trace_chain $block "scan_in\[$index\]"]
+    if {$flops ne [dict get $chains $index]} { error "eco: chain $index is not the one stitched" }
     if {[string match *first_stage* [[lindex $flops end] getName]]} {
         error "eco: chain $index ends on a synchronizer's first stage"
     }
+    puts "eco: chain $index now [llength $flops] flops, ending on [[lindex $flops end] getName]"
 }
 
 # Place each new gate at the centre of the cells it joins
