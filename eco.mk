@@ -155,3 +155,40 @@ eco-paths: $(ECO_TOP)/6_final.gds
 	        grep "^eco_paths:" $$log; \
 	    done; \
 	done | tee $(ECO_TOP)/eco_paths.rpt
+
+# Testbench of the change
+
+# Synchronizer skew in the patched top bench
+# The simulator runs the early_last run with a model of the synchronizer that takes a changed input
+# one edge late at random, so that the two framing flags and READY can resolve a cycle apart around
+# each core reset. The busy synchronizer keeps its two cycles. With one more cycle on busy alone, the
+# slave reads 00 during a START's wait and answers ERROR for a job that the core has committed, and
+# the run would stop there.
+ECO_JITTER := $(ECO)/sync_jitter
+ECO_JITTER_ROUNDS := 100
+ECO_JITTER_FILES = $(ECO_SRC)/tb/fakeram_256x128.sv \
+    $$(awk '!seen[$$0]++' $(ECO_SRC)/rtl/tile/files.f $(ECO_SRC)/rtl/top/files.f | grep -v '/attn_sync\.sv$$') \
+    $(ECO_SRC)/tb/attn_sync_jitter.sv $(ECO_SRC)/tb/attn_tb_pkg.sv $(ECO_SRC)/tb/attn_tb_cases.sv \
+    $(ECO_SRC)/tb/attn_top_tb.sv
+
+.PHONY: eco-sync-jitter
+eco-sync-jitter: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_JITTER)
+	@echo "eco-sync-jitter: top bench with synchronizer skew, $(ECO_JITTER_ROUNDS) core resets with both flags set"
+	@status=0; \
+	$(SIM_CMD) $(SIM_CELL_MODELS) $(ECO_JITTER_FILES) --top attn_top_tb --seed 1 \
+	    +test=early_last +rounds=$(ECO_JITTER_ROUNDS) +sync_steady=u_busy_sync 2>&1 | tee $(ECO_JITTER)/sim.log \
+	    | grep -E "^(ERROR|round|sync jitter|BENCH)" || status=$$?; \
+	if grep -q "EARLY_LAST 1 with FRAME_ERROR 0" $(ECO_JITTER)/sim.log; then \
+	    echo "eco-sync-jitter: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^sync jitter:' $(ECO_JITTER)/sim.log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "eco-sync-jitter: FAIL, the bench did not pass, see $(ECO_JITTER)/sim.log"; exit 1; \
+	fi; \
+	skews=$$(sed -n 's/^sync jitter: .*, \([0-9]*\) resolved in different cycles$$/\1/p' $(ECO_JITTER)/sim.log); \
+	if [ -z "$$skews" ]; then \
+	    echo "eco-sync-jitter: FAIL, the model printed no skew count"; exit 1; \
+	elif [ "$$skews" -eq 0 ]; then \
+	    echo "eco-sync-jitter: FAIL, the framing synchronizers never resolved in different cycles"; exit 1; \
+	fi; \
+	echo "eco-sync-jitter: PASS, the framing synchronizers resolved in different cycles $$skews times"

@@ -80,17 +80,34 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 
 # Faults the benches must catch
+# The faults of release 1.1 patch rtl/, and the patched copy is made again from it.
 [[fault]]
 patch = "tests/faults/ahb_read_after_write.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/no_ready_hold.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/drain_overwrite.patch"
+build = "make eco-sources"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_early_last_on_missing_tlast.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# Without the AND, a read can give EARLY_LAST without FRAME_ERROR only when the two synchronizers
+# resolve a cycle apart, which the RTL's synchronizers never do
+[[fault]]
+patch = "tests/faults/eco_early_last_without_and.patch"
+build = "make eco-sources"
+command = "make eco-sync-jitter"
+says = "eco-sync-jitter: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"
 
 # Start of the change: the rebuilt 1.1 top
 [frozen]
