@@ -320,3 +320,40 @@ are those of the patched top testbench.
        random around core resets. The patched top testbench's STATUS read
        sequence around a core reset with the flags set. A fault that removes
        the AND must fail it.
+
+The skew run of the 1.2 testbench, in which every synchronizer may take one
+cycle more at random, showed two more cases in the START handshake of the
+frozen RTL. They are not fixed in release 1.2, whose RTL change is limited to
+EARLY_LAST, and stay open for a later release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E3
+     - At a commit ``core_busy`` rises only two ``clk`` cycles before
+       ``core_ready`` falls, so the state level passes through 11 for 1.5 ns,
+       less than one ``hclk`` period. When the busy synchronizer takes one
+       cycle more than the ready synchronizer, the slave reads 00 while it
+       holds a START in its wait state and answers ERROR, though the core has
+       committed the job and runs it. Seen at about 4,982 ns into the
+       ``early_last`` run with every synchronizer skewed.
+     - serious
+     - None in release 1.2. The 11 state must last longer than two ``hclk``
+       periods, for example by clearing ``core_ready`` later after the commit.
+     - ``make eco-sync-jitter`` without ``+sync_steady=u_busy_sync``. The
+       target holds the busy synchronizer steady so that it can judge E2.
+   * - E4
+     - At the end of a job ``core_ready`` rises two ``clk`` cycles before
+       ``core_busy`` falls. With the same skew a STATUS read can give 00
+       (neither busy nor ready) for one ``hclk`` cycle, which the interface
+       reserves for a core in reset. Seen as STATUS ``0xC`` in the skew run.
+     - minor
+     - None in release 1.2, for the same reason. Software that reads 00 once
+       should read STATUS again before it treats the core as in reset.
+     - ``make eco-sync-jitter`` (the reads are printed in its log).
