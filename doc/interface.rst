@@ -133,6 +133,11 @@ Offset   Name    Access  Reset  Fields
   reads idle and ready. Both 0 means the core is in reset or in the 16 cycles
   after it. After ``hresetn``, STATUS reads BUSY for the two ``hclk`` cycles
   that the synchronizers take.
+* Known limit of releases 1.0 to 1.2: when the busy and ready synchronizers
+  resolve one ``hclk`` cycle apart, STATUS can read 00 for one ``hclk`` cycle
+  at the end of a job, and a START held in its wait state can be answered
+  ERROR although the core has committed the job. Read STATUS again after a 00
+  or an ERROR to START before acting on it (design review, E3 and E4).
 * FRAME_ERROR is 1 when the last job ended on a misplaced TLAST. It is valid
   while BUSY is 0, is cleared when a START is committed, and is cleared by a
   core reset.
