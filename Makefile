@@ -11,6 +11,39 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PROJECT := $(CURDIR)
 BUILD := build
 
+# Release of the top
+# Release 1.2 is a functional change on the routed 1.1 top, made by eco.mk. RELEASE picks the top
+# layout that the hand-off views, the own checks and the top's sign-off read. The tile is the same
+# in both. The outputs of 1.1 go to a folder of their own, so that they never overwrite those of 1.2.
+# The change has no placed stage, so its routed DEF also stands as the placed top of the first-cell
+# rule.
+RELEASE ?= 1.2
+
+ifeq ($(RELEASE),1.1)
+RELEASE_TOP = $(TOP)
+RELEASE_TOP_RESULTS = $(TOP_RESULTS)
+RELEASE_TOP_PLACED = $(TOP)/3_place.def
+RELEASE_BENCH_DIR = tb
+RELEASE_BENCH_READY =
+RELEASE_SIGNOFF_CONFIG = signoff/attn_top.toml
+RELEASE_SIGNOFF_NAME = attn_top
+RELEASE_BUILD = $(BUILD)/release-1.1
+else ifeq ($(RELEASE),1.2)
+RELEASE_TOP = $(ECO_TOP)
+RELEASE_TOP_RESULTS = $(ECO_RESULTS)
+RELEASE_TOP_PLACED = $(ECO_TOP)/6_final.def
+RELEASE_BENCH_DIR = $(ECO_SRC)/tb
+RELEASE_BENCH_READY = $(ECO_SRC)/applied
+RELEASE_SIGNOFF_CONFIG = signoff/attn_top_eco.toml
+RELEASE_SIGNOFF_NAME = attn_top-eco
+RELEASE_BUILD = $(BUILD)
+else
+$(error RELEASE is 1.1 or 1.2, not '$(RELEASE)')
+endif
+
+RELEASE_CHECKS = $(RELEASE_BUILD)/checks
+RELEASE_BENCH_FILES = $(addprefix $(RELEASE_BENCH_DIR)/,attn_tb_pkg.sv attn_tb_cases.sv attn_top_tb.sv)
+
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-cts clean-tile FORCE
 all: tile
 

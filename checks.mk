@@ -1,12 +1,12 @@
 # Checks run by continuous integration
 
-.PHONY: ci model-test own-checks bench-tile bench-top early-tile early-top
+.PHONY: ci model-test own-checks bench-tile bench-top bench-eco early-tile early-top
 
 SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
-ci: model-test own-checks poweron bench-tile bench-top tile top early-tile early-top flow-tile flow-top \
-    top-first-cells
+ci: model-test own-checks poweron bench-tile bench-top bench-eco tile top early-tile early-top flow-tile flow-top \
+    eco-final flow-eco first-cells-both
 
 # Model and vectors
 model-test:
@@ -23,6 +23,10 @@ bench-tile:
 
 bench-top:
 	$(SIGNOFF) run signoff/attn_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/bench_top
+
+# The bench of release 1.2 runs on the patched copy of the sources.
+bench-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/attn_top_eco.toml --only lock,design,bench --out $(CHECKS)/bench_eco
 
 # Constraints and taps on the placed layouts
 early-tile: $(TILE)/3_place.def
@@ -46,7 +50,7 @@ include tools/equiv.mk
 include tools/own_checks.mk
 
 # Routed flow of each level against the open items
-.PHONY: flow-tile flow-top
+.PHONY: flow-tile flow-top flow-eco
 flow-tile: $(TILE)/6_final.gds $(TOP_TILE_VIEWS)
 	python3 scripts/check_flow.py --level attn_tile --setup $(TILE)/views/attn_tile_slow.rpt:setup_wns_ps \
 	    --hold $(TILE)/views/attn_tile_fast.rpt:hold_wns_ps --drc $(TILE)/5_route_drc.rpt
@@ -55,18 +59,31 @@ flow-top: $(TOP)/6_final.gds
 	python3 scripts/check_flow.py --level attn_top --setup $(TOP)/6_final_figures.rpt:setup_wns_clk_ps \
 	    --hold $(TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $(TOP)/5_route_drc.rpt
 
+# The repair stage of the change runs the router only when it changed a net, and then its report
+# is the last one.
+flow-eco: $(ECO_TOP)/6_final.gds
+	drc=$(ECO_CHANGE_REPORTS)/7_functional_eco_drc.rpt; \
+	if [ -f $(ECO_REPORTS)/7_eco_drc.rpt ]; then drc=$(ECO_REPORTS)/7_eco_drc.rpt; fi; \
+	python3 scripts/check_flow.py --level attn_top-eco --setup $(ECO_TOP)/6_final_figures.rpt:setup_wns_clk_ps \
+	    --hold $(ECO_TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $$drc
+
 # First cells of the top's south inputs
 # The floorplan check of the placed top holds them already. This adds the routed top, where repair
-# may have put a cell in front of a boundary buffer, and the routed length of each listed net.
-FIRST_CELLS := $(CHECKS)/first_cells
+# may have put a cell in front of a boundary buffer, and the routed length of each listed net. Both
+# releases keep the floorplan of 1.1.
+FIRST_CELLS := $(RELEASE_CHECKS)/first_cells
 FIRST_CELLS_RUN = python3 scripts/check_floorplan.py --level top --only first-cells \
     --config flow/attn_top/config.mk --floorplan $(TOP)/2_floorplan.def --lef $(TOP_LEFS)
 FIRST_CELLS_SELFTEST_PORT ?= rst_n
 
-.PHONY: top-first-cells top-floorplan-selftest
-top-first-cells: $(TOP)/6_final.gds
+.PHONY: top-first-cells first-cells-both top-floorplan-selftest
+top-first-cells: $(RELEASE_TOP)/6_final.gds
 	@mkdir -p $(FIRST_CELLS)
-	$(FIRST_CELLS_RUN) --placed $(TOP)/3_place.def --routed $(TOP)/6_final.def | tee $(FIRST_CELLS)/first_cells.log
+	$(FIRST_CELLS_RUN) --placed $(RELEASE_TOP_PLACED) --routed $(RELEASE_TOP)/6_final.def | tee $(FIRST_CELLS)/first_cells.log
+
+first-cells-both:
+	$(MAKE) --no-print-directory top-first-cells RELEASE=1.1
+	$(MAKE) --no-print-directory top-first-cells RELEASE=1.2
 
 # The placed top with the first cell of one listed input moved 20 um north must fail the wire rule
 # at that input. The unmoved top is checked first, so that the failure is known to come from the move.
@@ -91,25 +108,25 @@ top-floorplan-selftest: $(TOP)/3_place.def
 # Timing models of the top against its layout
 # The bound is the largest difference in ps between the model's port slack and the layout's. With
 # sharp edges at the ports the two agree to 0.13 ps, so 1 ps leaves room for rounding alone.
-MODEL_CHECK := $(BUILD)/model_check
+MODEL_CHECK := $(RELEASE_BUILD)/model_check
 MODEL_CHECK_BOUND ?= 1
 MODEL_CHECK_JOBS ?= 4
-MODEL_CHECK_MODEL ?= $(TOP)/views/attn_top_{corner}.lib
+MODEL_CHECK_MODEL ?= $(TOP_VIEWS)/attn_top_{corner}.lib
 MODEL_CHECK_CORNERS ?= --corner "slow=$(call tile_view_libs,SS)" --corner "typical=$(call tile_view_libs,TT)" \
     --corner "fast=$(call tile_view_libs,FF)"
-MODEL_CHECK_RUN = python3 scripts/model_check.py --command "$(PNR_CMD)" --netlist $(TOP)/6_final.v \
-    --spef $(TOP)/views/attn_top_{corner}.spef --macro-lib $(TILE_VIEWS)/attn_tile_{corner}.lib \
+MODEL_CHECK_RUN = python3 scripts/model_check.py --command "$(PNR_CMD)" --netlist $(RELEASE_TOP)/6_final.v \
+    --spef $(TOP_VIEWS)/attn_top_{corner}.spef --macro-lib $(TILE_VIEWS)/attn_tile_{corner}.lib \
     --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --bound $(MODEL_CHECK_BOUND) --jobs $(MODEL_CHECK_JOBS)
 
 .PHONY: model-check model-check-selftest model-check-clock-selftest
-model-check:
+model-check: top-views
 	$(MODEL_CHECK_RUN) $(MODEL_CHECK_CORNERS) --model "$(MODEL_CHECK_MODEL)" --out $(MODEL_CHECK)
 
 # The slow model with the setup of one stream input 50 ps earlier must fail at that input.
-model-check-selftest:
+model-check-selftest: top-views
 	@mkdir -p $(MODEL_CHECK)/selftest
 	awk -v port='s_axis_tdata[17]' -v shift=-50 -f tests/cases/checks/shift_setup.awk \
-	    $(TOP)/views/attn_top_slow.lib > $(MODEL_CHECK)/selftest/attn_top_slow.lib
+	    $(TOP_VIEWS)/attn_top_slow.lib > $(MODEL_CHECK)/selftest/attn_top_slow.lib
 	@echo "model-check-selftest: expecting a failure"
 	@status=0; $(MODEL_CHECK_RUN) --corner "slow=$(call tile_view_libs,SS)" \
 	    --model $(MODEL_CHECK)/selftest/attn_top_{corner}.lib --out $(MODEL_CHECK)/selftest \
@@ -125,14 +142,14 @@ model-check-selftest:
 # driven clock charges, it must fail at the clk row and pass every other row.
 CLOCK_SELFTEST := $(MODEL_CHECK)/clock_selftest
 CLOCK_SELFTEST_RUN = $(MODEL_CHECK_RUN) --corner "slow=$(call tile_view_libs,SS)" \
-    --reference-model $(TOP)/views/attn_top_{corner}.lib
+    --reference-model $(TOP_VIEWS)/attn_top_{corner}.lib
 
-model-check-clock-selftest:
+model-check-clock-selftest: top-views
 	@mkdir -p $(CLOCK_SELFTEST)
 	awk -v port=clk -v add=2 -f tests/cases/checks/add_pin_cap.awk \
-	    $(TOP)/views/attn_top_slow.lib > $(CLOCK_SELFTEST)/attn_top_slow.lib
+	    $(TOP_VIEWS)/attn_top_slow.lib > $(CLOCK_SELFTEST)/attn_top_slow.lib
 	@echo "model-check-clock-selftest: the model against itself, expecting a pass"
-	@$(CLOCK_SELFTEST_RUN) --model $(TOP)/views/attn_top_{corner}.lib --out $(CLOCK_SELFTEST)/same \
+	@$(CLOCK_SELFTEST_RUN) --model $(TOP_VIEWS)/attn_top_{corner}.lib --out $(CLOCK_SELFTEST)/same \
 	    > $(CLOCK_SELFTEST)/same.log 2>&1 || \
 	    { grep "^model_check: verdict\|^model_check: FAIL" $(CLOCK_SELFTEST)/same.log || tail -5 $(CLOCK_SELFTEST)/same.log; \
 	      echo "model-check-clock-selftest: FAIL, the model differs from itself"; exit 1; }

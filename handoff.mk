@@ -6,12 +6,13 @@
 # Each corner is written in a session of its own, as for the tile. The macros' views of that
 # corner are read with the cells, and the SRAM has only its typical view. The top's models then
 # get the port checks of paths through output-to-output arcs, which the model writer leaves out.
-TOP_VIEWS := $(TOP)/views
+# They are written from the final database of the release's top.
+TOP_VIEWS := $(RELEASE_TOP)/views
 top_view_libs = $(call tile_view_libs,$(2)) $(TILE_VIEWS)/attn_tile_$(1).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 define top_view
 	VIEW_CORNER=$(1) VIEW_LIBS="$(call top_view_libs,$(1),$(2))" \
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/attn_top.edge.sdc VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_ODB=$(RELEASE_TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/attn_top.edge.sdc VIEW_DIR=$(TOP_VIEWS) \
 	VIEW_DESIGN=attn_top VIEW_EXTRACT=1 VIEW_LEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) -threads $(PNR_THREADS) flow/write_top_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || \
 	    { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
@@ -19,15 +20,15 @@ endef
 
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,attn_top.lef \
     $(foreach corner,slow typical fast,attn_top_$(corner).lib attn_top_$(corner).spef))
-TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb flow/write_top_views.tcl flow/write_views.tcl flow/model_output_arcs.tcl \
+TOP_VIEW_INPUTS = $(RELEASE_TOP_RESULTS)/6_final.odb flow/write_top_views.tcl flow/write_views.tcl flow/model_output_arcs.tcl \
     constraints/attn_top.edge.sdc constraints/attn_top.flow.sdc tools/tools.mk \
     $(foreach corner,slow typical fast,$(TILE_VIEWS)/attn_tile_$(corner).lib)
 
-$(TOP)/stamps/views: $(TOP)/6_final.gds $(TILE_VIEWS)/source_stage FORCE
+$(RELEASE_TOP)/stamps/views: $(RELEASE_TOP)/6_final.gds $(TILE_VIEWS)/source_stage FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS),$(foreach corner,SS TT FF,$(call tile_view_libs,$(corner))))
 
-$(TOP_VIEW_FILES) &: $(TOP)/stamps/views
-	@echo "top: views from 6_final"
+$(TOP_VIEW_FILES) &: $(RELEASE_TOP)/stamps/views
+	@echo "top: views of release $(RELEASE) from 6_final"
 	@mkdir -p $(TOP_VIEWS)
 	$(call top_view,slow,SS,1)
 	$(call top_view,typical,TT,0)
@@ -39,9 +40,10 @@ top-views: $(TOP_VIEW_FILES)
 # Hand-off views of both levels
 # Each level's folder holds its layout, netlist, abstract, a timing model and parasitics for each
 # corner, and constraints for each mode and corner. The manifest gives every file's SHA-256 and
-# size. Every view is written again only when the content of what it is made from changes.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+# size. Every view is written again only when the content of what it is made from changes. The
+# set of release 1.1 holds the same tile and is written under build/release-1.1.
+HANDOFF := $(RELEASE_BUILD)/handoff
+HANDOFF_WORK := $(RELEASE_BUILD)/handoff_work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
@@ -66,7 +68,7 @@ $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/icg_liberty.py $< $@
 
-handoff_layout = $(if $(filter attn_tile,$(1)),$(TILE),$(TOP))
+handoff_layout = $(if $(filter attn_tile,$(1)),$(TILE),$(RELEASE_TOP))
 handoff_view_dir = $(if $(filter attn_tile,$(1)),$(TILE_VIEWS),$(TOP_VIEWS))
 handoff_view_target = $(if $(filter attn_tile,$(1)),$(TILE_VIEWS)/source_stage,$(TOP_VIEW_FILES))
 handoff_lefs = $(CELL_LEFS) $(if $(filter attn_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef)
@@ -163,10 +165,20 @@ views: $(HANDOFF)/MANIFEST
 # Agreement of the hand-off set with sign-off
 # Each level, mode and corner is timed in a fresh session from the hand-off files alone (the top
 # with the tile's hand-off timing model), and each port group's worst setup and hold slack is
-# compared with sign-off's final timing of the same corner.
-HANDOFF_CHECK := $(BUILD)/handoff_check
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+# compared with sign-off's final timing of the same corner. HANDOFF_SIGNOFF is the sign-off run of
+# the release's top. The script reads each level's run under the level's name, so links give it
+# those names.
+HANDOFF_CHECK := $(RELEASE_BUILD)/handoff_check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(RELEASE_SIGNOFF_NAME)
+HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/attn_tile
+HANDOFF_SIGNOFF_LEVELS := $(HANDOFF_CHECK)/signoff
 HANDOFF_BOUND ?= 1
+
+define handoff_signoff_links
+	@mkdir -p $(HANDOFF_SIGNOFF_LEVELS)
+	ln -sfn $(abspath $(HANDOFF_SIGNOFF_TILE)) $(HANDOFF_SIGNOFF_LEVELS)/attn_tile
+	ln -sfn $(abspath $(HANDOFF_SIGNOFF)) $(HANDOFF_SIGNOFF_LEVELS)/attn_top
+endef
 
 define handoff_timing
 	@mkdir -p $(4)
@@ -188,7 +200,8 @@ $(foreach level,attn_tile attn_top,$(foreach mode,$(HANDOFF_MODES),$(foreach cor
     $(eval $(call handoff_session,$(level),$(mode),$(corner))))))
 
 handoff-check: $(HANDOFF_SESSIONS)
-	python3 scripts/handoff_check.py --check $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) \
+	$(handoff_signoff_links)
+	python3 scripts/handoff_check.py --check $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF_LEVELS) \
 	    --bound $(HANDOFF_BOUND) --rst $(HANDOFF_CHECK)/table.rst | tee $(HANDOFF_CHECK)/handoff_check.log
 
 # The tile's functional constraints with the output budget 10 ps short must fail at the slow corner.
@@ -200,8 +213,9 @@ handoff-check-selftest: $(HANDOFF)/attn_tile/attn_tile.func.slow.sdc $(HANDOFF)/
 	awk -v command=set_output_delay -v side=-max -v from=296.28 -v to=286.28 -f tests/cases/checks/handoff_budget.awk \
 	    $(HANDOFF)/attn_tile/attn_tile.func.slow.sdc > $(HANDOFF_SELFTEST)/attn_tile.func.slow.sdc
 	$(call handoff_timing,attn_tile,func,slow,$(HANDOFF_SELFTEST)/attn_tile/func/slow,$(HANDOFF_SELFTEST)/attn_tile.func.slow.sdc)
+	$(handoff_signoff_links)
 	@echo "handoff-check-selftest: expecting a failure"
-	@status=0; python3 scripts/handoff_check.py --check $(HANDOFF_SELFTEST) --signoff $(HANDOFF_SIGNOFF) \
+	@status=0; python3 scripts/handoff_check.py --check $(HANDOFF_SELFTEST) --signoff $(HANDOFF_SIGNOFF_LEVELS) \
 	    --level attn_tile --mode func --corner slow --bound $(HANDOFF_BOUND) > $(HANDOFF_SELFTEST)/handoff_check.log 2>&1 \
 	    || status=$$?; \
 	grep "FAIL" $(HANDOFF_SELFTEST)/handoff_check.log; \
@@ -211,33 +225,40 @@ handoff-check-selftest: $(HANDOFF)/attn_tile/attn_tile.func.slow.sdc $(HANDOFF)/
 	echo "handoff-check-selftest: failed as expected at the tile's outputs"
 
 # Whole sign-off of both levels, tile first, then the own checks
-# SIGNOFF_FLAGS passes --record or --release to both runs. The own checks run in a make of their
-# own, because the choice between the routed and the placed top is made when make reads its
-# files, before this make has built anything. The model check is last, because it is an open
-# item and stops make.
+# The top is that of RELEASE, and release-1.1 runs all of it for release 1.1. SIGNOFF_FLAGS passes
+# --record or --release to both runs. The hand-off check waits in a make of its own for the top's
+# run, whose timing it reads. The own checks run in a make of their own, because the choice between
+# the routed and the placed top is made when make reads its files, before this make has built
+# anything. The model check is last, because it is an open item and stops make.
 SIGNOFF_FLAGS ?=
+
+.PHONY: release-1.1
 
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/attn_tile.toml $(SIGNOFF_FLAGS)
 
-signoff-top: top-final signoff-tile
-	$(SIGNOFF) run signoff/attn_top.toml $(SIGNOFF_FLAGS)
+signoff-top: $(RELEASE_TOP)/6_final.gds signoff-tile
+	$(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff: signoff-top views handoff-check tile top top-first-cells
+signoff: signoff-top views tile top top-first-cells
+	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory own-signoff
 	$(MAKE) --no-print-directory model-check
+
+release-1.1:
+	$(MAKE) --no-print-directory signoff RELEASE=1.1
 
 # Own checks on the final layouts
 FANOUT_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef
 
 .PHONY: fanout vt-share
-fanout: $(TOP)/6_final.gds
-	@mkdir -p $(CHECKS)
-	python3 scripts/fanout_rule.py $(TOP)/6_final.v --lef $(FANOUT_LEFS) | tee $(CHECKS)/fanout.log
+fanout: $(RELEASE_TOP)/6_final.gds
+	@mkdir -p $(RELEASE_CHECKS)
+	python3 scripts/fanout_rule.py $(RELEASE_TOP)/6_final.v --lef $(FANOUT_LEFS) | tee $(RELEASE_CHECKS)/fanout.log
 
-vt-share: $(TILE)/6_final.gds $(TOP)/6_final.gds
-	@mkdir -p $(CHECKS)
+vt-share: $(TILE)/6_final.gds $(RELEASE_TOP)/6_final.gds
+	@mkdir -p $(CHECKS) $(RELEASE_CHECKS)
 	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(CHECKS)/vt_share_tile.log
-	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(CHECKS)/vt_share_top.log
+	python3 scripts/vt_share.py $(RELEASE_TOP)/6_final.def | tee $(RELEASE_CHECKS)/vt_share_top.log
 
 own-signoff: fanout vt-share scan-tile scan-top flat-timing idle-power

@@ -11,6 +11,41 @@ target, reads its inputs from make variables, and fails when an input is
 missing or a report cannot be read. The tool commands live in
 ``tools/own_checks.mk``, and the scripts in ``scripts/`` hold the method.
 
+Releases
+--------
+
+The make variable ``RELEASE`` picks the top that the checks of the top read.
+Release 1.2, the default, is the top after the EARLY_LAST change
+(``build/attn_top_eco``), and release 1.1 is the top it was made from
+(``build/attn_top``). The tile is the same in both. The hand-off views, the
+hand-off check, the model check, the fanout rule, the Vt share, the first-cell
+rule, scan flush, flat timing and idle power follow ``RELEASE``, and so does the
+top's sign-off configuration. Idle power runs the release's own testbench,
+which for 1.2 is the patched copy in ``build/eco/src/tb``.
+
+Release 1.2 writes its results where the table below and the sections give
+them. Release 1.1 writes the same files under ``build/release-1.1``, so that
+neither overwrites the other. Results of the tile alone (``make scan-tile``, the
+tile's Vt share) have one place for both. The change has no placed stage, so
+the first-cell rule is given its routed DEF as the placed and the routed top,
+with the floorplan of 1.1. ``make release-1.1`` runs ``make signoff`` for
+release 1.1.
+
+==================  ===============================  ===================================
+Results             ``RELEASE=1.2``                  ``RELEASE=1.1``
+==================  ===============================  ===================================
+hand-off set        ``build/handoff``                ``build/release-1.1/handoff``
+hand-off check      ``build/handoff_check``          ``build/release-1.1/handoff_check``
+top's sign-off      ``build/signoff/attn_top-eco``   ``build/signoff/attn_top``
+model check         ``build/model_check``            ``build/release-1.1/model_check``
+scan, flat, power   ``build/own``                    ``build/release-1.1/own``
+fanout, first cell  ``build/checks``                 ``build/release-1.1/checks``
+==================  ===============================  ===================================
+
+``make handoff-check`` compares with the top's sign-off run of the release,
+which ``HANDOFF_SIGNOFF`` can replace, and with the tile's run in
+``build/signoff/attn_tile`` (``HANDOFF_SIGNOFF_TILE``).
+
 Scan shift flush
 ----------------
 
@@ -56,8 +91,9 @@ and land in the drain (``u_drain``). For the worst path to each endpoint the
 skew is the capture register's clock arrival minus the launch register's, each
 taken midway between early and late.
 
-The checks take the routed top (``build/attn_top/6_final.v`` and its
-extracted SPEF) when its final netlist is newer than its placed database. Until
+The checks of release 1.1 take the routed top (``build/attn_top/6_final.v``
+and its extracted SPEF) when its final netlist is newer than its placed
+database, and those of release 1.2 always take the routed change. Until
 then the top's netlist and parasitics are written from the placed database,
 the parasitics estimated from placement, and the output says so. A placed top
 has no clock tree either. Its clocks are then left ideal, and each tile's tree
