@@ -1,6 +1,7 @@
 # Scan flush, flat timing and idle power
 
 OWN := $(BUILD)/own
+OWN_RELEASE := $(RELEASE_BUILD)/own
 OWN_CASES := tests/cases/checks
 OWN_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
 OWN_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -20,14 +21,20 @@ $(OWN_CELL_MODELS): scripts/scan_flush.py
 	    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 # Top netlist and parasitics
-# The routed top is taken when its final netlist and SPEF are newer than the placed database.
+# The routed 1.1 top is taken when its final netlist and SPEF are newer than the placed database.
 # Otherwise the placed top's netlist and estimated parasitics are written from one database, so
-# that their names agree.
+# that their names agree. Release 1.2 is routed only, and its GDS is built first.
 OWN_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
+ifeq ($(RELEASE),1.1)
 OWN_ROUTED_TOP := $(shell [ $(TOP)/6_final.v -nt $(OWN_TOP_ODB) ] && [ -f $(TOP_RESULTS)/6_final.spef ] && echo yes)
-OWN_TOP_NETLIST ?= $(if $(OWN_ROUTED_TOP),$(TOP)/6_final.v)
-OWN_TOP_SPEF ?= $(if $(OWN_ROUTED_TOP),$(TOP_RESULTS)/6_final.spef)
-OWN_ESTIMATE := $(OWN)/top_estimate
+OWN_TOP_BUILT = $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
+else
+OWN_ROUTED_TOP := yes
+OWN_TOP_BUILT = $(RELEASE_TOP)/6_final.gds
+endif
+OWN_TOP_NETLIST ?= $(if $(OWN_ROUTED_TOP),$(RELEASE_TOP)/6_final.v)
+OWN_TOP_SPEF ?= $(if $(OWN_ROUTED_TOP),$(RELEASE_TOP_RESULTS)/6_final.spef)
+OWN_ESTIMATE := $(OWN_RELEASE)/top_estimate
 OWN_ESTIMATE_LIBS = $(call tile_view_libs,SS) $(OWN_SRAM_LIB)
 
 ifeq ($(OWN_TOP_SPEF),)
@@ -57,20 +64,22 @@ SCAN_TOP_NETLIST ?= $(OWN_TOP_V)
 SCAN_TOP_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
 SCAN_FILTER := grep -v "ifnone takes a simple path\|more like \[row 1148\]"
 
+SCAN_DIR ?= $(OWN)
+
 scan-flush: $(OWN_CELL_MODELS)
-	@mkdir -p $(OWN)/$(SCAN_NAME)
+	@mkdir -p $(SCAN_DIR)/$(SCAN_NAME)
 	python3 scripts/scan_flush.py trace --netlist $(SCAN_NETLIST) --top $(SCAN_MODULE) $(SCAN_BLOCKS) \
-	    --lef "$(OWN_CELL_LEFS)" $(OWN_SRAM_LEF) $(SCAN_OPTIONS) --out $(OWN)/$(SCAN_NAME)
-	$(OWN_SIM) --threads $(SIM_THREADS) $(OWN_CELL_MODELS) $(SCAN_SOURCES) $(OWN)/$(SCAN_NAME)/scan_flush_bench.sv \
-	    --top scan_flush_bench 2>&1 | $(SCAN_FILTER) | tee $(OWN)/$(SCAN_NAME)/sim.log
-	python3 scripts/scan_flush.py judge --chains $(OWN)/$(SCAN_NAME)/chains.json --log $(OWN)/$(SCAN_NAME)/sim.log
+	    --lef "$(OWN_CELL_LEFS)" $(OWN_SRAM_LEF) $(SCAN_OPTIONS) --out $(SCAN_DIR)/$(SCAN_NAME)
+	$(OWN_SIM) --threads $(SIM_THREADS) $(OWN_CELL_MODELS) $(SCAN_SOURCES) $(SCAN_DIR)/$(SCAN_NAME)/scan_flush_bench.sv \
+	    --top scan_flush_bench 2>&1 | $(SCAN_FILTER) | tee $(SCAN_DIR)/$(SCAN_NAME)/sim.log
+	python3 scripts/scan_flush.py judge --chains $(SCAN_DIR)/$(SCAN_NAME)/chains.json --log $(SCAN_DIR)/$(SCAN_NAME)/sim.log
 
 scan-tile:
 	$(MAKE) --no-print-directory scan-flush SCAN_NAME=scan_tile SCAN_NETLIST=$(SCAN_TILE_NETLIST) \
 	    SCAN_MODULE=attn_tile SCAN_OPTIONS="--clock clk --chains 4" SCAN_SOURCES="$(SCAN_TILE_NETLIST)"
 
-scan-top: $(OWN_TOP_V)
-	$(MAKE) --no-print-directory scan-flush SCAN_NAME=scan_top SCAN_NETLIST=$(SCAN_TOP_NETLIST) \
+scan-top: $(OWN_TOP_BUILT)
+	$(MAKE) --no-print-directory scan-flush SCAN_DIR=$(OWN_RELEASE) SCAN_NAME=scan_top SCAN_NETLIST=$(SCAN_TOP_NETLIST) \
 	    SCAN_MODULE=attn_top SCAN_BLOCKS="--block attn_tile=$(SCAN_TOP_TILE_NETLIST)" \
 	    SCAN_OPTIONS="--clock clk --clock hclk --chains 37" \
 	    SCAN_SOURCES="tb/fakeram_256x128.sv $(SCAN_TOP_TILE_NETLIST) $(SCAN_TOP_NETLIST)"
@@ -84,25 +93,26 @@ FLAT_SHIFT_SDC ?= constraints/attn_top.shift.sdc
 FLAT_MODES ?= --mode func=$(FLAT_FUNC_SDC) --mode shift=$(FLAT_SHIFT_SDC)
 FLAT_CORNERS ?= --corner "slow=$(call tile_view_libs,SS) $(OWN_SRAM_LIB)" \
     --corner "fast=$(call tile_view_libs,FF) $(OWN_SRAM_LIB)"
-FLAT_OUT ?= $(OWN)/flat_timing
+FLAT_OUT ?= $(OWN_RELEASE)/flat_timing
 FLAT_CMD = $(PNR_CMD) -threads $(PNR_THREADS)
 
-flat-timing: $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
+flat-timing: $(OWN_TOP_BUILT)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py --command "$(FLAT_CMD)" $(FLAT_MODES) $(FLAT_CORNERS) \
 	    --top-netlist $(OWN_TOP_V) --top-spef $(OWN_TOP_PARASITICS) --top-spef-kind $(OWN_TOP_KIND) \
 	    --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef "$(FLAT_TILE_SPEF)" --out $(FLAT_OUT)
 
 # Idle power
 # The workload runs once on the netlists for its windows, then once for each window with activity.
-# The simulator exits 1 when -timeout ends a run, which the script allows for.
+# The simulator exits 1 when -timeout ends a run, which the script allows for. The testbench is
+# that of the release.
 POWER_SIM_SOURCES = $(OWN_CELL_MODELS) tb/fakeram_256x128.sv $(FLAT_TILE_NETLIST) $(OWN_TOP_V) \
-    tb/attn_tb_pkg.sv tb/attn_tb_cases.sv tb/attn_top_tb.sv
+    $(RELEASE_BENCH_FILES)
 POWER_SIM = $(OWN_SIM) --threads 2 -initreg random:1 $(POWER_SIM_SOURCES) --top attn_top_tb +test=workload
 POWER_ACTIVITY = --activity {saif} --activity-from {start_ps} -timeout {end_ps} --activity-scope attn_top_tb.dut
-POWER_OUT ?= $(OWN)/idle_power
+POWER_OUT ?= $(OWN_RELEASE)/idle_power
 POWER_OPTIONS ?=
 
-idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
+idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT) $(RELEASE_BENCH_READY)
 	python3 scripts/idle_power.py --simulate "$(POWER_SIM)" --activity-options "$(POWER_ACTIVITY)" \
 	    --power "$(PNR_CMD) -threads $(PNR_THREADS)" --libs "$(call tile_view_libs,TT) $(OWN_SRAM_LIB)" \
 	    --lef "$(OWN_CELL_LEFS)" $(OWN_SRAM_LEF) --top-netlist $(OWN_TOP_V) --top-spef $(OWN_TOP_PARASITICS) \
@@ -112,13 +122,13 @@ idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
 # Bad inputs
 # Each target passes only when the check fails on its bad input for the stated reason.
 define own_expect_fail
-	@mkdir -p $(OWN)/selftest
+	@mkdir -p $(OWN_RELEASE)/selftest
 	@echo "$(1): expecting a failure"
-	@status=0; $(2) > $(OWN)/selftest/$(1).log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then tail -5 $(OWN)/selftest/$(1).log; echo "$(1): FAIL, the check passed"; exit 1; fi; \
-	if ! grep -q "$(3)" $(OWN)/selftest/$(1).log; then \
-	    tail -5 $(OWN)/selftest/$(1).log; echo "$(1): FAIL, it failed for another reason"; exit 1; fi; \
-	grep -m1 "$(3)" $(OWN)/selftest/$(1).log | sed 's/^/$(1): failed as expected: /'
+	@status=0; $(2) > $(OWN_RELEASE)/selftest/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then tail -5 $(OWN_RELEASE)/selftest/$(1).log; echo "$(1): FAIL, the check passed"; exit 1; fi; \
+	if ! grep -q "$(3)" $(OWN_RELEASE)/selftest/$(1).log; then \
+	    tail -5 $(OWN_RELEASE)/selftest/$(1).log; echo "$(1): FAIL, it failed for another reason"; exit 1; fi; \
+	grep -m1 "$(3)" $(OWN_RELEASE)/selftest/$(1).log | sed 's/^/$(1): failed as expected: /'
 endef
 
 scan-selftest: $(OWN_CELL_MODELS)
@@ -146,14 +156,14 @@ FLAT_SMALL = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_timing.py --comma
     --top-netlist $(OWN_CASES)/flat_top.v --top-spef $(OWN_CASES)/flat_top.spef --top-spef-kind extracted \
     --tile-netlist $(OWN_CASES)/flat_tile.v --tile-spef $(OWN_CASES)/flat_tile.spef
 
-flat-timing-selftest: $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
+flat-timing-selftest: $(OWN_TOP_BUILT)
 	$(FLAT_SMALL) --mode func=$(OWN_CASES)/flat_pass.sdc --out $(OWN)/selftest/flat_pass
 	$(call own_expect_fail,flat_half_period,$(FLAT_SMALL) --mode func=$(OWN_CASES)/flat_half_period.sdc \
 	    --out $(OWN)/selftest/flat_half_period,func_slow: setup WNS)
 	$(call own_expect_fail,flat_no_spef,$(MAKE) --no-print-directory flat-timing \
-	    FLAT_TILE_SPEF=$(OWN_CASES)/missing_{corner}.spef FLAT_OUT=$(OWN)/selftest/flat_no_spef,tile SPEF is missing)
+	    FLAT_TILE_SPEF=$(OWN_CASES)/missing_{corner}.spef FLAT_OUT=$(OWN_RELEASE)/selftest/flat_no_spef,tile SPEF is missing)
 
-idle-power-selftest: $(OWN_CELL_MODELS) $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
+idle-power-selftest: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT) $(RELEASE_BENCH_READY)
 	$(call own_expect_fail,idle_swapped,$(MAKE) --no-print-directory idle-power \
 	    POWER_OPTIONS="--windows $(OWN_CASES)/idle_power_swapped.txt --reuse-activity",idle_power: FAIL idle power is)
 
