@@ -9,7 +9,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels to ``build/handoff/``,
-with a manifest. Only ``attn_top``'s are needed on the die; the tile's are for
+with a manifest. The top's views are those of release 1.2, the ECO'd top of
+``build/attn_top_eco``, whose outline, pins, pin order and clock tree are
+those of 1.1; ``make views RELEASE=1.1`` writes those of 1.1 to
+``build/release-1.1/handoff/``. Only ``attn_top``'s are needed on the die; the tile's are for
 flat analysis.
 
 =====================================  ==================================================
@@ -95,10 +98,18 @@ not.
 The tile's models, with which the top was placed, routed and signed off, are
 checked in context by the flat timing (``make flat-timing``). It times the top
 with all eight tiles linked as their final netlists with extracted parasitics,
-in both modes at the slow and the fast corner. In the build of release 1.1 it gave,
-in ``func``, setup slack of +8.6 ps at the slow corner and
+in both modes at the slow and the fast corner. On the ECO'd top of release 1.2
+it gave, in ``func``, setup slack of +8.6 ps at the slow corner and
 hold slack of +9.1 ps at the fast corner, and in ``shift`` setup slack of
-+490.3 ps at the slow corner and +624.3 ps at the fast corner.
++489.9 ps at the slow corner and +624.1 ps at the fast corner (1.1: +8.6,
++9.1, +490.3 and +624.3 ps).
+
+Release 1.2 adds STATUS bit 3, EARLY_LAST, the cause of a framing error
+(``doc/interface.rst``). Software that keeps a packet after FRAME_ERROR with
+EARLY_LAST 0 must compare its own key count with LENGTH first. Nothing else
+at the ports changes. The abstract of 1.2 is that of 1.1, byte for byte, and
+its timing models differ from those of 1.1 by the small changes that the
+rerouted nets bring to the extraction.
 
 Outline and pins
 ----------------
@@ -121,7 +132,7 @@ Clocks and resets
 Both resets are synchronous to their own clock and may be as short as one
 cycle. Either reset alone is safe: the interface specification gives what each
 does to traffic in flight. The core's clock tree is balanced inside the macro,
-with a mean insertion delay of 459.2 ps at the slow corner. The port
+with a mean insertion delay of 422.9 ps at the slow corner. The port
 budgets count from that mean arrival.
 
 =================================  ==========================================
@@ -144,13 +155,14 @@ through the tiles (tile ``t``, chain ``i`` is chain ``4t + i``), chains 32 to
 both clocks run at 10 ns with ``scan_en`` high. ASAP7's scan flops have only an
 inverted output, so a chain with an odd number of flops inverts its data.
 
-==========  =====================  ==============
+==========  =====================  ==============================
 Chains      Clock                  Flops
-==========  =====================  ==============
+==========  =====================  ==============================
 0 to 31     ``clk``, in the tiles  1,625 or 1,626
-32 to 35    ``clk``                1,368
-36          ``hclk``               75
-==========  =====================  ==============
+32, 34, 35  ``clk``                1,368
+33          ``clk``                1,369 (1,368 in release 1.1)
+36          ``hclk``               77 (75 in release 1.1)
+==========  =====================  ==============================
 
 Power
 -----
@@ -163,6 +175,6 @@ in ``signoff/attn_top.sources.toml``, which ``flow/attn_top/sources.py``
 writes from the routed grid. If your bump pitch or pad size differs, rerun it
 and the drop analysis.
 
-Between jobs the core draws about 1.4% of its sustained standard-cell power,
+Between jobs the core draws about 1.6% of its sustained standard-cell power,
 because every tile, the feeders, the distribution and the drain are clock
 gated.
