@@ -29,3 +29,21 @@ attn_top,setup_slack_ns,0.051274
 attn_top,synth_cells,13499
 attn_top,timed_endpoints,29908
 attn_top,wire_length_um,586853
+attn_top-eco,bench_busy_end_ns,12195.2
+attn_top-eco,bench_busy_start_ns,450.66
+attn_top-eco,bench_cycles_per_key,4
+attn_top-eco,bench_idle_end_ns,13700.4
+attn_top-eco,bench_idle_start_ns,12960.4
+attn_top-eco,cell_area_um2,3516.39
+attn_top-eco,core_area_um2,25782
+attn_top-eco,die_area_um2,97616.4
+attn_top-eco,excepted_endpoints,136
+attn_top-eco,exceptions,10
+attn_top-eco,hold_slack_ns,0.013651
+attn_top-eco,max_delays_ns,0.7407
+attn_top-eco,period_ns,0.7407
+attn_top-eco,power_mw,295.987
+attn_top-eco,setup_slack_ns,0.051274
+attn_top-eco,synth_cells,13492
+attn_top-eco,timed_endpoints,29920
+attn_top-eco,wire_length_um,586954
