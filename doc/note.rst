@@ -39,13 +39,15 @@ decaps.
 Level           Cells        RVT     LVT     SLVT    Limit
 ==============  ===========  ======  ======  ======  ====================
 ``attn_tile``   34,692       68.6%   25.5%   5.9%    35%
-``attn_top``    22,499       86.5%   8.1%    5.4%    35%
+``attn_top``    22,511       86.5%   8.1%    5.4%    35%
 ==============  ===========  ======  ======  ======  ====================
 
-Both figures come from the routed layouts of release 1.1, the tile's built at
-commit e5ac6f5 and unchanged since, and the top's at commit 39f9684. The top
-had 27,169 cells and 6.4% SLVT in release 1.0, before its boundary buffers
-and new clock tree took away most of its hold buffers.
+The tile's figure comes from its routed layout, built at commit e5ac6f5 and
+unchanged since, and the top's from the ECO'd top of release 1.2 (1,205 SLVT
+cells of 22,511, 5.35%). The change added 12 cells, none of them SLVT, to the
+22,499 of release 1.1 (5.36%). The top had 27,169 cells and 6.4% SLVT in
+release 1.0, before its boundary buffers and new clock tree took away most of
+its hold buffers.
 
 Idle power
 ----------
@@ -62,12 +64,13 @@ sustained (1.36%).
 ==================================  ===========  ==============
 Window of the workload run          Cells (mW)   SRAMs (mW)
 ==================================  ===========  ==============
-sustained, 4,096 keys at full rate  241.3        38.0
+sustained, 4,096 keys at full rate  241.27       38.0
 idle, after the packet has left     3.96         8.55
 ==================================  ===========  ==============
 
-The figures come from ``make idle-power`` on the routed top and the routed
-tile of release 1.1 (commits 39f9684 and e5ac6f5), with the eight tiles
+The figures come from ``make idle-power`` on the ECO'd top of release 1.2 and
+the routed tile (commit e5ac6f5), with the patched testbench of 1.2 and the
+eight tiles
 simulated as their final netlists and the top's extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is not counted. The SRAM
 figures are estimates from the macro's typical-only view and are not part of

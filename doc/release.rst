@@ -6,6 +6,138 @@ Bagnolite-ATTN is released as the hardened ``attn_top`` macro for ASAP7 at
 release is named by its commit. Check out that commit and run ``make signoff``
 with an empty build folder to rebuild its layouts, views and checks.
 
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit 3, EARLY_LAST, which tells software why the last
+job set FRAME_ERROR: 1 when the job ended on an early TLAST (it aborted, sent
+no result packet and must be run again), 0 when its packet ran past
+16 + 4 x LENGTH transfers (it completed on those transfers and sent its
+packet). The change was made as a functional ECO on the routed top of release
+1.1, with the tile untouched. ``doc/interface.rst`` gives the bit, its
+reset cases and the known limits, and the specification's section "Release
+1.2 change" the structure and the size estimate.
+
+The RTL, the testbench sources and the model of release 1.1 stay frozen.
+Every change of 1.2 is a patch in ``eco/``, which make applies to a copy under
+the build folder, so ``make`` still rebuilds the 1.1 top byte for byte, and
+that database is the ECO's start. ``make release-1.1`` rebuilds, signs off
+and checks release 1.1 from the same checkout.
+
+The build of release 1.2 is commit a49b3e3, and its runs were recorded at
+commit 6b4a02a. ``make signoff`` from a clean checkout of either, with an empty
+build folder, rebuilds the tile, the 1.1 top and the ECO'd top, signs off the
+tile and the ECO'd top, writes the views and runs the own checks, and stops at
+the model check, which stays open.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+* STATUS bit 3, EARLY_LAST: one register ``u_job_ctrl.frame_early`` beside
+  ``frame_error``, set by an early TLAST and cleared with FRAME_ERROR; a
+  two-flop synchronizer ``u_ahb_regs.u_frame_early_sync`` reset by
+  ``hresetn``; and the AND of the two synchronized flags on the bit (design
+  review, E2). Bits 31:4 read 0, and nothing else at the ports changes.
+* The layout gained 12 cells (3 scan flops and 9 gates) and the changed pins
+  of 34 nets; no cell of the 1.1 layout was moved, resized or removed but the
+  fill that the new cells displaced. The clock tree was not rebuilt: each new
+  flop joins the nearest leaf net of its clock. ``frame_early`` joins core
+  chain 33 (now 1,369 flops) after ``frame_error``, and the two synchronizer
+  flops the ``hclk`` chain 36 (now 77), which still ends on no first stage.
+* The ECO is a scripted stage of the top's flow
+  (``flow/attn_top/functional_eco.tcl``) that finds its objects by query; the
+  patch is computed from the patched RTL's synthesis by
+  ``scripts/eco_patch.py`` (``runs/attn_top/09_early_last_eco.rst``).
+* A sign-off configuration of the ECO'd top, ``attn_top-eco``, with the same
+  locked limits and a [frozen] table whose start is the rebuilt 1.1 database,
+  and goals on the ECO's own figures.
+* The patched top testbench reads STATUS after every framing case of the
+  specification, and a synchronizer model that lets each synchronizer take one
+  cycle more, at random, checks that STATUS never reads EARLY_LAST 1 with
+  FRAME_ERROR 0. Two new faults, EARLY_LAST set by a missing TLAST and the AND
+  removed, are each seen to fail.
+* The design review adds E1 to E4. E3 and E4 are hazards of the START
+  handshake in the frozen RTL that the skew run showed; they are open known
+  limits, which the interface states with what software does about them.
+* The hand-off views of the top are those of the ECO'd top.
+
+Runs
+~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+a49b3e3 with an empty build folder (``runs/release_1.2.rst``). The tile and
+the 1.1 top came out byte for byte as in releases 1.0 and 1.1, and the ECO'd
+top's DEF, GDS and netlist as in the working build. It gave SIGNOFF PASS for
+``attn_tile`` (27 passed) and ``attn_top-eco`` (30 passed), passed the
+hand-off check, the floorplan check with the first-cell rule, the fanout
+rule, the Vt share, the scan flush, the flat timing and the idle power, and
+stopped at the model check, the open item, which did not widen. The recorded
+figures were committed at 6b4a02a, and from the main checkout at that commit,
+where the locked limits are compared, each level was signed off with
+``--release`` on the same build (``runs/signoff.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  frozen       7 of 7 items passed, 71 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attn_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+==================  ============  ===========  ===========  ==========  ==========
+Level               Verdict       Setup, SS    Hold, FF     Drop        Cells
+==================  ============  ===========  ===========  ==========  ==========
+``attn_tile``       SIGNOFF PASS  +19.8 ps     +8.8 ps      0.464%      32,062
+``attn_top-eco``    SIGNOFF PASS  +51.3 ps     +13.7 ps     2.247%      13,492
+==================  ============  ===========  ===========  ==========  ==========
+
+The [frozen] table kept ports, placement, pins, pin order, outline and clock
+tree, with the three new flops as the clock tree's only exceptions. The goals
+held the ECO to twice the specification's estimate of 13 cells and 30 nets:
+12 cells added (at most 26), 41 nets rerouted (at most 60), none moved or
+removed.
+
+The tile's files of the manifest are those of 1.0. The top's are new:
+
+.. code-block:: text
+
+   b3fd03ff3feda9007e45ce4f397a59ccb21258582158f41980fc854bf591470d  92775650  attn_top/6_final.gds
+   e0edb8ac5522baba8529696e7ed14b26ad7dcf6244c9e31f4d5ca1e69f9a4f9f  3013588  attn_top/6_final.v
+   02c6d735f58043c8c9aea0b8dccccef4f54753100c2520ccaff42f215a6c5123  111191  attn_top/attn_top.lef
+   5ca6486bb5cc78e8ba1bc2d47ae86608199d08f2ecd963e0481ab76bb0d1d8af  1430911  attn_top/attn_top_slow.lib
+   6afa1394005b1bdc01b65afb7bbca82410d0accf8eef36319cd56325bf033aa5  1433035  attn_top/attn_top_typical.lib
+   bfa10bbdbbb5938e0e43148acdc74cd76ce9704d73f2bb46f3049e39fe0d6adf  1421795  attn_top/attn_top_fast.lib
+   2cb45a9c90ebcae7b43a7572c0fda3befab206b67668d910b3a9f4dd8d954528  51132354  attn_top/attn_top_slow.spef
+   2cb45a9c90ebcae7b43a7572c0fda3befab206b67668d910b3a9f4dd8d954528  51132354  attn_top/attn_top_typical.spef
+   2cb45a9c90ebcae7b43a7572c0fda3befab206b67668d910b3a9f4dd8d954528  51132354  attn_top/attn_top_fast.spef
+   646e3f80fe5182ee89268eb4d0a0bbe2949662e0baae4b18725344a5679988a2  8349  attn_top/attn_top.func.slow.sdc
+   d5de511bfc0c92d1b301a94bd0b39f1535ea7c2d0454c36e54b6158f416cf588  8401  attn_top/attn_top.func.typical.sdc
+   00f0043c793e7707c21a60e6101fbe66bc6b528c6bbd9a7d9953e0cdbf82ab30  8391  attn_top/attn_top.func.fast.sdc
+   881a40bf6f7076d254b0a5c16c86139890167c8e73196980dd5f1899e6bb7b42  6616  attn_top/attn_top.shift.slow.sdc
+   48bfa357f8d5fb5c0d26e753abb25f2578fd1cda266b7a5a9549fc94e272e9eb  6636  attn_top/attn_top.shift.typical.sdc
+   990e017833ac6232b2fa18f86fd5505185948a13d285835e3100a1bfc1e1659e  6626  attn_top/attn_top.shift.fast.sdc
+
+The abstract is that of 1.1, since the ECO changed no pin, outline or
+blockage.
+
+Open items
+~~~~~~~~~~
+
+* ``signoff/pending`` still lists the model check, with the figures of 1.1:
+  the top's models differ from the layout at the AHB inputs by up to 11.6 ps
+  of setup and 10.1 ps of hold (slow corner), and through ``hclk`` by up to
+  5.5 ps. The ECO's rerun gave the same figures, so the item did not widen.
+* E3 and E4, the START handshake hazards of the frozen RTL (design review),
+  stay open as known limits of releases 1.0 to 1.2.
+* E1: with FRAME_ERROR 1 and EARLY_LAST 0 the packet holds the job's results
+  only if the source lost just its TLAST; the interface says so.
+* E2: for one ``hclk`` cycle after a core reset starts, STATUS can mix old and
+  new values; the interface says so.
+* The four-state power-up run and sign-off's early checks run on the 1.1 top
+  only; the ECO has no placed stage of its own.
+* The other limits of 1.0 and 1.1 below (sampled DRC, no LVS deck, the SRAM's
+  typical view, zero-delay activity) hold for 1.2 too.
+
 Release 1.1
 -----------
 
@@ -26,8 +158,9 @@ figures, the bad input of one own check and the targets that draw the
 pictures, none of which changes a built file. ``git checkout 91d2fea`` and
 ``make signoff`` rebuild both levels and the views of this release from an
 empty build folder, run the whole sign-off and the own checks, and stop at
-the model check, which stays open for the AHB inputs and ``hclk``. The
-commits after it add to the notes and run records only.
+the model check, which stays open for the AHB inputs and ``hclk``. Later
+commits add release 1.2 and leave the 1.1 sources as they are: in them,
+``make release-1.1`` does the same for release 1.1.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~

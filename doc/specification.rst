@@ -457,7 +457,7 @@ the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
 never mix clock domains and never end on a synchronizer's first stage.
 
 In release 1.2 ``u_job_ctrl.frame_early`` joins one of the four spine core
-chains and both flops of ``u_frame_early_sync`` join the ``hclk`` chain, which
+chains (chain 33, right after ``frame_error``) and both flops of ``u_frame_early_sync`` join the ``hclk`` chain, which
 still does not end on a synchronizer's first stage. That core chain then
 holds 1,369 flops and the ``hclk`` chain 77. The scan flops have only an
 inverted output, and a chain with an odd number of flops inverts its data.

@@ -24,6 +24,7 @@ routed, post-route hold repair      e5ac6f5  final         +8.6      0         +
 release 1.0, clean checkout         58ad768  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.0, second clean checkout  f1681b1  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.1, clean checkout         39f9684  final         +8.6      0         +9.1       2         0    5,402, 34,692
+release 1.2, clean checkout         a49b3e3  final         +8.6      0         +9.1       2         0    5,402, 34,692
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -50,16 +51,20 @@ boundary buffers, inputs driven       57a7815  placement     -53.9     -6,832   
 boundary buffers, inputs driven       57a7815  global route  +49.4     0         +13.8      52        --   3,513, 22,464
 boundary buffers, inputs driven       57a7815  final         +47.9     0         +14.2      52        0    3,515, 22,499
 release 1.1, clean checkout           39f9684  final         +47.9     0         +14.2      52        0    3,515, 22,499
+EARLY_LAST ECO on the 1.1 top         f622c39  final         +49.0     0         +14.2      --        0    3,516, 22,511
+release 1.2, clean checkout           a49b3e3  final         +49.0     0         +14.2      --        0    3,516, 22,511
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
 -------------
 
-The sign-off command's recorded figures are in ``signoff.csv``, now those of
-release 1.1. The sign-off runs of releases 1.0 and 1.1, with and without the
+The sign-off command's recorded figures are in ``signoff.csv``: the tile's
+and the 1.1 top's of release 1.1, and the ECO'd top's (``attn_top-eco``) of
+release 1.2. The sign-off runs of releases 1.0 to 1.2, with and without the
 release bars, are described in ``signoff.rst``, the two clean-checkout builds
 of release 1.0, the first of which failed in the own checks, in
-``release_1.0.rst``, and the build of release 1.1 in ``release_1.1.rst``.
+``release_1.0.rst``, the build of release 1.1 in ``release_1.1.rst`` and that
+of release 1.2 in ``release_1.2.rst``.
 
 Other records
 -------------
@@ -73,4 +78,6 @@ Record                                Run
 ``attn_tile/04_supply_drop.rst``      where the tile's supply drop is taken
 ``attn_top/08_boundary_buffers.rst``  the top's boundary buffers of release 1.1, against 1.0
 ``release_1.1.rst``                   the clean build of release 1.1 and its comparison with 1.0
+``attn_top/09_early_last_eco.rst``    the functional ECO of release 1.2 on the routed 1.1 top, before and after
+``release_1.2.rst``                   the clean build of release 1.2 and its comparison with 1.1
 ====================================  ======================================================================

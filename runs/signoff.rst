@@ -1,6 +1,82 @@
 Sign-off runs
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 top with a functional ECO (``runs/release_1.2.rst``),
+signed off as the configuration ``attn_top-eco``, a variant of ``attn_top``
+with the same locked limits, a [frozen] table whose start is the rebuilt 1.1
+database, and goals on the ECO's own figures. The ECO'd top had no recorded
+figures, so it was recorded first and released second, as 1.1 was. ``make
+signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit a49b3e3
+with an empty build folder and wrote the ECO'd top's 18 figures to
+``runs/signoff.csv``, which was committed at 6b4a02a. Sign-off then ran with
+``--release`` on the same build from the main checkout at that commit, where
+the locked limits are compared, the tile first.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record, clean checkout of a49b3e3
+   SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   PASS  frozen       7 of 7 items passed, 94 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 129 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS attn_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, record
+
+   signoff run --release, main checkout at 6b4a02a, the same build
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 71 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 100 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attn_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+The frozen check and the goals of the release run:
+
+.. code-block:: text
+
+   frozen   ports 0 changes; placement 0 changes; pins 0 changes; pin_order 0 changes;
+            outline 0 changes; clock_tree 0 changes (frozen.except allows 3 changes);
+            listed 0 frozen.except names that match no change
+   goals    cells_added 12 (at most 26); nets_rerouted 41 (at most 60);
+            cells_moved 0 (at most 0); cells_removed 0 (at most 0);
+            die_area_um2 97616 (at most 97700); bench_cycles_per_key 4 (at most 4)
+
+The five faults of the ECO'd top were each caught: the three of 1.1, and the
+two of the ECO configuration, EARLY_LAST set by a missing TLAST (caught by the
+framing test, 3 errors) and the AND of the two synchronized flags removed
+(the synchronizer skew run exited with 2 and printed "a STATUS read gave
+EARLY_LAST 1 with FRAME_ERROR 0").
+
+The tile's figures are those of 1.0 below. The top's, where they moved from
+1.1:
+
+==========================  ===============  ===============  ==================
+Figure                      1.1              1.2              Limit
+==========================  ===============  ===============  ==================
+setup slack, SS, ``shift``  +497.6 ps        +497.4 ps        0
+synthesized cells           13,499           13,492           50,000 x 1.5
+registers                   5,547            5,550            none
+placed cells                22,499           22,511           none
+cell area                   3,514.5 um2      3,516.4 um2      none
+wire length                 586,853 um       586,954 um       none
+bench items                 15               16               none
+==========================  ===============  ===============  ==================
+
+Setup and hold in ``func`` (+51.3 ps at SS, +13.7 ps at FF), the drop
+(2.247%), the power (296.0 mW), coverage (99.5% and 99.1%) and mutants
+(90.0%, control 75.0%) are those of 1.1 to the digits shown. The mutants and
+coverage ran on the patched RTL. A working-build run on the same ECO'd DEF
+(``ceb34d57...``) counted 40 nets rerouted where both runs of this build
+counted 41; the count comes from the command and was not traced further.
+The hand-off check was run again after the release runs, which rewrite
+sign-off's reports. What sign-off leaves out is the same as for 1.0 below.
+
 Release 1.1
 -----------
 
