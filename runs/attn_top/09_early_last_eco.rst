@@ -154,7 +154,7 @@ The worst slack of the changed paths (``make eco-paths``):
 Paths                                              Setup, slow          Hold, fast
 =================================================  ===================  ===================
 into ``frame_early``                               +179.0 ps            +43.4 ps
-from ``frame_early``                              +577.1 ps            +31.4 ps
+from ``frame_early``                               +577.1 ps            +31.4 ps
 into the first synchronizer stage                  +577.1 ps            +68.0 ps
 from the second synchronizer stage                 +2,217.1 ps          +26.3 ps
 into ``ahb_hrdata[3]``                             +679.9 ps            +64.0 ps
