@@ -97,6 +97,12 @@ held the ECO to twice the specification's estimate of 13 cells and 30 nets:
 12 cells added (at most 26), 41 nets rerouted (at most 60), none moved or
 removed.
 
+``make release-1.1`` then ran on the same build from the main checkout. It
+signed off the tile and the 1.1 top (SIGNOFF PASS, without the release bars),
+wrote the views of 1.1 with the manifest of release 1.1, file for file, passed
+the hand-off check and the own checks, and stopped at the model check, as
+release 1.1 does (``runs/release_1.2.rst``).
+
 The tile's files of the manifest are those of 1.0. The top's are new:
 
 .. code-block:: text

@@ -106,6 +106,31 @@ What the build did not do
   layouts are in the test command, not in ``make signoff``, and they run on the
   1.1 top, whose placed layout is the ECO's start. The ECO adds no placed
   stage of its own.
-* ``make release-1.1`` was not run in this build. It rebuilds and signs off
-  release 1.1 from the same checkout; the 1.1 top of this build equals that
-  of release 1.1 byte for byte, which is what that target would sign off.
+
+Release 1.1 from the same checkout
+----------------------------------
+
+After the release runs, ``make release-1.1`` ran from the main checkout, with
+the build inputs of commit 6b4a02a, on the same build folder. It took the
+tile and the 1.1 top as built above (the same as in release 1.1, byte for
+byte) and laid out nothing again. It signed off the tile and the 1.1 top
+without the release bars, wrote the views of 1.1 under
+``build/release-1.1``, whose manifest equals that of release 1.1 file for
+file, and ran the hand-off check and the own checks on the 1.1 top. It took
+37 minutes and stopped at the model check, as release 1.1 does:
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS attn_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   check_floorplan: 0 failed
+   handoff_check: PASS, 54 port groups within 1.0 ps of sign-off
+   fanout_rule: PASS every register drives loads in one tile at most
+   vt_share: PASS SLVT share 5.36% is at most 35.0%
+   scan_flush: PASS
+   flat_timing: PASS
+   idle_power: PASS idle power is 1.64% of busy power, within 15%
+   model_check: FAIL, bound 1 ps, report in build/release-1.1/model_check/model_check.rpt
+
+The target was not run from an empty build folder in this session, so the
+rebuild of the 1.1 layouts in it is the one of ``make signoff`` above.

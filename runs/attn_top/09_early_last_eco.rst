@@ -148,17 +148,26 @@ static IR drop                          2.247%              2.247%
 clock skew                              57.6 ps             57.6 ps
 ======================================  ==================  ==================
 
-The worst slack of the changed paths (``make eco-paths``):
+The worst slack of the changed paths, from ``make eco-paths`` on the build of
+record:
 
 =================================================  ===================  ===================
 Paths                                              Setup, slow          Hold, fast
 =================================================  ===================  ===================
 into ``frame_early``                               +179.0 ps            +43.4 ps
 from ``frame_early``                               +577.1 ps            +31.4 ps
-into the first synchronizer stage                  +577.1 ps            +68.0 ps
-from the second synchronizer stage                 +2,217.1 ps          +26.3 ps
+into the first synchronizer stage                  +577.1 ps            +67.1 ps
+from the first synchronizer stage                  +2,290.5 ps          +34.1 ps
+into the second synchronizer stage                 +1,027.0 ps          +44.9 ps
+from the second synchronizer stage                 +2,217.2 ps          +26.4 ps
 into ``ahb_hrdata[3]``                             +679.9 ps            +64.0 ps
 =================================================  ===================  ===================
+
+The run in the working build, whose record kept five of these rows, gave
+the same figures but two: +68.0 ps of hold into the first stage and +26.3 ps
+from the second, 0.9 and 0.1 ps apart on the same DEF; the cause was not
+traced. The clock rows of the table above are
+the same in both runs.
 
 ``hclk`` loses 52.4 ps of setup at the slow corner, all of it on the STATUS
 read into ``ahb_hrdata[3]``, which now passes the ``AO21``. It keeps +679.9 ps.
