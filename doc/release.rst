@@ -26,10 +26,12 @@ and checks release 1.1 from the same checkout.
 
 Release 1.2 is commit 0456160, which completes these notes. It differs from
 a49b3e3, the commit of its build, in documents, run records and the recorded
-figures (committed at 6b4a02a), none of which changes a built file. ``make signoff`` from a clean checkout of either, with an empty
-build folder, rebuilds the tile, the 1.1 top and the ECO'd top, signs off the
-tile and the ECO'd top, writes the views and runs the own checks, and stops at
-the model check, which stays open.
+figures (committed at 6b4a02a), none of which changes a built file.
+``make signoff`` from a clean checkout of either, with an empty build
+folder, rebuilds the tile, the 1.1 top and the ECO'd top, signs off the tile
+and the ECO'd top, writes the views and runs the own checks, and stops at the
+model check, which stays open. The commits after 0456160 add to the notes and
+run records only.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~
