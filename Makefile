@@ -237,6 +237,7 @@ clean-tile:
 	rm -rf $(TILE)
 include flow/attn_top/rules.mk
 include eco.mk
+include eco13.mk
 include checks.mk
 include handoff.mk
 include tools/unit_size.mk
