@@ -12,11 +12,11 @@ PROJECT := $(CURDIR)
 BUILD := build
 
 # Release of the top
-# Release 1.2 is a functional change on the routed 1.1 top, made by eco.mk. RELEASE picks the top
-# layout that the hand-off views, the own checks and the top's sign-off read. The tile is the same
-# in both. The outputs of 1.1 go to a folder of their own, so that they never overwrite those of 1.2.
-# The change has no placed stage, so its routed DEF also stands as the placed top of the first-cell
-# rule.
+# Release 1.2 is a functional change on the routed 1.1 top, made by eco.mk, and release 1.3 a second
+# one on the routed 1.2 top, made by eco13.mk. RELEASE picks the top layout that the hand-off views,
+# the own checks and the top's sign-off read. The tile is the same in all three. The outputs of 1.1
+# and 1.2 go to folders of their own, so that they never overwrite those of 1.3. The changes have no
+# placed stage, so their routed DEF also stands as the placed top of the first-cell rule.
 RELEASE ?= 1.2
 
 ifeq ($(RELEASE),1.1)
@@ -36,9 +36,18 @@ RELEASE_BENCH_DIR = $(ECO_SRC)/tb
 RELEASE_BENCH_READY = $(ECO_SRC)/applied
 RELEASE_SIGNOFF_CONFIG = signoff/attn_top_eco.toml
 RELEASE_SIGNOFF_NAME = attn_top-eco
+RELEASE_BUILD = $(BUILD)/release-1.2
+else ifeq ($(RELEASE),1.3)
+RELEASE_TOP = $(ECO13_TOP)
+RELEASE_TOP_RESULTS = $(ECO13_RESULTS)
+RELEASE_TOP_PLACED = $(ECO13_TOP)/6_final.def
+RELEASE_BENCH_DIR = $(ECO13_SRC)/tb
+RELEASE_BENCH_READY = $(ECO13_SRC)/applied
+RELEASE_SIGNOFF_CONFIG = signoff/attn_top_eco13.toml
+RELEASE_SIGNOFF_NAME = attn_top-eco13
 RELEASE_BUILD = $(BUILD)
 else
-$(error RELEASE is 1.1 or 1.2, not '$(RELEASE)')
+$(error RELEASE is 1.1, 1.2 or 1.3, not '$(RELEASE)')
 endif
 
 RELEASE_CHECKS = $(RELEASE_BUILD)/checks
@@ -238,6 +247,7 @@ clean-tile:
 include flow/attn_top/rules.mk
 include eco.mk
 include eco13.mk
+include eco13_bench.mk
 include checks.mk
 include handoff.mk
 include tools/unit_size.mk

@@ -225,14 +225,14 @@ handoff-check-selftest: $(HANDOFF)/attn_tile/attn_tile.func.slow.sdc $(HANDOFF)/
 	echo "handoff-check-selftest: failed as expected at the tile's outputs"
 
 # Whole sign-off of both levels, tile first, then the own checks
-# The top is that of RELEASE, and release-1.1 runs all of it for release 1.1. SIGNOFF_FLAGS passes
-# --record or --release to both runs. The hand-off check waits in a make of its own for the top's
-# run, whose timing it reads. The own checks run in a make of their own, because the choice between
-# the routed and the placed top is made when make reads its files, before this make has built
-# anything. The model check is last, because it is an open item and stops make.
+# The top is that of RELEASE, and release-1.1 and release-1.2 run all of it for those releases.
+# SIGNOFF_FLAGS passes --record or --release to both runs. The hand-off check waits in a make of its
+# own for the top's run, whose timing it reads. The own checks run in a make of their own, because
+# the choice between the routed and the placed top is made when make reads its files, before this
+# make has built anything. The model check is last, because it is an open item and stops make.
 SIGNOFF_FLAGS ?=
 
-.PHONY: release-1.1
+.PHONY: release-1.1 release-1.2
 
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/attn_tile.toml $(SIGNOFF_FLAGS)
@@ -247,6 +247,9 @@ signoff: signoff-top views tile top top-first-cells
 
 release-1.1:
 	$(MAKE) --no-print-directory signoff RELEASE=1.1
+
+release-1.2:
+	$(MAKE) --no-print-directory signoff RELEASE=1.2
 
 # Own checks on the final layouts
 FANOUT_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef

@@ -1,0 +1,1 @@
+# Release 1.3 testbench runs
