@@ -635,6 +635,93 @@ The cells can differ by a gate or two where the ECO maps the same logic to
 other cells of the kit, and the hold buffers are a margin, not a count of
 repair that has run.
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.3 adds one flip-flop (``u_ahb_regs.busy_previous``) and
+changes the next states of existing registers in the job control and the AHB
+slave. Its size is estimated here in the same way as that of 1.2, from the RTL
+change and the kit's cells, before any layout work, and the ECO's goals again
+allow twice the estimate. The estimate follows the cells that compute the
+affected next states in the routed 1.2 netlist:
+
+* ``STATE_DWELL - 1`` and ``READY_HOLD - 1`` are both 15, and 1.2 already
+  decodes ``ready_count == 15`` in one ``NOR2`` for ``PHASE_RESET``. The end of
+  a dwell needs only its inverse.
+* The phase leaves ``PHASE_CLOSE`` through an ``OR4`` of the three inverted
+  phase bits and the QN of ``close_shift[1]``, whose output is the inverse of
+  ``PHASE_CLOSE & close_shift[1]``. With the inverted decode on that pin it
+  becomes the inverse of ``close_end``, which the ``AO32`` of ``core_busy``
+  then takes in place of the QN of ``close_shift[1]``. Neither needs a cell.
+* ``core_ready`` is an ``AO32`` whose first term takes the QN of
+  ``commit_shift[1]`` as its clear. The new clear is ``ready_count == 15``
+  outside ``PHASE_CLOSE``, so that pin takes one ``AO21`` instead. The set term
+  of ``PHASE_RESET`` wins over the clear, so the term needs no phase check.
+* ``ready_count`` counts only in ``PHASE_RESET`` in 1.2, and its next state
+  is built from an enable (``PHASE_RESET`` or reset) and its inverse. The
+  enable gains ``ready_count < 16``, bits 2 to 4 take the same term in their
+  increment, and the load of 2 is put between each bit's 1.2 next state and
+  its flop.
+* ``busy_previous`` is set to 1 by ``hresetn``, so its next state is a
+  ``NAND2`` of the QN of ``u_busy_sync`` and ``hresetn``, as for the stages of
+  that synchronizer.
+* In 1.2 one ``OR2`` computes ``~ready_sync | busy_sync`` for the STATUS read
+  of ``ahb_hrdata[1]``, the idle check of ``BUS_SAMPLE`` and the exits of
+  ``BUS_WAIT``. ``BUS_WAIT`` must keep it, so the other two take new gates.
+
+A net is counted as routed again when it is new or when a pin is added to it
+or taken from it, as in 1.2. The 1.2 estimate missed existing nets whose pins
+change (22 against 17), so every pin moved on an existing cell is counted
+here. Fill and tap cells that are taken out and put back are not counted.
+
+=============================  =====  ========  ============  ===========================================
+Part                           Cells  New nets  Nets changed  Basis
+=============================  =====  ========  ============  ===========================================
+``busy_previous`` flop         1      1         0             one ``SDFHx1`` on ``hclk``
+``busy_previous`` next state   1      1         2             ``NAND2`` of the QN of ``u_busy_sync`` and
+                                                              the buffered ``hresetn``
+STATUS and ``BUS_SAMPLE``      3      3         4             ``NAND2`` of the two QN for BUSY, to which
+                                                              the STATUS term of ``ahb_hrdata[0]`` moves.
+                                                              ``NOR2`` and ``OR2`` of BUSY and the QN of
+                                                              ``u_ready_sync`` for the idle view and its
+                                                              inverse, to which the STATUS term of
+                                                              ``ahb_hrdata[1]`` and the ``BUS_SAMPLE``
+                                                              check move. Changed: the true
+                                                              ``busy_sync``, the 1.2 idle view and its
+                                                              inverse, and the QN of ``u_ready_sync``
+end of a dwell                 1      1         1             ``INV`` of the 1.2 ``ready_count == 15``
+phase and ``core_busy``        0      0         2             two pins moved. Changed: the QN of
+                                                              ``close_shift[1]`` and the ``OR4`` output
+``core_ready`` clear           1      1         3             ``AO21`` of the ``PHASE_CLOSE`` decode and
+                                                              the inverted dwell end. Changed: the QN of
+                                                              ``commit_shift[1]`` and the two phase nets
+``ready_count`` load           2      2         2             ``AO211`` of the two shift QN, the inverted
+                                                              reset and the ``PHASE_RESET`` decode for the
+                                                              inverted load, and an ``INV``
+``ready_count`` enable         2      2         3             ``OR2`` of the 1.2 enable and the QN of
+                                                              ``ready_count[4]``, and ``AO21`` of the reset
+                                                              and the same two terms for the increment of
+                                                              bits 2 to 4. Changed: the 1.2 enable, the QN
+                                                              of ``ready_count[4]`` and the reset
+``ready_count`` bits           5      5         5             ``AND2`` with the inverted load on bits 0,
+                                                              2, 3 and 4, ``OR2`` with the load on bit 1.
+                                                              Changed: the five 1.2 next-state nets
+scan link                      0      0         1             one link in the ``hclk`` chain
+clock leaf                     0      0         1             one ``hclk`` leaf
+scan enable                    0      0         1             the scan enable of the new flop
+hold buffer (margin)           1      1         0             one for the new flop, as in 1.2
+Total                          17     17        25
+=============================  =====  ========  ============  ===========================================
+
+The estimate is 17 cells added and 42 nets routed again (17 new and 25
+changed), so the ECO's goals allow 34 cells and 84 nets. The mapping above was
+evaluated against the 1.3 next states of the registers concerned on random
+states of the 1.2 netlist, but the ECO may map the change to other cells, and
+a rebuilt cone of ``ready_count`` or of the phase would be larger. The router
+also routes neighbouring nets again to clear its first violations (41 nets
+against 34 with changed pins in 1.2), which no count from the RTL gives. The
+factor of two is meant to cover both.
+
 Outline
 -------
 
