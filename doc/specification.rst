@@ -355,6 +355,8 @@ AHB reset (``hresetn`` low)    clears SCALE, LENGTH and the handshake; a running
 
 The 16 cycles of not ready are longer than three ``hclk`` periods, so the AHB
 side always sees a core reset and refuses a START that was pending across it.
+The exact rules, with the crossing's bound, are derived for release 1.3 under
+"Lowest ``hclk`` frequency" below.
 
 Framing flags (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,6 +433,195 @@ follows the core again, as FRAME_ERROR does in release 1.1. Because the
 core's flags do not change while it is idle, all four synchronizers take them
 on the same edge.
 
+State dwell (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.2 the level passes through 11 for two core cycles
+(1.48 ns) at a commit and at the end of a job, which is less than one ``hclk``
+period. When the busy and ready synchronizers take such a change one ``hclk``
+cycle apart, the slave sees 00 in the middle of it. At a commit it then answers
+ERROR to a START that the core has committed and runs, and at the end of a job
+STATUS can read neither BUSY nor READY for one ``hclk`` cycle. Release 1.3
+holds the 11 state for ``STATE_DWELL`` = 16 core cycles and lets the slave
+keep its synchronized busy bit one ``hclk`` cycle longer. The change is an ECO
+on the routed 1.2 top. The tile, the ports, the registers and their fields stay
+as they are, and only the timing of READY and BUSY moves.
+
+======================  ================  ==================================
+Change of the level     Codes             11 held for
+======================  ================  ==================================
+START committed         10, 11, 01        16 core cycles (2 in 1.0 to 1.2)
+end of a job            01, 11, 10        16 core cycles (2 in 1.0 to 1.2)
+end of the reset hold   00, 10            --
+core reset              any code, 00      --
+======================  ================  ==================================
+
+Every change but a core reset flips one bit at a time. The dwell is counted
+on ``ready_count``, which holds ``READY_HOLD`` = 16 once the core has left
+``PHASE_RESET``. It is loaded with 2 on the edge after the one that sets
+``commit_shift[1]`` or ``close_shift[1]``, so that it counts the edges since
+the dwell began, and it then counts up to 16 and stays there. When it
+reads ``STATE_DWELL - 1`` = 15 the next edge ends the dwell. At a commit that
+edge clears ``core_ready``. At the end of a job it clears ``core_busy`` and
+returns the phase to ``PHASE_IDLE``. ``commit_shift[0]`` is still the job
+start. Counted in ``clk`` edges from the commit:
+
+====  =======================================================================
+Edge  Job control at a commit
+====  =======================================================================
+0     ``commit``: ``core_busy`` set, ``PHASE_RUN``, framing flags cleared
+      (level 11)
+1     ``commit_shift[1]`` set. The input side and the feeder take the job
+      start, and ``s_axis_tready`` rises.
+2     ``ready_count`` loaded with 2
+15    ``ready_count`` reads 15
+16    ``core_ready`` cleared, ``ready_count`` 16 (level 01)
+====  =======================================================================
+
+Counted in ``clk`` edges from the edge that enters ``PHASE_CLOSE``, with the
+request low:
+
+====  =======================================================================
+Edge  Job control at the end of a job
+====  =======================================================================
+0     ``PHASE_CLOSE``, from ``PHASE_DRAIN`` or after an abort
+1     ``core_ready`` and ``close_shift[0]`` set (level 11)
+2     ``close_shift[1]`` set
+3     ``ready_count`` loaded with 2
+16    ``ready_count`` reads 15
+17    ``core_busy`` cleared, ``PHASE_IDLE``, ``ready_count`` 16 (level 10)
+====  =======================================================================
+
+In release 1.2 ``core_ready`` is cleared at edge 2 of the commit and
+``core_busy`` at edge 3 of the close. A request that is still high in
+``PHASE_CLOSE`` delays edge 1 of the close until the request is seen low.
+
+The two dwells never overlap. The shortest job is one whose first query
+transfer carries TLAST and is offered as soon as ``s_axis_tready`` rises.
+Counted from the commit:
+
+====  =======================================================================
+Edge  Shortest job
+====  =======================================================================
+0     commit (level 11)
+1     ``s_axis_tready`` rises
+2     the first query transfer, with TLAST, is taken into the input register
+3     ``input_abort`` sets ``frame_error``, ``frame_early`` and ``aborted``
+4     ``PHASE_END``
+16    ``core_ready`` cleared, end of the commit's dwell (level 01)
+56    ``PHASE_CLOSE``, after ``END_CYCLES`` = 52 cycles in ``PHASE_END``
+57    ``core_ready`` set (level 11)
+73    ``core_busy`` cleared, ``PHASE_IDLE`` (level 10)
+====  =======================================================================
+
+If the input was still discarding after a core reset when the START was
+committed, the first transfer can be taken one cycle earlier, and the close
+then starts at edge 55. A close therefore starts 39 edges after the end of
+the commit's dwell at the earliest. A feeder that is still busy or a request
+that is still high only delays it. The framing flags now
+rise at least 70 core periods before ``core_busy`` falls, instead of 56.
+
+A START is refused while the synchronized level does not read idle and ready,
+so a START written during the closing dwell gets ERROR, and so does one whose
+idle check falls in the first ``hclk`` cycles after the dwell, before BUSY
+reads 0 (see below). Neither has any effect. The first START that is accepted
+after a job is one whose data phase begins once STATUS reads READY.
+
+Second busy sample
+^^^^^^^^^^^^^^^^^^
+
+The AHB slave registers ``busy_sync`` once more, in ``busy_previous``, which
+``hresetn`` sets to 1. BUSY reads 1 until ``busy_sync`` has been low on two
+``hclk`` edges in a row:
+
+=========================  ==================================================
+View                       Function
+=========================  ==================================================
+STATUS BUSY                ``busy_sync | busy_previous``
+STATUS READY               ``ready_sync & ~(busy_sync | busy_previous)``
+idle check in BUS_SAMPLE   as READY
+OKAY in BUS_WAIT           ``busy_sync``, as in 1.2
+ERROR in BUS_WAIT          ``~ready_sync & ~busy_sync``, as in 1.2
+=========================  ==================================================
+
+At the end of a job ``ready_sync`` rises during the dwell, so READY rises on
+the edge on which BUSY falls, and STATUS changes from 01 to 10 with no 00 and
+no 11 between them. STATUS reads BUSY for 14 core cycles and one ``hclk``
+cycle longer than in release 1.2, and a START is accepted that much later.
+
+A core reset during a dwell clears both bits on one core edge. Both changes
+reach their first stages within one core period, less than one ``hclk``
+period, and a first stage takes a change one edge late only when the change
+reaches it at that edge. The two synchronizers therefore take the reset on
+the same ``hclk`` edge or on two neighbouring edges, and the second sample
+holds BUSY over the gap. STATUS can read 01 for one more cycle before 00, but
+it never reads READY before the end of the reset hold. A core reset within
+about one ``hclk`` period of a commit can end the job before the slave has
+seen ``busy_sync`` high. The START held in its wait state is then answered
+ERROR or OKAY, and no job runs either way.
+
+After ``hresetn`` the synchronizers read busy and not ready and
+``busy_previous`` reads 1. With the core idle, a STATUS read whose address
+phase is in one of the first three ``hclk`` cycles after ``hresetn`` returns
+high reads BUSY (the two synchronizer stages and ``busy_previous``), and a
+read in the fourth reads READY. In release 1.2 the first two read BUSY.
+FRAME_ERROR and EARLY_LAST read 0 in the first two and follow the core from
+the third.
+
+Lowest ``hclk`` frequency
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each crossing path is bounded to one core period, ``Tc`` = 0.7407 ns, and a
+synchronizer shows a change at the second or third edge of its clock after
+the change reaches its first stage. A change launched at time ``t`` into
+``hclk`` (period ``T``) is therefore shown no earlier than ``t + T`` and no
+later than ``t + Tc + 3T``. Into ``clk`` it reaches the first stage by
+``t + Tc`` and is shown at the second or third ``clk`` edge after that. Times
+are counted from the core edge that starts each case, and a core reset is one
+cycle long, the shortest allowed.
+
+1. Commit. ``core_busy`` rises at 0 and ``core_ready`` falls at ``16Tc``. The
+   slave must see busy no later than the loss of ready, or ``BUS_WAIT`` reads
+   00 and answers ERROR: ``Tc + 3T <= 16Tc + T``.
+2. End of a job. ``core_ready`` rises at 0 and ``core_busy`` falls at
+   ``16Tc``, and the second sample holds BUSY one more period. READY must be
+   seen by the time BUSY falls: ``Tc + 3T <= 16Tc + 2T``.
+3. Core reset while a START waits. From idle, ``core_ready`` falls at 0 and
+   rises at ``READY_HOLD * Tc`` = ``16Tc``. ``BUS_WAIT`` must see the low
+   level on at least one edge: ``Tc + 3T <= 16Tc + T``.
+4. Core reset during a job. ``core_busy`` falls at 0, so BUSY falls by
+   ``Tc + 4T``, and ``core_ready`` rises at ``16Tc``. STATUS must read 00 at
+   least once, so that every core reset is seen: ``Tc + 4T <= 16Tc + T``.
+5. The request's way back. After a core reset while idle, ``ready_sync`` can
+   still read 1 until ``Tc + 3T``, so ``BUS_SAMPLE`` can raise the request on
+   that edge. The request reaches the core's first stage by ``2Tc + 3T``. It
+   must be seen at the latest at edge 15, while the phase is still
+   ``PHASE_RESET``, because a rise seen outside ``PHASE_IDLE`` is never taken.
+   Seen at edge 16 or later, it can be captured and committed, although the
+   slave reads 00 on its next edge and answers ERROR (design review, H2).
+   The third ``clk`` edge after the arrival must therefore be edge 15 or
+   earlier: ``2Tc + 3T < 13Tc``.
+
+======================  =========================  ===================  =============
+Rule                    Condition                  Longest ``T``        Lowest ``hclk``
+======================  =========================  ===================  =============
+1, commit               ``2T <= 15Tc``             5.555 ns             180.0 MHz
+2, end of a job         ``T <= 15Tc``              11.111 ns            90.0 MHz
+3, reset, START waits   ``2T <= 15Tc``             5.555 ns             180.0 MHz
+4, reset during a job   ``3T <= 15Tc``             3.704 ns             270.0 MHz
+5, request's way back   ``3T < 11Tc``              2.716 ns             368.2 MHz
+======================  =========================  ===================  =============
+
+The whole handshake holds for an ``hclk`` above 368.2 MHz, a period below
+2.716 ns. Rule 5 binds, and at 400 MHz it keeps 0.65 ns (``13Tc`` is 9.63 ns,
+``2Tc + 3T`` 8.98 ns). The plan's figure of about 310 MHz is what rule 5
+gives without the crossing's bound on either path (``3T + 3Tc <= 16Tc``,
+311.6 MHz). The dwell alone gives 180.0 MHz, and 169 MHz without the
+crossing's bound. Each rule lets every synchronizer take its third edge, so
+the figures are sufficient rather than exact limits. Only the comparison of
+two bits that change on one core edge, above, relies on the finer fact that a
+first stage is late only for a change that reaches it at an edge.
+
 Clock gating
 ------------
 
@@ -462,6 +653,11 @@ still does not end on a synchronizer's first stage. That core chain then
 holds 1,369 flops and the ``hclk`` chain 77. The scan flops have only an
 inverted output, and a chain with an odd number of flops inverts its data.
 The core chain that takes ``frame_early`` therefore starts to invert.
+
+In release 1.3 ``u_ahb_regs.busy_previous`` joins the ``hclk`` chain (chain
+36), which then holds 78 flops and, with an even count, no longer inverts.
+The job control's changes add no flop, so the core chains keep their lengths.
+The flop on which chain 36 ends is given in the record of the 1.3 layout.
 
 Size
 ----
