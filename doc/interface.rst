@@ -131,13 +131,21 @@ Offset   Name    Access  Reset  Fields
 
 * BUSY is 1 while the synchronized core state reads busy; READY is 1 while it
   reads idle and ready. Both 0 means the core is in reset or in the 16 cycles
-  after it. After ``hresetn``, STATUS reads BUSY for the two ``hclk`` cycles
-  that the synchronizers take.
-* Known limit of releases 1.0 to 1.2: when the busy and ready synchronizers
-  resolve one ``hclk`` cycle apart, STATUS can read 00 for one ``hclk`` cycle
-  at the end of a job, and a START held in its wait state can be answered
-  ERROR although the core has committed the job. Read STATUS again after a 00
-  or an ERROR to START before acting on it (design review, E3 and E4).
+  after it. In release 1.3 BUSY stays 1 for one ``hclk`` cycle after the
+  synchronized state stops reading busy, and READY is 0 while BUSY is 1, so
+  at the end of a job BUSY falls and READY rises in the same cycle.
+* At the end of a job STATUS reads BUSY 14 core cycles and one ``hclk`` cycle
+  longer in release 1.3 than in release 1.2, and a START after a job is
+  accepted that much later. A START is accepted only once STATUS reads READY.
+* After ``hresetn``, with the core idle, STATUS reads BUSY in the first three
+  ``hclk`` cycles after ``hresetn`` returns high and READY from the fourth.
+  Releases 1.0 to 1.2 read BUSY in the first two.
+* Known limit of releases 1.0 to 1.2, fixed in release 1.3: when the busy and
+  ready synchronizers resolve one ``hclk`` cycle apart, STATUS can read 00 for
+  one ``hclk`` cycle at the end of a job, and a START held in its wait state
+  can be answered ERROR although the core has committed the job. With those
+  releases, read STATUS again after a 00 or an ERROR to START before acting on
+  it (design review, E3 and E4).
 * FRAME_ERROR is 1 when the last job ended on a misplaced TLAST. It is valid
   while BUSY is 0, is cleared when a START is committed, and is cleared by a
   core reset.
@@ -153,8 +161,9 @@ Offset   Name    Access  Reset  Fields
   old and new values: READY 1 with FRAME_ERROR 0, or FRAME_ERROR 1 with
   EARLY_LAST 0. EARLY_LAST never reads 1 beside FRAME_ERROR 0.
 * An ``hresetn`` alone restarts the synchronizers and leaves the core's flags
-  as they are. FRAME_ERROR and EARLY_LAST read 0 in the two ``hclk`` cycles
-  in which STATUS reads BUSY, and then follow the core's flags again.
+  as they are. FRAME_ERROR and EARLY_LAST read 0 in the first two ``hclk``
+  cycles after ``hresetn`` returns high, while STATUS reads BUSY, and then
+  follow the core's flags again.
 * SCALE and LENGTH written while a job runs apply to the next job; the running
   job keeps the values captured at its start.
 * A write to STATUS, or to CTRL with bit 0 low, has no effect and gets OKAY.
@@ -189,7 +198,13 @@ SEQ and NONSEQ are treated alike.
   ====================================================  =======================================
 
   An OKAY means that exactly one job was committed. An ERROR means that no job
-  was started.
+  runs.
+
+In release 1.3 the START handshake and STATUS behave as stated here for an
+``hclk`` above 368.2 MHz (a period below 2.716 ns). The bound comes from the
+request's way back into the core after a core reset, and the derivation is in
+the specification (*Bagnolite-ATTN specification*, section "State dwell
+(release 1.3)"). At the nominal 400 MHz that rule keeps 0.65 ns of margin.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -199,12 +214,17 @@ Case                                                Outcome
 ==================================================  ==============================================
 START while a job runs or while results wait to     ERROR; the running job is unaffected
 drain into a busy result SRAM
+START at the end of a job, before STATUS reads      ERROR, with no effect
+READY
 START while the core is in reset or in the 16       ERROR
 cycles after it
 START in the first ``hclk`` cycle after             ERROR, because the synchronizers read busy
 ``hresetn`` returns high
 core reset while a START is held                    ERROR if the reset comes before the commit;
-                                                    OKAY, then the job aborted, if after
+                                                    OKAY, then the job aborted, if after. In
+                                                    release 1.3, a reset within about one
+                                                    ``hclk`` period of the commit can give
+                                                    either answer, and no job runs either way
 AHB reset while a START is held                     no response (the master is reset too); the
                                                     job starts only if the core committed before
                                                     the request fell
