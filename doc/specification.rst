@@ -571,27 +571,32 @@ the third.
 Lowest ``hclk`` frequency
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each crossing path is bounded to one core period, ``Tc`` = 0.7407 ns, and a
-synchronizer shows a change at the second or third edge of its clock after
-the change reaches its first stage. A change launched at time ``t`` into
-``hclk`` (period ``T``) is therefore shown no earlier than ``t + T`` and no
-later than ``t + Tc + 3T``. Into ``clk`` it reaches the first stage by
+Each crossing path is bounded to one core period, ``Tc`` = 0.7407 ns. A
+synchronizer's first stage takes a change at the first edge of its clock
+after the change arrives, and the synchronizer shows it one edge later, or two
+when the first stage resolves to the old value. Two changes into ``hclk``
+(period ``T``) that reach their first stages at least ``nT`` apart are taken
+at least ``n`` edges apart, so the later one is shown at least ``n - 1`` edges
+after the earlier one. A change into ``clk`` reaches its first stage by
 ``t + Tc`` and is shown at the second or third ``clk`` edge after that. Times
 are counted from the core edge that starts each case, and a core reset is one
 cycle long, the shortest allowed.
 
-1. Commit. ``core_busy`` rises at 0 and ``core_ready`` falls at ``16Tc``. The
-   slave must see busy no later than the loss of ready, or ``BUS_WAIT`` reads
-   00 and answers ERROR: ``Tc + 3T <= 16Tc + T``.
+1. Commit. ``core_busy`` rises at 0 and ``core_ready`` falls at ``16Tc``, so
+   the two changes reach the slave at least ``15Tc`` apart. Busy must be shown
+   no later than the loss of ready, or ``BUS_WAIT`` reads 00 and answers
+   ERROR, and one period between them is enough: ``T <= 15Tc``.
 2. End of a job. ``core_ready`` rises at 0 and ``core_busy`` falls at
-   ``16Tc``, and the second sample holds BUSY one more period. READY must be
-   seen by the time BUSY falls: ``Tc + 3T <= 16Tc + 2T``.
+   ``16Tc``. READY is shown at most one edge after ``busy_sync`` falls, and
+   the second sample holds BUSY over that edge, so STATUS never reads 00 here,
+   whatever the ``hclk`` frequency.
 3. Core reset while a START waits. From idle, ``core_ready`` falls at 0 and
    rises at ``READY_HOLD * Tc`` = ``16Tc``. ``BUS_WAIT`` must see the low
-   level on at least one edge: ``Tc + 3T <= 16Tc + T``.
-4. Core reset during a job. ``core_busy`` falls at 0, so BUSY falls by
-   ``Tc + 4T``, and ``core_ready`` rises at ``16Tc``. STATUS must read 00 at
-   least once, so that every core reset is seen: ``Tc + 4T <= 16Tc + T``.
+   level on at least one edge, which needs two periods between the two
+   changes: ``2T <= 15Tc``.
+4. Core reset during a job. ``core_busy`` falls at 0 and ``core_ready`` rises
+   at ``16Tc``. BUSY falls one edge after ``busy_sync``, and STATUS must read
+   00 on at least one edge, so that every core reset is seen: ``3T <= 15Tc``.
 5. The request's way back. After a core reset while idle, ``ready_sync`` can
    still read 1 until ``Tc + 3T``, so ``BUS_SAMPLE`` can raise the request on
    that edge. The request reaches the core's first stage by ``2Tc + 3T``. It
@@ -605,8 +610,8 @@ cycle long, the shortest allowed.
 ======================  =========================  ===================  =============
 Rule                    Condition                  Longest ``T``        Lowest ``hclk``
 ======================  =========================  ===================  =============
-1, commit               ``2T <= 15Tc``             5.555 ns             180.0 MHz
-2, end of a job         ``T <= 15Tc``              11.111 ns            90.0 MHz
+1, commit               ``T <= 15Tc``              11.111 ns            90.0 MHz
+2, end of a job         none                       --                   --
 3, reset, START waits   ``2T <= 15Tc``             5.555 ns             180.0 MHz
 4, reset during a job   ``3T <= 15Tc``             3.704 ns             270.0 MHz
 5, request's way back   ``3T < 11Tc``              2.716 ns             368.2 MHz
@@ -616,43 +621,14 @@ The whole handshake holds for an ``hclk`` above 368.2 MHz, a period below
 2.716 ns. Rule 5 binds, and at 400 MHz it keeps 0.65 ns (``13Tc`` is 9.63 ns,
 ``2Tc + 3T`` 8.98 ns). The plan's figure of about 310 MHz is what rule 5
 gives without the crossing's bound on either path (``3T + 3Tc <= 16Tc``,
-311.6 MHz). The dwell alone gives 180.0 MHz, and 169 MHz without the
-crossing's bound. Each rule lets every synchronizer take its third edge, so
+311.6 MHz). The dwell alone gives 90.0 MHz, or 84.4 MHz without the
+crossing's bound. The plan sized the dwell against two ``hclk`` periods and
+the crossing's bound (5.74 ns at 400 MHz, 180 MHz for the 16 cycles), which
+is safe but counts the extra edge as a period on top of the period between
+the two changes. Every rule lets every synchronizer take its extra edge, so
 the figures are sufficient rather than exact limits. Only the comparison of
 two bits that change on one core edge, above, relies on the finer fact that a
 first stage is late only for a change that reaches it at an edge.
-
-Clock gating
-------------
-
-Each tile's clock passes through its own clock gate in the spine, placed
-beside the tile's clock pin, with its enable register next to it. The enable
-is set a few cycles before the tile's query load and cleared after its drain,
-so it is not timing-critical, and between jobs the tiles cost only leakage.
-The feeders, the distribution registers and the drain path are gated on job
-activity. The output side stays enabled while the result SRAM holds unsent
-words or ``m_axis_tvalid`` is high.
-
-Because the resets are synchronous, every clock gate's enable, in the spine
-and inside the tiles, is ORed with a reset-hold term from the reset register
-beside it. The term covers the reset and the reset pipeline's depth plus two
-cycles after it, so every gated register sees its reset.
-
-Scan
-----
-
-Scan is full. Mux-D scan flops are swapped in after the floorplan and stitched
-by location after global placement. Each tile has four chains; the top has 37:
-one for each of the 32 tile chains, four for the spine's core flops and one for
-the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
-never mix clock domains and never end on a synchronizer's first stage.
-
-In release 1.2 ``u_job_ctrl.frame_early`` joins one of the four spine core
-chains (chain 33, right after ``frame_error``) and both flops of ``u_frame_early_sync`` join the ``hclk`` chain, which
-still does not end on a synchronizer's first stage. That core chain then
-holds 1,369 flops and the ``hclk`` chain 77. The scan flops have only an
-inverted output, and a chain with an odd number of flops inverts its data.
-The core chain that takes ``frame_early`` therefore starts to invert.
 
 In release 1.3 ``u_ahb_regs.busy_previous`` joins the ``hclk`` chain (chain
 36), which then holds 78 flops and, with an even count, no longer inverts.
