@@ -630,6 +630,38 @@ the figures are sufficient rather than exact limits. Only the comparison of
 two bits that change on one core edge, above, relies on the finer fact that a
 first stage is late only for a change that reaches it at an edge.
 
+Clock gating
+------------
+
+Each tile's clock passes through its own clock gate in the spine, placed
+beside the tile's clock pin, with its enable register next to it. The enable
+is set a few cycles before the tile's query load and cleared after its drain,
+so it is not timing-critical, and between jobs the tiles cost only leakage.
+The feeders, the distribution registers and the drain path are gated on job
+activity. The output side stays enabled while the result SRAM holds unsent
+words or ``m_axis_tvalid`` is high.
+
+Because the resets are synchronous, every clock gate's enable, in the spine
+and inside the tiles, is ORed with a reset-hold term from the reset register
+beside it. The term covers the reset and the reset pipeline's depth plus two
+cycles after it, so every gated register sees its reset.
+
+Scan
+----
+
+Scan is full. Mux-D scan flops are swapped in after the floorplan and stitched
+by location after global placement. Each tile has four chains; the top has 37:
+one for each of the 32 tile chains, four for the spine's core flops and one for
+the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
+never mix clock domains and never end on a synchronizer's first stage.
+
+In release 1.2 ``u_job_ctrl.frame_early`` joins one of the four spine core
+chains (chain 33, right after ``frame_error``) and both flops of ``u_frame_early_sync`` join the ``hclk`` chain, which
+still does not end on a synchronizer's first stage. That core chain then
+holds 1,369 flops and the ``hclk`` chain 77. The scan flops have only an
+inverted output, and a chain with an odd number of flops inverts its data.
+The core chain that takes ``frame_early`` therefore starts to invert.
+
 In release 1.3 ``u_ahb_regs.busy_previous`` joins the ``hclk`` chain (chain
 36), which then holds 78 flops and, with an even count, no longer inverts.
 The job control's changes add no flop, so the core chains keep their lengths.
