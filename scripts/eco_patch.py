@@ -347,6 +347,15 @@ def main():
     parser.add_argument("--examples", type=int, default=16, help="solver examples of an added case")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R")
     parser.add_argument("--and-or-cell", default="AO21x1_ASAP7_75t_R")
+    parser.add_argument("--inverter-cell", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--prefix", default="eco", help="first word of the names of new cells and nets")
+    parser.add_argument("--substitute", action="store_true",
+                        help="first mend next states by giving one base net, or one load of it, a new function")
+    parser.add_argument("--substitute-reach", type=int, default=64,
+                        help="most end points that a substituted net may reach")
+    parser.add_argument("--substitute-refinements", type=int, default=200,
+                        help="most counterexamples that the substitution search takes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -354,6 +363,8 @@ def main():
     netlists = [read_netlist(arguments.base), read_netlist(arguments.changed)]
     wanted = {master for _, _, instances in netlists for master, _ in instances.values()}
     wanted.update([arguments.register_cell, arguments.or_cell, arguments.and_or_cell])
+    if arguments.substitute:
+        wanted.update([arguments.inverter_cell, arguments.and_cell])
     cells = read_liberty(arguments.liberty, wanted)
     log(f"{len(cells)} cells read from {len(arguments.liberty)} libraries")
     base = Design(netlists[0], cells, arguments.base)
@@ -378,7 +389,7 @@ def main():
             start_cache[key] = generator.getrandbits(WIDTH)
         return start_cache[key]
 
-    def view_of(design, extra=None):
+    def view_of(design, extra=None, rewired_pins=None):
         def view(net):
             if extra and net in extra:
                 return extra[net]
@@ -389,6 +400,8 @@ def main():
             master, connections = design.instances[name]
             pins = design.cells[master]["pins"]
             inputs = {p: connections[p] for p, (d, _) in pins.items() if d == "input" and p in connections}
+            if rewired_pins:
+                inputs = {p: rewired_pins.get((name, p), n) for p, n in inputs.items()}
             return ("gate", pins[pin][1], inputs)
         return view
 
@@ -483,10 +496,12 @@ def main():
     # Signatures of the base nets that a new gate may read
     # Clock nets and output ports are left out, so that no new load lands on a tree or a pin.
     signatures = {}
+    signatures_of_nets = []
     for net in list(base.driver) + [p for p, d in base.ports.items() if d == "input"]:
         if net.startswith("clknet") or net in ("clk", "hclk") or base.ports.get(net) == "output":
             continue
         signatures.setdefault(base.evaluate(net, start_values), []).append(net)
+        signatures_of_nets.append(net)
 
     def distance(net, anchor):
         place = places.get(base.driver[net][0]) if net in base.driver else None
@@ -501,6 +516,7 @@ def main():
     created = []
     resolved = {}
     patched_drivers = {}
+    excluded = set()
 
     def resolve(net, anchor):
         if net in resolved:
@@ -509,11 +525,12 @@ def main():
         if key is not None and key[0] == "pin":
             instance, pin = key[1].rsplit("/", 1)
             if register_name(instance) in new_registers:
-                resolved[net] = f"eco_{register_name(instance)}_{pin.lower()}"
+                resolved[net] = f"{arguments.prefix}_{register_name(instance)}_{pin.lower()}"
                 patched_drivers[resolved[net]] = ("start", normal(key))
                 return resolved[net]
         value = changed.evaluate(net, start_values)
-        for candidate in sorted(signatures.get(value, []), key=lambda n: distance(n, anchor))[:arguments.candidates]:
+        reusable = [n for n in signatures.get(value, []) if n not in excluded]
+        for candidate in sorted(reusable, key=lambda n: distance(n, anchor))[:arguments.candidates]:
             if prover.equal(changed_view, net, base_view, candidate):
                 resolved[net] = candidate
                 return candidate
@@ -525,17 +542,17 @@ def main():
         for input_pin, input_net in pins.items():
             if cells[master]["pins"][input_pin][0] == "input":
                 inputs[input_pin] = resolve(input_net, anchor)
-        output = f"eco_net_{len(created) + 1}"
+        output = f"{arguments.prefix}_net_{len(created) + 1}"
         resolved[net] = output
         function = cells[master]["pins"][pin][1]
-        created.append({"name": f"eco_cell_{len(created) + 1}", "master": master, "inputs": inputs,
+        created.append({"name": f"{arguments.prefix}_cell_{len(created) + 1}", "master": master, "inputs": inputs,
                         "output": {pin: output}, "anchor": anchor})
         patched_drivers[output] = ("gate", function, inputs)
         return output
 
     def create(master, inputs, pin, anchor):
-        output = f"eco_net_{len(created) + 1}"
-        created.append({"name": f"eco_cell_{len(created) + 1}", "master": master, "inputs": inputs,
+        output = f"{arguments.prefix}_net_{len(created) + 1}"
+        created.append({"name": f"{arguments.prefix}_cell_{len(created) + 1}", "master": master, "inputs": inputs,
                         "output": {pin: output}, "anchor": anchor})
         patched_drivers[output] = ("gate", cells[master]["pins"][pin][1], inputs)
         return output
@@ -608,9 +625,300 @@ def main():
                 return create(arguments.and_or_cell, inputs, "Y", anchor)
         return None
 
+    # Mend several next states at one net of the base
+    # A base net, or one load of it, takes a changed net, its complement, or itself ANDed or ORed with
+    # one, where that makes every end point it reaches equal to the changed netlist's. The simulated
+    # patterns in which only one forced value serves pick the cheapest candidate, and the solver
+    # proves it at every end point. A failed proof adds its counterexample to the patterns.
+    substitutions = []
+    mended = set()
+    changed_keys = [key for key in changed_ends if key[1] not in new_registers]
+    if arguments.substitute and changed_keys:
+        examples = []
+        for key in changed_keys:
+            pair = [(base_view, base_points[key]), (changed_view, changed_points[key])]
+            examples.extend(prover.patterns(pair, "(not (= {0} {1}))", arguments.examples))
+        wide = {}
+
+        def restart():
+            wide.update(mask=(1 << (WIDTH + len(examples))) - 1, starts={}, base={}, changed={})
+
+        def wide_start(key):
+            key = normal(key)
+            if key not in wide["starts"]:
+                value = start_values(key)
+                for index, example in enumerate(examples):
+                    if example.get(key, (value >> index) & 1):
+                        value |= 1 << (WIDTH + index)
+                wide["starts"][key] = value
+            return wide["starts"][key]
+
+        def wide_value(view, net, cache, forced=None, fan=()):
+            # Forced maps (instance, pin) of the base to a value, which only the nets in fan see
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in cache:
+                    stack.pop()
+                    continue
+                if forced is not None and current not in fan:
+                    cache[current] = wide_value(base_view, current, wide["base"])
+                    stack.pop()
+                    continue
+                gate = view(current)
+                if gate[0] == "start":
+                    cache[current] = wide_start(gate[1])
+                    stack.pop()
+                    continue
+                _, function, inputs = gate
+                if forced is not None:
+                    name = base.driver[current][0]
+                    inputs = {p: forced.get((name, p), n) for p, n in inputs.items()}
+                missing = [n for n in inputs.values() if isinstance(n, str) and n not in cache]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                variables = {p: n if isinstance(n, int) else cache[n] for p, n in inputs.items()}
+                cache[current] = eval(compile_function(function), {}, {"v": variables}) & wide["mask"]
+                stack.pop()
+            return cache[net]
+
+        keys_of_net = {}
+        for key, net in base_points.items():
+            keys_of_net.setdefault(net, []).append(key)
+        point_of_pin = {}
+        for key in base_points:
+            if key[0] == "D":
+                point_of_pin[(base_registers[key[1]], "D")] = key
+            elif key[0] == "macro":
+                point_of_pin[tuple(key[1].rsplit("/", 1))] = key
+
+        def is_gate(name):
+            master = base.instances[name][0]
+            return not cells[master]["sequential"] and any(
+                d == "output" and f is not None for d, f in cells[master]["pins"].values())
+
+        def outputs_of(name):
+            pins = cells[base.instances[name][0]]["pins"]
+            return [n for p, n in base.instances[name][1].items() if pins.get(p, ("input",))[0] == "output"]
+
+        def cone_of(view, nets):
+            seen = set()
+            frontier = list(nets)
+            while frontier:
+                net = frontier.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                gate = view(net)
+                if gate[0] == "gate":
+                    frontier.extend(gate[2].values())
+            return seen
+
+        def reach_of(pins):
+            # Nets after the pins and the end points that they reach, or None where a scan, clock or
+            # unlisted pin is reached
+            fan = set()
+            points = set(point_of_pin[pin] for pin in pins if pin in point_of_pin)
+            frontier = []
+            for name, pin in pins:
+                if pin in ("SI", "SE", "CLK") or pin.startswith("scan_"):
+                    return None
+                if is_gate(name):
+                    frontier.extend(outputs_of(name))
+                elif (name, pin) not in point_of_pin:
+                    return None
+            while frontier:
+                net = frontier.pop()
+                if net in fan:
+                    continue
+                fan.add(net)
+                points.update(keys_of_net.get(net, []))
+                for name, pin in base.loads.get(net, []):
+                    if pin in ("SI", "SE", "CLK") or pin.startswith("scan_"):
+                        return None
+                    if is_gate(name):
+                        frontier.extend(outputs_of(name))
+                    elif (name, pin) not in point_of_pin:
+                        return None
+            return fan, points
+
+        # Candidates: the base nets of the old cones, whole or one load at a time
+        clock_nets = {net for net, items in base.loads.items()
+                      if any(pin in ("CLK", "SE") for _, pin in items) or net.startswith("clknet")}
+        base_cone = sorted(cone_of(base_view, [base_points[key] for key in changed_keys]) - clock_nets)
+        changed_cone = sorted(cone_of(changed_view, [changed_points[key] for key in changed_keys]))
+        candidates = []
+        for net in base_cone:
+            pins = sorted((name, pin) for name, pin in base.loads.get(net, []) if pin != "SI")
+            for choice in [tuple(pins)] + ([(pin,) for pin in pins] if len(pins) > 1 else []):
+                direct = {point_of_pin[pin] for pin in choice if pin in point_of_pin}
+                if not choice or len(direct) == len(choice):
+                    continue
+                reach = reach_of(choice)
+                if reach is None or len(reach[1]) > arguments.substitute_reach:
+                    continue
+                if any(point in changed_keys for point in reach[1]):
+                    candidates.append({"net": net, "pins": choice, "fan": reach[0], "points": reach[1],
+                                       "direct": direct})
+        log(f"substitution: {len(base_cone)} base nets in the old cones, {len(candidates)} nets or pins "
+            f"that reach a changed next state, {len(changed_cone)} changed nets")
+
+        def needs(candidate):
+            # Patterns in which only one value of the candidate serves, and that value
+            serves = {}
+            for value in (0, wide["mask"]):
+                forced = {pin: value for pin in candidate["pins"]}
+                cache = {}
+                good = wide["mask"]
+                for point in candidate["points"]:
+                    if point in candidate["direct"]:
+                        got = value
+                    else:
+                        got = wide_value(base_view, base_points[point], cache, forced, candidate["fan"])
+                    want = wide_value(changed_view, changed_points[point], wide["changed"])
+                    good &= ~(got ^ want)
+                serves[value] = good & wide["mask"]
+            if serves[0] | serves[wide["mask"]] != wide["mask"]:
+                return None
+            care = serves[0] ^ serves[wide["mask"]]
+            return care, serves[wide["mask"]] & care
+
+        def new_gates(net, signatures_now):
+            # Gates that resolve would create for a changed net, judged by signature
+            seen = set()
+            count = 0
+            frontier = [net]
+            while frontier:
+                current = frontier.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if changed.start_key(current) is not None:
+                    continue
+                value = wide_value(changed_view, current, wide["changed"])
+                if any(n not in excluded for n in signatures_now.get(value, [])):
+                    continue
+                count += 1
+                frontier.extend(changed_view(current)[2].values())
+            return count
+
+        def combined_view(pins, substitute):
+            # The base with the pins reading the substitute, beside the changed netlist
+            def view(current):
+                if current == "substitute:":
+                    return substitute
+                if current.startswith("changed:"):
+                    gate = changed_view(current[8:])
+                    if gate[0] == "start":
+                        return gate
+                    return ("gate", gate[1], {p: "changed:" + n for p, n in gate[2].items()})
+                gate = base_view(current)
+                if gate[0] == "start":
+                    return gate
+                name = base.driver[current][0]
+                return ("gate", gate[1], {p: "substitute:" if (name, p) in pins else n for p, n in gate[2].items()})
+            return view
+
+        forms = [("net", False), ("net", True), ("and", False), ("and", True), ("or", False), ("or", True)]
+        refinements = 0
+        tries = 0
+        stale = True
+        while True:
+            if stale:
+                restart()
+                signatures_now = {}
+                for net in signatures_of_nets:
+                    signatures_now.setdefault(wide_value(base_view, net, wide["base"]), []).append(net)
+                changed_values = [(net, wide_value(changed_view, net, wide["changed"])) for net in changed_cone]
+                rebuild_cost = {key: new_gates(changed_points[key], signatures_now) for key in changed_keys}
+                for candidate in candidates:
+                    candidate["needs"] = needs(candidate)
+                stale = False
+            best = None
+            for candidate in candidates:
+                if candidate["needs"] is None or candidate["fan"] & excluded or candidate["net"] in excluded:
+                    continue
+                fixes = sorted(point for point in candidate["points"] if point in changed_keys and point not in mended)
+                if not fixes:
+                    continue
+                care, need = candidate["needs"]
+                saving = sum(rebuild_cost[point] for point in fixes)
+                old = wide_value(base_view, candidate["net"], wide["base"])
+                for net, value in changed_values:
+                    for form, inverted in forms:
+                        image = ~value & wide["mask"] if inverted else value
+                        if form == "and":
+                            image &= old
+                        elif form == "or":
+                            image |= old
+                        if (image ^ need) & care:
+                            continue
+                        cost = new_gates(net, signatures_now) + inverted + (form != "net")
+                        key = (cost - saving, len(candidate["points"]), cost, candidate["net"], candidate["pins"],
+                               net, form, inverted)
+                        if cost < saving and (best is None or key < best[0]):
+                            best = (key, {"candidate": candidate, "target": net, "form": form, "inverted": inverted,
+                                          "cost": cost, "fixes": fixes})
+            if best is None:
+                break
+            option = best[1]
+            candidate = option["candidate"]
+            term = "!B" if option["inverted"] else "B"
+            function = {"net": term, "and": f"A&{term}", "or": f"A|{term}"}[option["form"]]
+            view = combined_view(candidate["pins"], ("gate", function, {"A": candidate["net"],
+                                                                          "B": "changed:" + option["target"]}))
+            tries += 1
+            failed = None
+            for point in sorted(candidate["points"]):
+                mine = "substitute:" if point in candidate["direct"] else base_points[point]
+                if not prover.equal(changed_view, changed_points[point], view, mine):
+                    failed = (point, mine)
+                    break
+            if failed is not None:
+                counterexample = prover.patterns([(changed_view, changed_points[failed[0]]), (view, failed[1])],
+                                                 "(not (= {0} {1}))", 1)
+                if not counterexample:
+                    fail(f"the solver gave no counterexample at {failed[0][1]}")
+                examples.extend(counterexample)
+                refinements += 1
+                stale = True
+                if refinements > arguments.substitute_refinements:
+                    log(f"substitution: stopped after {refinements} counterexamples")
+                    break
+                continue
+            substitutions.append({"net": candidate["net"], "pins": candidate["pins"], "target": option["target"],
+                                  "form": option["form"], "inverted": option["inverted"],
+                                  "points": candidate["points"]})
+            excluded.update(candidate["fan"])
+            mended.update(option["fixes"])
+            term = ("NOT " if option["inverted"] else "") + option["target"]
+            shown = {"net": term, "and": f"{candidate['net']} AND {term}", "or": f"{candidate['net']} OR {term}"}
+            log(f"substitute {' '.join(f'{n}/{p}' for n, p in candidate['pins'])} (net {candidate['net']}) by "
+                f"{shown[option['form']]} of the changed netlist, about {option['cost']} new gates: "
+                f"{len(candidate['points'])} end points proved, mending "
+                + " ".join(f"{kind}:{name}" for kind, name in option["fixes"]))
+        log(f"substitution: {len(substitutions)} taken after {tries} tries and {refinements} counterexamples, "
+            f"{len(mended)} of {len(changed_keys)} changed next states mended")
+
     registers = []
     rewired = []
+    inverters = {}
+    for substitution in substitutions:
+        anchor = places.get(substitution["pins"][0][0])
+        target = resolve(substitution["target"], anchor)
+        if substitution["inverted"]:
+            if target not in inverters:
+                inverters[target] = create(arguments.inverter_cell, {"A": target}, "Y", anchor)
+            target = inverters[target]
+        if substitution["form"] != "net":
+            master = arguments.and_cell if substitution["form"] == "and" else arguments.or_cell
+            target = create(master, {"A": substitution["net"], "B": target}, "Y", anchor)
+        for name, pin in substitution["pins"]:
+            rewired.append({"instance": name, "pin": pin, "net": target, "old_net": substitution["net"]})
     for kind, rtl_name in changed_ends:
+        if (kind, rtl_name) in mended:
+            continue
         anchor_name = beside.get(rtl_name, rtl_name)
         anchor_instance = base_registers.get(anchor_name)
         if anchor_instance is None:
@@ -625,7 +933,7 @@ def main():
             target = resolve(changed.instances[instance][1]["D"], anchor)
         if rtl_name in new_registers:
             registers.append({"name": instance, "rtl": rtl_name, "master": arguments.register_cell,
-                              "d": target, "qn": f"eco_{rtl_name}_qn", "beside": anchor_instance,
+                              "d": target, "qn": f"{arguments.prefix}_{rtl_name}_qn", "beside": anchor_instance,
                               "anchor": anchor})
         else:
             rewired.append({"instance": base_registers[rtl_name], "pin": "D", "net": target,
@@ -634,7 +942,7 @@ def main():
     # Cells of the base left without loads by the rewiring
     loads = {net: list(items) for net, items in base.loads.items()}
     for item in rewired:
-        loads[item["old_net"]] = [l for l in loads.get(item["old_net"], []) if l[0] != item["instance"]]
+        loads[item["old_net"]] = [l for l in loads.get(item["old_net"], []) if l != (item["instance"], item["pin"])]
     for cell in created:
         for net in cell["inputs"].values():
             loads.setdefault(net, []).append((cell["name"], None))
@@ -655,14 +963,25 @@ def main():
                 frontier.append(input_net)
 
     # Prove each rebuilt next state against the changed netlist's
-    patched_view = view_of(base, patched_drivers)
+    # End points that a substitution reaches are proved again, with the nets as built.
+    rewired_pins = {(item["instance"], item["pin"]): item["net"] for item in rewired}
+    patched_view = view_of(base, patched_drivers, rewired_pins)
     for kind, rtl_name in changed_ends:
         want = changed.instances[changed_registers[rtl_name]][1]["D"]
         target = next((r["d"] for r in registers if r["rtl"] == rtl_name), None)
         if target is None:
-            target = next(r["net"] for r in rewired if r["instance"] == base_registers[rtl_name])
+            register = base_registers[rtl_name]
+            target = rewired_pins.get((register, "D"), base.instances[register][1]["D"])
         if not prover.equal(changed_view, want, patched_view, target):
             fail(f"the rebuilt next state of {rtl_name} differs from the changed netlist's")
+    reached_points = sorted(set().union(*[s["points"] for s in substitutions]) - set(changed_ends)) if substitutions else []
+    for key in reached_points:
+        pin = (base_registers[key[1]], "D") if key[0] == "D" else tuple(key[1].rsplit("/", 1))
+        target = rewired_pins.get(pin, base_points[key]) if key[0] != "port" else base_points[key]
+        if not prover.equal(changed_view, changed_points[key], patched_view, target):
+            fail(f"{key[0]} {key[1]}, reached by a substitution, differs from the changed netlist's")
+    if reached_points:
+        log(f"{len(reached_points)} unchanged end points reached by the substitutions proved unchanged")
     log(f"patch: {len(registers)} registers, {len(created)} gates, {len(rewired)} pins rewired, "
         f"{len(unloaded)} base cells left unloaded; each next state proved equal to the changed netlist's "
         f"({prover.calls} proofs)")

@@ -30,7 +30,7 @@ proc find_or_create_net {block name} {
     # Patch nets that the base lacks are created on first use
     set net [$block findNet $name]
     if {$net ne "NULL"} { return $net }
-    if {![string match eco_* $name]} { error "eco: no net $name in the routed database" }
+    if {![string match eco*_* $name]} { error "eco: no net $name in the routed database" }
     return [odb::dbNet_create $block $name]
 }
 
