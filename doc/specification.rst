@@ -121,6 +121,19 @@ to the frozen sources of release 1.1, so this addition is ``eco/model.patch``,
 which ``make eco-sources`` applies to a copy in ``build/eco/src/``. Run
 ``python3 build/eco/src/model/test_model.py`` to check it.
 
+Release 1.3 adds the timing of the START handshake, as ``eco/1.3/model.patch``
+on top of the 1.2 model, which ``make eco13-sources`` applies to a copy in
+``build/eco13/src/``. ``level_changes`` steps the state level from a commit to
+the end of the closing dwell, for the dwell of release 1.3 or the two cycles
+of release 1.2, and ``shortest_job`` places the early TLAST of the shortest
+job. ``status_after_hresetn`` gives the STATUS reads after an AHB reset.
+``hclk_rules`` gives the longest ``hclk`` period of each rule under "Lowest
+``hclk`` frequency", and ``lowest_hclk_mhz`` the lowest frequency and its
+binding rule. ``rule_failure`` searches ``hclk`` phases, crossing delays and
+extra synchronizer edges for a case that breaks a rule, and the self-test
+uses it to confirm each closed form just below and just above its bound. Run
+``python3 build/eco13/src/model/test_model.py`` to check it.
+
 Tile
 ----
 
