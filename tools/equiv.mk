@@ -162,3 +162,43 @@ $(EQUIV)/eco_synth/job.yaml: tools/equiv_top.yaml tools/equiv.mk
 
 eco-synth-equiv: $(EQUIV)/eco_synth/in/ref.v $(EQUIV)/eco_synth/in/net.v $(EQUIV)/eco_synth/job.yaml
 	$(call equiv_run,eco_synth,0)
+
+# Release 1.3 change
+# As for release 1.2, against the 1.3 patched RTL and against its synthesized netlist.
+.PHONY: eco13-equiv eco13-synth-equiv
+ci: eco13-equiv eco13-synth-equiv
+
+ECO13_SOURCES = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^+/d' $(ECO13_FILE_LIST))
+
+$(EQUIV)/eco13/in/ref.v: $(ECO13_SRC)/applied $(TOP_BLACKBOX_FILES) tools/equiv.mk
+	@echo "equiv: 1.3 patched top reference"
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top attn_top $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB)) \
+	    --blackbox attn_tile --remove-port scan_out \
+	    --findings $@.findings -o $@ $(ECO13_SOURCES) $(TOP_BLACKBOX_FILES) > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+$(EQUIV)/eco13/in/net.v: $(ECO13_TOP)/6_final.gds
+	@mkdir -p $(@D)
+	@echo "equiv: checking $(ECO13_TOP)/6_final.v"
+	awk -v header=1 '$(EQUIV_STRIP_SCAN)' $(ECO13_TOP)/6_final.v > $@
+
+$(EQUIV)/eco13/job.yaml: tools/equiv_top.yaml tools/equiv.mk
+	$(call equiv_job,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB))
+
+eco13-equiv: $(EQUIV)/eco13/in/ref.v $(EQUIV)/eco13/in/net.v $(EQUIV)/eco13/job.yaml
+	$(call equiv_run,eco13,0)
+
+$(EQUIV)/eco13_synth/in/ref.v: $(ECO13_NETLIST) $(EQUIV)/eco13/in/ref.v
+	@mkdir -p $(@D)
+	awk -v header=1 '$(EQUIV_STRIP_SCAN)' $(ECO13_NETLIST) > $@
+	cp $(EQUIV)/eco13/in/ref.v.boxes $@.boxes
+
+$(EQUIV)/eco13_synth/in/net.v: $(EQUIV)/eco13/in/net.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(EQUIV)/eco13_synth/job.yaml: tools/equiv_top.yaml tools/equiv.mk
+	$(call equiv_job,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB))
+
+eco13-synth-equiv: $(EQUIV)/eco13_synth/in/ref.v $(EQUIV)/eco13_synth/in/net.v $(EQUIV)/eco13_synth/job.yaml
+	$(call equiv_run,eco13_synth,0)
