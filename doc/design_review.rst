@@ -324,7 +324,7 @@ are those of the patched top testbench.
 The skew run of the 1.2 testbench, in which every synchronizer may take one
 cycle more at random, showed two more cases in the START handshake of the
 frozen RTL. They are not fixed in release 1.2, whose RTL change is limited to
-EARLY_LAST, and stay open for a later release.
+EARLY_LAST. Release 1.3 fixes both (see below).
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +344,16 @@ EARLY_LAST, and stay open for a later release.
        committed the job and runs it. Seen at about 4,982 ns into the
        ``early_last`` run with every synchronizer skewed.
      - serious
-     - None in release 1.2. The 11 state must last longer than two ``hclk``
-       periods, for example by clearing ``core_ready`` later after the commit.
-     - ``make eco-sync-jitter`` without ``+sync_steady=u_busy_sync``. The
-       target holds the busy synchronizer steady so that it can judge E2.
+     - None in release 1.2. Fixed in release 1.3: the 11 state lasts
+       ``STATE_DWELL`` = 16 core cycles at a commit, so the slave sees busy no
+       later than the loss of ready.
+     - Release 1.2: ``make eco-sync-jitter`` without
+       ``+sync_steady=u_busy_sync``, which holds the busy synchronizer steady
+       so that it can judge E2. Release 1.3: ``make eco13-skew``, with every
+       synchronizer skewed and back-to-back STARTs, asserts that a START
+       answered OKAY runs exactly one job and that after one answered ERROR no
+       job runs. ``make eco13-skew-1.2``, the same run on the 1.2 patched RTL,
+       must fail.
    * - E4
      - At the end of a job ``core_ready`` rises two ``clk`` cycles before
        ``core_busy`` falls. With the same skew a STATUS read can give 00
@@ -355,5 +361,84 @@ EARLY_LAST, and stay open for a later release.
        reserves for a core in reset. Seen as STATUS ``0xC`` in the skew run.
      - minor
      - None in release 1.2, for the same reason. Software that reads 00 once
-       should read STATUS again before it treats the core as in reset.
-     - ``make eco-sync-jitter`` (the reads are printed in its log).
+       should read STATUS again before it treats the core as in reset. Fixed
+       in release 1.3: the 11 state lasts 16 core cycles at the end of a job,
+       and BUSY and READY change on the same ``hclk`` edge (H1).
+     - Release 1.2: ``make eco-sync-jitter`` (the reads are printed in its
+       log). Release 1.3: ``make eco13-skew`` asserts that STATUS never reads
+       00 except from a core reset until READY rises after it, and
+       ``make eco13-skew-1.2`` must fail. The fault
+       ``tests/faults/eco13_dwell_at_commit_only.patch`` (E4 returns) and
+       ``tests/faults/eco13_both_bits_at_once.patch`` must each fail the
+       skew run.
+
+Release 1.3
+-----------
+
+The change of release 1.3, a dwell of 16 core cycles in the 11 state and a
+second sample of the synchronized busy bit, made as an ECO on the routed 1.2
+top, was reviewed before the layout work against the same requirements. Its
+cases H1 to H3 follow. The tests and runs named here are those that the
+release uses, on the patched copy that ``make eco13-sources`` writes. This
+table gives no results. They go into the release notes of 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - A START commits at core edge ``C`` and the level is 11 until
+       ``C + 16``. A one-cycle core reset clears both bits on one edge at
+       ``C + 8``. When ``u_ready_sync`` takes the change one ``hclk`` edge
+       after ``u_busy_sync``, STATUS reads READY 1 with BUSY 0 for one cycle,
+       and software that polls for the end of a job waits for a packet that
+       never comes. The dwell widens the window for this from 4 to 32 core
+       cycles a job.
+     - serious
+     - The slave keeps ``busy_sync`` one more ``hclk`` cycle in
+       ``busy_previous``, set by ``hresetn``. BUSY reads 1 until ``busy_sync``
+       has been low on two edges in a row, and READY and the idle check of
+       ``BUS_SAMPLE`` need the same, so BUSY and READY still change together
+       at the end of a job. A second sample for READY alone would read 00 for
+       one ``hclk`` cycle after every job.
+     - ``make eco13-skew``, with a core reset during each dwell and an
+       ``hresetn`` alone during each dwell, asserts that READY never reads 1
+       from a core reset until the end of its hold. The fault
+       ``tests/faults/eco13_ready_without_second_busy_sample.patch`` must fail
+       it. ``make eco13-poweron`` checks that the new flop leaves reset known.
+   * - H2
+     - The lowest ``hclk`` frequency was taken from the dwell alone, 169 MHz
+       (2 / 11.85 ns), which leaves out the crossing's bound and the other
+       rules of the handshake. At 200 MHz, after a one-cycle core reset while
+       idle, a late ``u_ready_sync`` lets ``BUS_SAMPLE`` see the core idle.
+       The request reaches the core after ``PHASE_RESET`` and commits at
+       19.26 ns, and the slave reads 00 at 19.9 ns and answers ERROR while the
+       job runs.
+     - serious
+     - The specification derives the lowest ``hclk`` from every rule: the
+       dwells, ``READY_HOLD`` against the ``hclk`` periods that a core reset
+       must stay visible, and the request's way back into the core, each with
+       the crossing's bound of one core period. The result is 368.2 MHz, bound
+       by the request's way back, against the plan's estimate of about
+       310 MHz. The interface states it.
+     - The specification's derivation with its cycle counts (*Bagnolite-ATTN
+       specification*, section "State dwell (release 1.3)"). The 1.3 model's
+       self-test checks each rule's bound against a search of ``hclk`` phases,
+       crossing delays and extra synchronizer edges, on both sides of the
+       bound, and finds this case at 200 MHz.
+   * - H3
+     - With ``rst_n`` such that the core reset lands one cycle after a commit,
+       ``core_busy`` is high for 0.74 ns, and in most ``hclk`` phases
+       ``u_busy_sync`` never sees it. The slave answers ERROR although the
+       core raised ``job_start``. The reset ends the job, so no job runs.
+     - minor
+     - The interface states that a core reset within about one ``hclk``
+       period of a commit gives that START ERROR or OKAY, and that no job
+       runs either way. The skew run checks that no job runs after an ERROR
+       (no packet, the input discarded), not the internal commit.
+     - ``make eco13-skew`` with a core reset in the cycle after a commit.
