@@ -140,21 +140,31 @@ ECO_PATHS_LIBS = $(call tile_view_libs,$(1)) $(TILE_VIEWS)/attn_tile_$(2).lib $(
 ECO_PATHS_RUN = PATHS_SDC=constraints/attn_top.func.sdc $(PNR_CMD) -threads $(PNR_THREADS) scripts/eco_paths.tcl
 ECO_PATHS_LAYOUTS := 1.1=$(TOP_RESULTS) 1.2=$(ECO_RESULTS)
 
-.PHONY: eco-paths
-eco-paths: $(ECO_TOP)/6_final.gds
-	@for layout in $(ECO_PATHS_LAYOUTS); do \
+# Time each layout at both corners into one folder
+# $(1) is the folder and $(2) the list of release=results pairs. Each session checks the database
+# against the DEF of its results folder and prints the hashes of every file it read, so the report
+# names the layout behind its figures.
+define eco_paths_report
+	@mkdir -p $(1)
+	@for layout in $(2); do \
 	    release=$${layout%%=*}; results=$${layout#*=}; patch=; \
 	    if [ $$release = 1.2 ]; then patch=$(ECO_PATCH); fi; \
 	    for corner in slow fast; do \
-	        code=SS; if [ $$corner = fast ]; then code=FF; fi; \
+	        echo "eco-paths: timing $$release at the $$corner corner from $$results" >&2; \
 	        libs="$(call ECO_PATHS_LIBS,SS,slow)"; \
 	        if [ $$corner = fast ]; then libs="$(call ECO_PATHS_LIBS,FF,fast)"; fi; \
-	        log=$(ECO_TOP)/eco_paths_$${release}_$$corner.log; \
-	        PATHS_LIBS="$$libs" PATHS_ODB=$$results/6_final.odb PATHS_SPEF=$$results/6_final.spef PATHS_CORNER=$$corner \
-	        PATHS_LABEL=$$release PATHS_PATCH=$$patch $(ECO_PATHS_RUN) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	        log=$(1)/eco_paths_$${release}_$$corner.log; \
+	        PATHS_LIBS="$$libs" PATHS_ODB=$$results/6_final.odb PATHS_SPEF=$$results/6_final.spef \
+	        PATHS_DEF=$$results/6_final.def PATHS_CORNER=$$corner PATHS_LABEL=$$release PATHS_PATCH=$$patch \
+	            $(ECO_PATHS_RUN) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	        grep "^eco_paths:" $$log; \
 	    done; \
-	done | tee $(ECO_TOP)/eco_paths.rpt
+	done | tee $(1)/eco_paths.rpt
+endef
+
+.PHONY: eco-paths
+eco-paths: $(ECO_TOP)/6_final.gds
+	$(call eco_paths_report,$(ECO_TOP),$(ECO_PATHS_LAYOUTS))
 
 # Testbench of the change
 

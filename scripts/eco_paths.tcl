@@ -9,6 +9,37 @@ set_propagated_clock [all_clocks]
 set corner $::env(PATHS_CORNER)
 set label $::env(PATHS_LABEL)
 
+proc short_hash {args} {
+    # First 8 hex of the SHA-256 of the files, or of their hashes in order
+    set sums [lmap line [split [exec sha256sum {*}$args] \n] { lindex $line 0 }]
+    if {[llength $sums] == 1} { return [string range [lindex $sums 0] 0 7] }
+    return [string range [exec sha256sum << [join $sums \n]] 0 7]
+}
+
+# Check the database against the layout's DEF
+# The figures are cited by the DEF's hash, but the timer reads the .odb. The database is written out
+# again and compared with the DEF, apart from the tool's comment line, so that a report never stands
+# for a layout that it did not time.
+set layout "unchecked"
+if {[info exists ::env(PATHS_DEF)] && $::env(PATHS_DEF) ne ""} {
+    set handle [file tempfile written .def]
+    close $handle
+    write_def $written
+    set own [exec grep -v "^# generated-by" $written | sha256sum]
+    set cited [exec grep -v "^# generated-by" $::env(PATHS_DEF) | sha256sum]
+    file delete $written
+    if {$own ne $cited} {
+        error "eco_paths: $::env(PATHS_ODB) is not the layout of $::env(PATHS_DEF)"
+    }
+    set layout [short_hash $::env(PATHS_DEF)]
+}
+
+# Name the inputs of the figures
+set patch [expr {$::env(PATHS_PATCH) eq "" ? "none" : [short_hash $::env(PATHS_PATCH)]}]
+puts [format "eco_paths: %-4s %-5s inputs def %s odb %s spef %s libraries %s constraints %s patch %s" $label $corner \
+    $layout [short_hash $::env(PATHS_ODB)] [short_hash $::env(PATHS_SPEF)] [short_hash {*}$::env(PATHS_LIBS)] \
+    [short_hash $::env(PATHS_SDC)] $patch]
+
 proc slack_of {args} {
     # Worst slack of the paths selected, or none
     set paths [find_timing_paths {*}$args -group_path_count 1]
