@@ -166,6 +166,29 @@ endef
 eco-paths: $(ECO_TOP)/6_final.gds
 	$(call eco_paths_report,$(ECO_TOP),$(ECO_PATHS_LAYOUTS))
 
+# Two runs of the changed paths' timing on one build
+# The two reports must agree line for line, the hashes of the inputs included. Give the second run
+# other layouts with ECO_PATHS_REPEAT_LAYOUTS to see the comparison fail.
+ECO_PATHS_REPEAT := $(BUILD)/eco_paths_repeat
+ECO_PATHS_REPEAT_LAYOUTS = $(ECO_PATHS_LAYOUTS)
+
+.PHONY: eco-paths-repeat
+eco-paths-repeat: $(ECO_TOP)/6_final.gds
+	rm -rf $(ECO_PATHS_REPEAT)/first $(ECO_PATHS_REPEAT)/second
+	$(call eco_paths_report,$(ECO_PATHS_REPEAT)/first,$(ECO_PATHS_LAYOUTS))
+	$(call eco_paths_report,$(ECO_PATHS_REPEAT)/second,$(ECO_PATHS_REPEAT_LAYOUTS))
+	@for run in first:$(words $(ECO_PATHS_LAYOUTS)) second:$(words $(ECO_PATHS_REPEAT_LAYOUTS)); do \
+	    sessions=$$((2 * $${run#*:})); report=$(ECO_PATHS_REPEAT)/$${run%%:*}/eco_paths.rpt; \
+	    timed=$$(grep -c " inputs def " $$report || true); \
+	    if [ $$sessions -eq 0 ] || [ "$$timed" -ne $$sessions ]; then \
+	        echo "eco-paths-repeat: FAIL, $$report holds $$timed of $$sessions sessions"; exit 1; \
+	    fi; \
+	done
+	@if ! diff $(ECO_PATHS_REPEAT)/first/eco_paths.rpt $(ECO_PATHS_REPEAT)/second/eco_paths.rpt; then \
+	    echo "eco-paths-repeat: FAIL, the two runs differ"; exit 1; \
+	fi
+	@echo "eco-paths-repeat: PASS, both runs gave the same $$(wc -l < $(ECO_PATHS_REPEAT)/first/eco_paths.rpt) lines"
+
 # Testbench of the change
 
 # Synchronizer skew in the patched top bench
