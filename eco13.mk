@@ -133,3 +133,40 @@ flow-eco13: $(ECO13_TOP)/6_final.gds
 	if [ -f $(ECO13_REPORTS)/7_eco_drc.rpt ]; then drc=$(ECO13_REPORTS)/7_eco_drc.rpt; fi; \
 	python3 scripts/check_flow.py --level attn_top-eco13 --setup $(ECO13_TOP)/6_final_figures.rpt:setup_wns_clk_ps \
 	    --hold $(ECO13_TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $$drc
+
+# The changed cells of the routed 1.3 top, for the documents
+.PHONY: eco13-picture
+eco13-picture:
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO13_TOP)/6_final.def PICTURE_PNG=doc/images/attn_top_eco13.png \
+	PICTURE_MARGIN=3 $(PICTURE_CMD) flow/attn_top/eco13_picture.tcl > $(ECO13_TOP)/eco13_picture.log 2>&1 || \
+	    { tail -5 $(ECO13_TOP)/eco13_picture.log; exit 1; }
+	grep "^picture:" $(ECO13_TOP)/eco13_picture.log
+
+# Slack of the changed paths before and after the change, one corner a session
+# The 1.2 top is timed at the pins that the change moves, from a copy of the patch that keeps only its
+# rewiring, and the 1.3 top at every new register, moved pin and new gate. Each session checks the
+# database against the DEF of its results folder and prints the hashes of its inputs.
+ECO13_PATHS_LAYOUTS := 1.2=$(ECO_RESULTS) 1.3=$(ECO13_RESULTS)
+ECO13_PATHS_BEFORE := $(ECO13)/paths/rewired_only.tcl
+
+$(ECO13_PATHS_BEFORE): $(ECO13_PATCH)
+	@mkdir -p $(@D)
+	awk '/^set eco_(registers|gates) \{$$/ { print $$1, $$2, "{}"; skip = 1; next } \
+	    skip { if ($$0 == "}") skip = 0; next } { print }' $< > $@
+
+.PHONY: eco13-paths
+eco13-paths: $(ECO13_TOP)/6_final.gds $(ECO13_PATHS_BEFORE)
+	@for layout in $(ECO13_PATHS_LAYOUTS); do \
+	    release=$${layout%%=*}; results=$${layout#*=}; patch=$(ECO13_PATHS_BEFORE); \
+	    if [ $$release = 1.3 ]; then patch=$(ECO13_PATCH); fi; \
+	    for corner in slow fast; do \
+	        echo "eco13-paths: timing $$release at the $$corner corner from $$results" >&2; \
+	        libs="$(call ECO_PATHS_LIBS,SS,slow)"; \
+	        if [ $$corner = fast ]; then libs="$(call ECO_PATHS_LIBS,FF,fast)"; fi; \
+	        log=$(ECO13_TOP)/eco_paths_$${release}_$$corner.log; \
+	        PATHS_LIBS="$$libs" PATHS_ODB=$$results/6_final.odb PATHS_SPEF=$$results/6_final.spef \
+	        PATHS_DEF=$$results/6_final.def PATHS_CORNER=$$corner PATHS_LABEL=$$release PATHS_PATCH=$$patch \
+	            $(ECO_PATHS_RUN) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	        grep "^eco_paths:" $$log; \
+	    done; \
+	done | tee $(ECO13_TOP)/eco_paths.rpt
