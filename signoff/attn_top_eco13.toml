@@ -113,3 +113,22 @@ says = "eco-sync-jitter: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 
 [frozen]
 start = "build/attn_top_eco/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ahb_regs.busy_previous$_SDFF_PP1_"]
+reason = "the register of the change is a new sink on the nearest leaf net of the hclk tree, which is not rebuilt"
+
+# Size of the change, at most twice the specification's estimate (17 cells and 42 nets routed again)
+[[goal]]
+figure = "cells_added"
+max = 34
+
+[[goal]]
+figure = "nets_rerouted"
+max = 84
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
