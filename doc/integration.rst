@@ -161,7 +161,7 @@ Chains      Clock                  Flops
 0 to 31     ``clk``, in the tiles  1,625 or 1,626
 32, 34, 35  ``clk``                1,368
 33          ``clk``                1,369 (1,368 in release 1.1)
-36          ``hclk``               77 (75 in release 1.1)
+36          ``hclk``               78 (75 in release 1.1, 77 in 1.2)
 ==========  =====================  ==============================
 
 Power

@@ -165,9 +165,13 @@ into ``ahb_hrdata[3]``                             +679.9 ps            +64.0 ps
 
 The run in the working build, whose record kept five of these rows, gave
 the same figures but two: +68.0 ps of hold into the first stage and +26.3 ps
-from the second, 0.9 and 0.1 ps apart on the same DEF; the cause was not
-traced. The clock rows of the table above are
-the same in both runs.
+from the second, 0.9 and 0.1 ps apart, although both were taken to be on the
+same DEF. The clock rows of the table above are the same in both runs. Those
+two figures are the ones of an earlier layout of the change, before the scan
+tracing fix, as the record of the changed paths' timing repeat
+(``11_eco_paths_repeat.rst``) shows. Since then each session of
+``make eco-paths`` checks the database it times against the DEF of its results
+folder and prints the hashes of its inputs.
 
 ``hclk`` loses 52.4 ps of setup at the slow corner, all of it on the STATUS
 read into ``ahb_hrdata[3]``, which now passes the ``AO21``. It keeps +679.9 ps.
@@ -185,9 +189,11 @@ most 60). The stage changed the pins of 34 nets, 12 of them new and 22
 existing, where the estimate had 13 new and 17 changed; the estimate
 undercounted the existing nets. Sign-off counts more, neighbouring nets that
 the router rerouted to clear its first violations, which the estimate did not
-count. The working build's sign-off run counted 40 nets rerouted on the same
-final DEF (``ceb34d57...``), the record run and the release run 41 each; the
-count is the command's, and the difference was not traced.
+count. The working build's sign-off run counted 40 nets rerouted on what was
+taken to be the same final DEF (``ceb34d57...``), the record run and the
+release run 41 each. The count is the command's. The difference was not
+traced. It may have the cause found for the changed paths' timing, an earlier
+layout of the change, but the working build is gone and this was not shown.
 
 Not checked
 -----------
