@@ -23,7 +23,7 @@ $(OWN_CELL_MODELS): scripts/scan_flush.py
 # Top netlist and parasitics
 # The routed 1.1 top is taken when its final netlist and SPEF are newer than the placed database.
 # Otherwise the placed top's netlist and estimated parasitics are written from one database, so
-# that their names agree. Release 1.2 is routed only, and its GDS is built first.
+# that their names agree. Releases 1.2 and 1.3 are routed only, and their GDS is built first.
 OWN_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 ifeq ($(RELEASE),1.1)
 OWN_ROUTED_TOP := $(shell [ $(TOP)/6_final.v -nt $(OWN_TOP_ODB) ] && [ -f $(TOP_RESULTS)/6_final.spef ] && echo yes)
