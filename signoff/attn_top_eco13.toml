@@ -86,8 +86,9 @@ patch = "tests/faults/ahb_read_after_write.patch"
 build = "make eco13-sources"
 fails = "bench"
 
+# The 1.3 RTL patch holds the READY_HOLD line as context, so this fault changes it there too
 [[fault]]
-patch = "tests/faults/no_ready_hold.patch"
+patch = "tests/faults/eco13_no_ready_hold.patch"
 build = "make eco13-sources"
 fails = "bench"
 
@@ -106,8 +107,29 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco_early_last_without_and.patch"
 build = "make eco13-sources"
-command = "make eco-sync-jitter"
-says = "eco-sync-jitter: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"
+command = "make eco13-skew"
+says = "eco13-skew: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"
+
+# The faults of release 1.3 patch eco/1.3/rtl.patch, and show only when the state synchronizers
+# resolve a cycle apart. With the second busy sample, a closing dwell of two cycles reads no 00 at the
+# ports, so only the skew run's check of the dwell at the synchronizer inputs sees it.
+[[fault]]
+patch = "tests/faults/eco13_dwell_at_commit_only.patch"
+build = "make eco13-sources"
+command = "make eco13-skew"
+says = "eco13-skew: FAIL, the 11 state lasted less than 16 core cycles"
+
+[[fault]]
+patch = "tests/faults/eco13_both_bits_at_once.patch"
+build = "make eco13-sources"
+command = "make eco13-skew"
+says = "eco13-skew: FAIL, a job ran after a START answered ERROR"
+
+[[fault]]
+patch = "tests/faults/eco13_ready_without_second_busy_sample.patch"
+build = "make eco13-sources"
+command = "make eco13-skew"
+says = "eco13-skew: FAIL, READY read 1 before the end of a core reset hold"
 
 # Start of the change: the rebuilt 1.2 top
 [frozen]
