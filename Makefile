@@ -17,7 +17,7 @@ BUILD := build
 # the own checks and the top's sign-off read. The tile is the same in all three. The outputs of 1.1
 # and 1.2 go to folders of their own, so that they never overwrite those of 1.3. The changes have no
 # placed stage, so their routed DEF also stands as the placed top of the first-cell rule.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.1)
 RELEASE_TOP = $(TOP)

@@ -1,12 +1,12 @@
 # Checks run by continuous integration
 
-.PHONY: ci model-test own-checks bench-tile bench-top bench-eco early-tile early-top
+.PHONY: ci model-test own-checks bench-tile bench-top bench-eco bench-eco13 early-tile early-top
 
 SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
-ci: model-test own-checks poweron bench-tile bench-top bench-eco tile top early-tile early-top flow-tile flow-top \
-    eco-final flow-eco first-cells-both
+ci: model-test own-checks poweron bench-tile bench-top bench-eco bench-eco13 tile top early-tile early-top flow-tile \
+    flow-top eco-final flow-eco eco13-final flow-eco13 eco13-skew eco13-skew-1.2 eco13-poweron first-cells-all
 
 # Model and vectors
 model-test:
@@ -27,6 +27,10 @@ bench-top:
 # The bench of release 1.2 runs on the patched copy of the sources.
 bench-eco: $(ECO_SRC)/applied
 	$(SIGNOFF) run signoff/attn_top_eco.toml --only lock,design,bench --out $(CHECKS)/bench_eco
+
+# The bench of release 1.3 runs on the copy with both patch sets.
+bench-eco13: $(ECO13_SRC)/applied
+	$(SIGNOFF) run signoff/attn_top_eco13.toml --only lock,design,bench --out $(CHECKS)/bench_eco13
 
 # Constraints and taps on the placed layouts
 early-tile: $(TILE)/3_place.def
@@ -69,21 +73,22 @@ flow-eco: $(ECO_TOP)/6_final.gds
 
 # First cells of the top's south inputs
 # The floorplan check of the placed top holds them already. This adds the routed top, where repair
-# may have put a cell in front of a boundary buffer, and the routed length of each listed net. Both
-# releases keep the floorplan of 1.1.
+# may have put a cell in front of a boundary buffer, and the routed length of each listed net. Every
+# release keeps the floorplan of 1.1.
 FIRST_CELLS := $(RELEASE_CHECKS)/first_cells
 FIRST_CELLS_RUN = python3 scripts/check_floorplan.py --level top --only first-cells \
     --config flow/attn_top/config.mk --floorplan $(TOP)/2_floorplan.def --lef $(TOP_LEFS)
 FIRST_CELLS_SELFTEST_PORT ?= rst_n
 
-.PHONY: top-first-cells first-cells-both top-floorplan-selftest
+.PHONY: top-first-cells first-cells-all top-floorplan-selftest
 top-first-cells: $(RELEASE_TOP)/6_final.gds
 	@mkdir -p $(FIRST_CELLS)
 	$(FIRST_CELLS_RUN) --placed $(RELEASE_TOP_PLACED) --routed $(RELEASE_TOP)/6_final.def | tee $(FIRST_CELLS)/first_cells.log
 
-first-cells-both:
+first-cells-all:
 	$(MAKE) --no-print-directory top-first-cells RELEASE=1.1
 	$(MAKE) --no-print-directory top-first-cells RELEASE=1.2
+	$(MAKE) --no-print-directory top-first-cells RELEASE=1.3
 
 # The placed top with the first cell of one listed input moved 20 um north must fail the wire rule
 # at that input. The unmoved top is checked first, so that the failure is known to come from the move.
