@@ -260,8 +260,16 @@
              if (response.rdata !== expected)
                  fail($sformatf("%s: read %0d after hresetn gives %h, expected %h", what, n + 1, response.rdata, expected));
              else
-@@ -1813,22 +1912,588 @@
+@@ -1811,24 +1910,596 @@
+         void'($value$plusargs("rounds=%d", rounds));
+         c = cases.find("len1");
          for (int round = 0; round < rounds; round++) begin
++
++            // Hold the TLAST transfer back by up to three cycles, so that the fall of BUSY meets
++            // other hclk phases
++            pause_at.delete();
++            if (round % 4 != 0)
++                pause_at[0] = round % 4;
              queue_source(c, 0, 1);
              run_job(c, 1'b0);
 -            expect_flags_at_idle(2'b11, $sformatf("round %0d: TLAST on the first transfer", round));
@@ -851,7 +859,7 @@
          void'($value$plusargs("test=%s", test_name));
          void'($value$plusargs("seed=%d", seed));
          void'($urandom(seed));
-@@ -1850,6 +2515,9 @@
+@@ -1850,6 +2521,9 @@
              "backpressure": test_backpressure();
              "ahb_reset":    test_ahb_reset();
              "early_last":   test_early_last();
@@ -861,7 +869,7 @@
              default:        fail({"unknown test ", test_name});
          endcase
  
-@@ -1863,6 +2531,13 @@
+@@ -1863,6 +2537,13 @@
              fail("test vectors missing or misnamed");
          $display("attn_top_tb: %0d jobs, %0d packets, %0d cycles, %0d errors",
                   jobs_started, packets_done, cycle, errors);
