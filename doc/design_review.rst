@@ -367,10 +367,13 @@ EARLY_LAST. Release 1.3 fixes both (see below).
      - Release 1.2: ``make eco-sync-jitter`` (the reads are printed in its
        log). Release 1.3: ``make eco13-skew`` asserts that STATUS never reads
        00 except from a core reset until READY rises after it, and
-       ``make eco13-skew-1.2`` must fail. The fault
-       ``tests/faults/eco13_dwell_at_commit_only.patch`` (E4 returns) and
-       ``tests/faults/eco13_both_bits_at_once.patch`` must each fail the
-       skew run.
+       ``make eco13-skew-1.2`` must fail. The faults
+       ``tests/faults/eco13_dwell_at_commit_only.patch`` (a closing dwell of
+       two cycles) and ``tests/faults/eco13_both_bits_at_once.patch`` (10 to
+       01 on one edge at a commit) must each fail the skew run. With the
+       second busy sample a two-cycle closing dwell does not bring 00 back at
+       the ports, so the skew run also checks the length of each dwell at the
+       synchronizers' inputs, and that check is what catches the first fault.
 
 Release 1.3
 -----------
