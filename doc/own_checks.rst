@@ -15,32 +15,36 @@ Releases
 --------
 
 The make variable ``RELEASE`` picks the top that the checks of the top read.
-Release 1.2, the default, is the top after the EARLY_LAST change
-(``build/attn_top_eco``), and release 1.1 is the top it was made from
-(``build/attn_top``). The tile is the same in both. The hand-off views, the
-hand-off check, the model check, the fanout rule, the Vt share, the first-cell
-rule, scan flush, flat timing and idle power follow ``RELEASE``, and so does the
-top's sign-off configuration. Idle power runs the release's own testbench,
-which for 1.2 is the patched copy in ``build/eco/src/tb``.
+Release 1.3, the default, is the top after the START handshake change
+(``build/attn_top_eco13``), release 1.2 the top after the EARLY_LAST change
+that 1.3 was made from (``build/attn_top_eco``), and release 1.1 the top that
+1.2 was made from (``build/attn_top``). The tile is the same in all three. The
+hand-off views, the hand-off check, the model check, the fanout rule, the Vt
+share, the first-cell rule, scan flush, flat timing and idle power follow
+``RELEASE``, and so does the top's sign-off configuration. Idle power runs the
+release's own testbench, which for 1.3 is the patched copy in
+``build/eco13/src/tb`` and for 1.2 the one in ``build/eco/src/tb``.
 
-Release 1.2 writes its results where the table below and the sections give
-them. Release 1.1 writes the same files under ``build/release-1.1``, so that
-neither overwrites the other. Results of the tile alone (``make scan-tile``, the
-tile's Vt share) have one place for both. The change has no placed stage, so
-the first-cell rule is given its routed DEF as the placed and the routed top,
-with the floorplan of 1.1. ``make release-1.1`` runs ``make signoff`` for
-release 1.1.
+Release 1.3 writes its results where the table below and the sections give
+them. Releases 1.1 and 1.2 write the same files under ``build/release-1.1``
+and ``build/release-1.2``, so that none overwrites another. Results of the
+tile alone (``make scan-tile``, the tile's Vt share) have one place for all.
+The changes have no placed stage, so the first-cell rule is given their routed
+DEF as the placed and the routed top, with the floorplan of 1.1.
+``make release-1.1`` and ``make release-1.2`` run ``make signoff`` for those
+releases.
 
-==================  ===============================  ===================================
-Results             ``RELEASE=1.2``                  ``RELEASE=1.1``
-==================  ===============================  ===================================
-hand-off set        ``build/handoff``                ``build/release-1.1/handoff``
-hand-off check      ``build/handoff_check``          ``build/release-1.1/handoff_check``
-top's sign-off      ``build/signoff/attn_top-eco``   ``build/signoff/attn_top``
-model check         ``build/model_check``            ``build/release-1.1/model_check``
-scan, flat, power   ``build/own``                    ``build/release-1.1/own``
-fanout, first cell  ``build/checks``                 ``build/release-1.1/checks``
-==================  ===============================  ===================================
+==================  ================================  ===========================================
+Results             ``RELEASE=1.3``                   ``RELEASE=1.2`` (1.1 alike)
+==================  ================================  ===========================================
+hand-off set        ``build/handoff``                 ``build/release-1.2/handoff``
+hand-off check      ``build/handoff_check``           ``build/release-1.2/handoff_check``
+top's sign-off      ``build/signoff/attn_top-eco13``  ``build/signoff/attn_top-eco`` (1.1:
+                                                      ``build/signoff/attn_top``)
+model check         ``build/model_check``             ``build/release-1.2/model_check``
+scan, flat, power   ``build/own``                     ``build/release-1.2/own``
+fanout, first cell  ``build/checks``                  ``build/release-1.2/checks``
+==================  ================================  ===========================================
 
 ``make handoff-check`` compares with the top's sign-off run of the release,
 which ``HANDOFF_SIGNOFF`` can replace, and with the tile's run in
