@@ -47,3 +47,21 @@ attn_top-eco,setup_slack_ns,0.051274
 attn_top-eco,synth_cells,13492
 attn_top-eco,timed_endpoints,29920
 attn_top-eco,wire_length_um,586954
+attn_top-eco13,bench_busy_end_ns,12195.2
+attn_top-eco13,bench_busy_start_ns,450.66
+attn_top-eco13,bench_cycles_per_key,4
+attn_top-eco13,bench_idle_end_ns,13700.4
+attn_top-eco13,bench_idle_start_ns,12960.4
+attn_top-eco13,cell_area_um2,3519.36
+attn_top-eco13,core_area_um2,25782
+attn_top-eco13,die_area_um2,97616.4
+attn_top-eco13,excepted_endpoints,136
+attn_top-eco13,exceptions,10
+attn_top-eco13,hold_slack_ns,0.013651
+attn_top-eco13,max_delays_ns,0.7407
+attn_top-eco13,period_ns,0.7407
+attn_top-eco13,power_mw,295.988
+attn_top-eco13,setup_slack_ns,0.05169
+attn_top-eco13,synth_cells,13485
+attn_top-eco13,timed_endpoints,29924
+attn_top-eco13,wire_length_um,587171
