@@ -9,10 +9,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels to ``build/handoff/``,
-with a manifest. The top's views are those of release 1.2, the ECO'd top of
-``build/attn_top_eco``, whose outline, pins, pin order and clock tree are
-those of 1.1; ``make views RELEASE=1.1`` writes those of 1.1 to
-``build/release-1.1/handoff/``. Only ``attn_top``'s are needed on the die; the tile's are for
+with a manifest. The top's views are those of release 1.3, the top of
+``build/attn_top_eco13``, whose outline, pins and pin order are those of 1.1
+and whose clock tree is that of 1.2 with one new sink; ``make views
+RELEASE=1.2`` and ``RELEASE=1.1`` write those of 1.2 and 1.1 to
+``build/release-1.2/handoff/`` and ``build/release-1.1/handoff/``. Only ``attn_top``'s are needed on the die; the tile's are for
 flat analysis.
 
 =====================================  ==================================================
@@ -98,11 +99,11 @@ not.
 The tile's models, with which the top was placed, routed and signed off, are
 checked in context by the flat timing (``make flat-timing``). It times the top
 with all eight tiles linked as their final netlists with extracted parasitics,
-in both modes at the slow and the fast corner. On the ECO'd top of release 1.2
-it gave, in ``func``, setup slack of +8.6 ps at the slow corner and
-hold slack of +9.1 ps at the fast corner, and in ``shift`` setup slack of
-+489.9 ps at the slow corner and +624.1 ps at the fast corner (1.1: +8.6,
-+9.1, +490.3 and +624.3 ps).
+in both modes at the slow and the fast corner. On the top of release 1.3 it
+gave, in ``func``, setup slack of +8.6 ps at the slow corner and hold slack
+of +9.1 ps at the fast corner, and in ``shift`` setup slack of +488.0 ps at
+the slow corner and +623.3 ps at the fast corner (1.2: +8.6, +9.1, +489.9 and
++624.1 ps; 1.1: +8.6, +9.1, +490.3 and +624.3 ps).
 
 Release 1.2 adds STATUS bit 3, EARLY_LAST, the cause of a framing error
 (``doc/interface.rst``). Software that keeps a packet after FRAME_ERROR with
@@ -110,6 +111,13 @@ EARLY_LAST 0 must compare its own key count with LENGTH first. Nothing else
 at the ports changes. The abstract of 1.2 is that of 1.1, byte for byte, and
 its timing models differ from those of 1.1 by the small changes that the
 rerouted nets bring to the extraction.
+
+Release 1.3 changes only the timing of READY and BUSY in STATUS
+(``doc/interface.rst``). At the end of a job BUSY reads 1 for 14 core cycles
+and one ``hclk`` cycle longer than in 1.2, and after ``hresetn`` for three
+``hclk`` cycles instead of two. The START handshake holds for an ``hclk``
+above 368.2 MHz, so a fabric that runs ``hclk`` slower must not be used with
+this macro. The abstract of 1.3 is that of 1.1, byte for byte.
 
 Outline and pins
 ----------------

@@ -39,13 +39,13 @@ decaps.
 Level           Cells        RVT     LVT     SLVT    Limit
 ==============  ===========  ======  ======  ======  ====================
 ``attn_tile``   34,692       68.6%   25.5%   5.9%    35%
-``attn_top``    22,511       86.5%   8.1%    5.4%    35%
+``attn_top``    22,539       86.5%   8.1%    5.4%    35%
 ==============  ===========  ======  ======  ======  ====================
 
 The tile's figure comes from its routed layout, built at commit e5ac6f5 and
-unchanged since, and the top's from the ECO'd top of release 1.2 (1,205 SLVT
-cells of 22,511, 5.35%). The change added 12 cells, none of them SLVT, to the
-22,499 of release 1.1 (5.36%). The top had 27,169 cells and 6.4% SLVT in
+unchanged since, and the top's from the top of release 1.3 (1,205 SLVT
+cells of 22,539, 5.35%). The ECOs of releases 1.2 and 1.3 added 12 and 28
+cells, none of them SLVT, to the 22,499 of release 1.1 (5.36%). The top had 27,169 cells and 6.4% SLVT in
 release 1.0, before its boundary buffers and new clock tree took away most of
 its hold buffers.
 
@@ -68,8 +68,8 @@ sustained, 4,096 keys at full rate  241.27       38.0
 idle, after the packet has left     3.96         8.55
 ==================================  ===========  ==============
 
-The figures come from ``make idle-power`` on the ECO'd top of release 1.2 and
-the routed tile (commit e5ac6f5), with the patched testbench of 1.2 and the
+The figures come from ``make idle-power`` on the top of release 1.3 and the
+routed tile (commit e5ac6f5), with the patched testbench of 1.3 and the
 eight tiles
 simulated as their final netlists and the top's extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is not counted. The SRAM

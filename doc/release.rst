@@ -6,6 +6,177 @@ Bagnolite-ATTN is released as the hardened ``attn_top`` macro for ASAP7 at
 release is named by its commit. Check out that commit and run ``make signoff``
 with an empty build folder to rebuild its layouts, views and checks.
 
+Release 1.3
+-----------
+
+Release 1.3 removes the two hazards of the START handshake that releases 1.0
+to 1.2 list as known limits (design review, E3 and E4). The core's state
+level now holds its 11 state for 16 core cycles at a commit and at the end of
+a job, and the AHB slave samples its synchronized busy bit twice, so that
+BUSY reads 1 until the core has been seen idle on two ``hclk`` edges. A START
+answered OKAY runs exactly one job, one answered ERROR runs none, and STATUS
+reads 00 only after a core reset. At the end of a job STATUS reads BUSY 14
+core cycles and one ``hclk`` cycle longer than in 1.2, after ``hresetn`` one
+``hclk`` cycle longer, and the handshake holds for an ``hclk`` above
+368.2 MHz. ``doc/interface.rst`` gives these, and the specification's section
+"State dwell (release 1.3)" gives the cycle counts, the derivation of the
+lowest ``hclk`` frequency and, under "Size", the estimate of the change.
+
+The change was made as a second functional ECO, on the routed top of release
+1.2, with the tile untouched. The RTL, the testbench sources and the model of
+release 1.1 stay frozen, and the patches of 1.2 in ``eco/`` stay as they are.
+Every change of 1.3 is a patch in ``eco/1.3/``, which make applies to a copy
+of the 1.2 patched copy, so ``make`` still rebuilds the 1.1 and 1.2 tops byte
+for byte, and the 1.2 database is the ECO's start. ``make release-1.1`` and
+``make release-1.2`` rebuild, sign off and check those releases from the same
+checkout.
+
+Release 1.3 is the commit that completes these notes (see the README). It
+differs from f0d01b3, the commit of its build, in documents, run records and
+the recorded figures (committed at 3e433a6), none of which changes a built
+file. ``make signoff`` from a clean checkout of either, with an empty build
+folder, rebuilds the tile, the 1.1 top, the 1.2 top and the 1.3 top, signs off
+the tile and the 1.3 top, writes the views and runs the own checks, and stops
+at the model check, which stays open.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+* The state dwell: ``u_job_ctrl.ready_count``, idle outside ``PHASE_RESET``,
+  counts 16 core cycles from each entry into the 11 state. The end of the
+  commit's dwell clears ``core_ready``, the end of the closing dwell clears
+  ``core_busy`` and returns the phase to idle, and ``commit_shift[0]`` stays
+  the job start, so latency and throughput do not move.
+* The second busy sample: ``u_ahb_regs.busy_previous``, set by ``hresetn``,
+  holds ``busy_sync`` one more ``hclk`` cycle. BUSY, READY and the idle check
+  of ``BUS_SAMPLE`` take it, ``BUS_WAIT`` does not (design review, H1).
+* The layout gained 28 cells (one scan flop and 27 gates) and the changed pins
+  of 63 nets, and sign-off counts 71 nets rerouted. No cell of the 1.2 layout
+  was moved, resized or removed but the fill that the new cells displaced. 13
+  cells of the old next-state cones are left without loads. The clock tree was
+  not rebuilt: ``busy_previous`` joins the nearest ``hclk`` leaf, and the
+  ``hclk`` chain 36 (now 78 flops), after the busy synchronizer's last stage.
+  The specification estimated 17 cells and 42 nets, and the goals allow twice
+  that (``runs/attn_top/10_handshake_eco.rst``).
+* ``scripts/eco_patch.py`` can give one existing net a new function that mends
+  several changed next states at once (``--substitute``), each use proved.
+  Without it the 1.3 patch took 64 gates. The 1.2 patch is unchanged.
+* A sign-off configuration of the 1.3 top, ``attn_top-eco13``, with the same
+  locked limits, a [frozen] table whose start is the rebuilt 1.2 database, the
+  new flop as the clock tree's only exception, and goals on the ECO's own
+  figures. Three new faults (a two-cycle closing dwell, a commit that changes
+  both bits at once, READY without the second busy sample) are caught by the
+  skew run.
+* ``make eco13-skew`` runs the top bench with every synchronizer, the request
+  synchronizer included, taking one edge more at random and independently,
+  and ``make eco13-skew-1.2`` runs it on the 1.2 RTL, where it must fail. The
+  power-up run of the 1.3 copy checks the new flop from the first reset edge.
+* ``make eco-paths`` now checks the database that it times against the
+  results folder's DEF and prints the hashes of its inputs, and
+  ``make eco-paths-repeat`` shows two runs on one build equal. The difference
+  of 0.9 and 0.1 ps found in 1.2 came from an earlier layout of that change
+  (``runs/attn_top/11_eco_paths_repeat.rst``).
+* The design review adds H1 to H3 and marks E3 and E4 fixed in 1.3.
+* The hand-off views of the top are those of the 1.3 top, and release 1.2's
+  outputs move to ``build/release-1.2``.
+
+Runs
+~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+f0d01b3 with an empty build folder (``runs/release_1.3.rst``). The tile, the
+1.1 top and the 1.2 top came out byte for byte as in releases 1.0, 1.1 and
+1.2, and the 1.3 top's DEF, GDS and netlist as in the working build. It gave
+SIGNOFF PASS for ``attn_tile`` (27 passed) and ``attn_top-eco13`` (30
+passed), passed the hand-off check, the floorplan check with the first-cell
+rule, the fanout rule, the Vt share, the scan flush, the flat timing and the
+idle power, and stopped at the model check, the open item, which did not
+widen. The recorded figures were committed at 3e433a6, and from the main
+checkout at that commit, where the locked limits are compared, each level
+was signed off with ``--release`` on the same build (``runs/signoff.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  frozen       7 of 7 items passed, 92 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 163 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attn_top-eco13: 32 passed; not applicable: antenna, rebuilt
+
+==================  ============  ===========  ===========  ==========  ==========
+Level               Verdict       Setup, SS    Hold, FF     Drop        Cells
+==================  ============  ===========  ===========  ==========  ==========
+``attn_tile``       SIGNOFF PASS  +19.8 ps     +8.8 ps      0.464%      32,062
+``attn_top-eco13``  SIGNOFF PASS  +51.7 ps     +13.7 ps     2.247%      13,485
+==================  ============  ===========  ===========  ==========  ==========
+
+The [frozen] table kept ports, placement, pins, pin order, outline and clock
+tree against the rebuilt 1.2 top, with ``busy_previous`` as the clock tree's
+only exception. The goals held the ECO to twice the specification's estimate
+of 17 cells and 42 nets: 28 cells added (at most 34), 71 nets rerouted (at
+most 84), none moved or removed.
+
+The test command (``make ci``) ran from a clean checkout of commit 5560efb,
+whose build inputs are those of f0d01b3, with an empty home folder, and
+passed in 21 minutes. Its skew run on the 1.3 RTL passed over 594
+rounds, with the ready and busy synchronizers taking one change in different
+``hclk`` cycles 88 times and the framing synchronizers 130 times, and the
+same run on the 1.2 RTL failed on E3 (a job ran after a START answered ERROR,
+23 times) and E4 (STATUS read 00 outside a core reset, 50 times), as it must.
+
+``make release-1.2`` and ``make release-1.1`` signed off the tile and the 1.2
+and 1.1 tops, wrote their views with the manifests of those releases, file
+for file, passed the hand-off check and the own checks, and stopped at the
+model check, as those releases do (``runs/release_1.3.rst``).
+
+The tile's files of the manifest are those of 1.0. The top's are new:
+
+.. code-block:: text
+
+   f6f90c87897208814883dc06aa63be06da2870d7b5e20d1691577a9a1f19b6bc  92825672  attn_top/6_final.gds
+   33337ff2c3a493dc3c80ad719d5b154cfcfa5d1ed6c933d0eb2f63a29f7eb6ab  3017633  attn_top/6_final.v
+   02c6d735f58043c8c9aea0b8dccccef4f54753100c2520ccaff42f215a6c5123  111191  attn_top/attn_top.lef
+   ca0becc56653b50949c3025dfc9392a8f6e42c9a7a78eb1a3812f40311bd54a0  1430946  attn_top/attn_top_slow.lib
+   31da7a43e292042b43b287478c0f51525e91dee925b92cd16083576c99a45784  1432957  attn_top/attn_top_typical.lib
+   37849384aac0de78ac48ca9a21f22e1d3e638053f5e68b3852adc89acd9d51f9  1421649  attn_top/attn_top_fast.lib
+   311f1d8e1530018d09853093c82718e0b3fc3eaa0a7daf85c66bc299789fcb75  51213856  attn_top/attn_top_slow.spef
+   311f1d8e1530018d09853093c82718e0b3fc3eaa0a7daf85c66bc299789fcb75  51213856  attn_top/attn_top_typical.spef
+   311f1d8e1530018d09853093c82718e0b3fc3eaa0a7daf85c66bc299789fcb75  51213856  attn_top/attn_top_fast.spef
+   28f03b11804ac3a1eab3bab8a8e665b13698d821be177cf79e09d7ac4987687b  8355  attn_top/attn_top.func.slow.sdc
+   9bddca49ae26fedb39206368792e22d043f62903820008e44ae0d7dbf6f0fa89  8401  attn_top/attn_top.func.typical.sdc
+   b19ec273467a1f861c1e987d380ab4e4a3a5e7008b757c6f0a5ba0025f95aad0  8421  attn_top/attn_top.func.fast.sdc
+   38d15f68232e964d390caebf29f95a3090d7caacf3a5db3dd943fbd714c2bd6f  6616  attn_top/attn_top.shift.slow.sdc
+   bf38643779d43f46a52c9b1e08e25511af832da7d6f7a9aca5bbd20a87f80a6f  6636  attn_top/attn_top.shift.typical.sdc
+   c7fbc6f836541df28083ad6fab273eb31c456bb592c4a41f8cb0b21e3b41141d  6638  attn_top/attn_top.shift.fast.sdc
+
+The abstract is that of 1.1, since neither ECO changed a pin, the outline or
+a blockage.
+
+Open items
+~~~~~~~~~~
+
+* ``signoff/pending`` still lists the model check, with the figures of 1.1:
+  the top's models differ from the layout at the AHB inputs by up to 11.6 ps
+  of setup and 10.1 ps of hold (slow corner), and through ``hclk`` by up to
+  5.5 ps. The 1.3 run gave the same figures, so the item did not widen.
+* The lowest ``hclk`` frequency of the handshake, 368.2 MHz, is a sufficient
+  bound. At the nominal 400 MHz its binding rule, the request's way back into
+  the core after a core reset, keeps 0.65 ns. The plan's figure of about
+  310 MHz leaves out the crossing's bound.
+* H3: a core reset within about one ``hclk`` period of a commit can give that
+  START ERROR or OKAY, and no job runs either way. The interface says so.
+* A two-cycle closing dwell does not show at the ports once the second busy
+  sample is in, so only the skew run's dwell check, which reads the
+  synchronizers' inputs, catches that fault. No run with the RTL's
+  synchronizers sees the commit's dwell.
+* The commit three cycles after the capture was not analysed for a request
+  whose fall takes a full core period to cross plus an extra synchronizer
+  edge. It is unchanged since 1.0.
+* E1 and E2 stand as in 1.2, and the other limits of 1.0 to 1.2 below
+  (sampled DRC, no LVS deck, the SRAM's typical view, zero-delay activity)
+  hold for 1.3 too.
+
 Release 1.2
 -----------
 

@@ -25,6 +25,7 @@ release 1.0, clean checkout         58ad768  final         +8.6      0         +
 release 1.0, second clean checkout  f1681b1  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.1, clean checkout         39f9684  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.2, clean checkout         a49b3e3  final         +8.6      0         +9.1       2         0    5,402, 34,692
+release 1.3, clean checkout         f0d01b3  final         +8.6      0         +9.1       2         0    5,402, 34,692
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -53,18 +54,21 @@ boundary buffers, inputs driven       57a7815  final         +47.9     0        
 release 1.1, clean checkout           39f9684  final         +47.9     0         +14.2      52        0    3,515, 22,499
 EARLY_LAST ECO on the 1.1 top         f622c39  final         +49.0     0         +14.2      --        0    3,516, 22,511
 release 1.2, clean checkout           a49b3e3  final         +49.0     0         +14.2      --        0    3,516, 22,511
+handshake ECO on the 1.2 top          03e52ba  final         +49.0     0         +14.2      --        0    3,519, 22,539
+release 1.3, clean checkout           f0d01b3  final         +49.0     0         +14.2      --        0    3,519, 22,539
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
 -------------
 
 The sign-off command's recorded figures are in ``signoff.csv``: the tile's
-and the 1.1 top's of release 1.1, and the ECO'd top's (``attn_top-eco``) of
-release 1.2. The sign-off runs of releases 1.0 to 1.2, with and without the
-release bars, are described in ``signoff.rst``, the two clean-checkout builds
-of release 1.0, the first of which failed in the own checks, in
-``release_1.0.rst``, the build of release 1.1 in ``release_1.1.rst`` and that
-of release 1.2 in ``release_1.2.rst``.
+and the 1.1 top's of release 1.1, the 1.2 top's (``attn_top-eco``) of release
+1.2 and the 1.3 top's (``attn_top-eco13``) of release 1.3. The sign-off runs
+of releases 1.0 to 1.3, with and without the release bars, are described in
+``signoff.rst``, the two clean-checkout builds of release 1.0, the first of
+which failed in the own checks, in ``release_1.0.rst``, and the builds of
+releases 1.1, 1.2 and 1.3 in ``release_1.1.rst``, ``release_1.2.rst`` and
+``release_1.3.rst``.
 
 Other records
 -------------
@@ -80,4 +84,8 @@ Record                                Run
 ``release_1.1.rst``                   the clean build of release 1.1 and its comparison with 1.0
 ``attn_top/09_early_last_eco.rst``    the functional ECO of release 1.2 on the routed 1.1 top, before and after
 ``release_1.2.rst``                   the clean build of release 1.2 and its comparison with 1.1
+``attn_top/10_handshake_eco.rst``     the functional ECO of release 1.3 on the routed 1.2 top, before and after
+``attn_top/11_eco_paths_repeat.rst``  why the changed paths' timing differed between two builds, and two equal runs
+``release_1.3.rst``                   the clean build of release 1.3, its comparison with 1.2, and releases 1.1 and 1.2
+                                      rebuilt from the same sources
 ====================================  ======================================================================

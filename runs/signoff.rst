@@ -1,6 +1,77 @@
 Sign-off runs
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 top with a second functional ECO
+(``runs/release_1.3.rst``), signed off as the configuration
+``attn_top-eco13``, a variant of ``attn_top`` with the same locked limits, a
+[frozen] table whose start is the rebuilt 1.2 database, and goals on the
+ECO's own figures. The 1.3 top had no recorded figures, so it was recorded
+first and released second. ``make signoff SIGNOFF_FLAGS=--record`` ran from
+a clean checkout of commit f0d01b3 with an empty build folder and wrote the
+1.3 top's 18 figures to ``runs/signoff.csv``, which was committed at 3e433a6.
+Sign-off then ran with ``--release`` on the same build from the main checkout
+at that commit, where the locked limits are compared, the tile first, each
+into a folder of its own (``--out``).
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record, clean checkout of f0d01b3
+   SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   PASS  frozen       7 of 7 items passed, 121 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 151 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS attn_top-eco13: 30 passed; not applicable: lock, antenna, rebuilt, record
+
+   signoff run --release, main checkout at 3e433a6, the same build
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 92 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 163 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attn_top-eco13: 32 passed; not applicable: antenna, rebuilt
+
+The frozen check and the goals of the release run:
+
+.. code-block:: text
+
+   frozen   ports 0 changes; placement 0 changes; pins 0 changes; pin_order 0 changes;
+            outline 0 changes; clock_tree 0 changes (frozen.except allows 1 changes);
+            listed 0 frozen.except names that match no change
+   goals    cells_added 28 (at most 34); nets_rerouted 71 (at most 84);
+            cells_moved 0 (at most 0); cells_removed 0 (at most 0);
+            die_area_um2 97616 (at most 97700); bench_cycles_per_key 4 (at most 4)
+
+The eight faults of the 1.3 top were each caught. Four are caught by the
+sign-off bench: the three of 1.1, ``no_ready_hold`` in the form that applies
+on top of the 1.3 patch (``workload``, 5 errors), and EARLY_LAST set by a
+missing TLAST (``framing``, 3 errors). Four are caught by the skew run, which
+exited with 2 each time and printed:
+
+.. code-block:: text
+
+   eco_early_last_without_and               eco13-skew: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0
+   eco13_dwell_at_commit_only               eco13-skew: FAIL, the 11 state lasted less than 16 core cycles
+   eco13_both_bits_at_once                  eco13-skew: FAIL, a job ran after a START answered ERROR
+   eco13_ready_without_second_busy_sample   eco13-skew: FAIL, READY read 1 before the end of a core reset hold
+
+The fault check copies the project for each fault. With the build folder the
+project is over 3 GB, so the copies lack 159 built files of over 1 MB, as the
+command noted. None of the faults reads them, since each builds its patched
+copy of the sources again.
+
+The tile's figures are those of 1.0 below. The top's setup slack in ``func``
+at SS is +51.7 ps (1.2: +51.3 ps), in ``shift`` +496.8 ps (1.2: +497.4 ps),
+and its hold, drop, power, clock skew and die area are those of 1.2. Lines and
+branches covered rose to 99.7% and 99.4%, and the mutant draws caught 90.0%
+and 75.0%, as in 1.2.
+
 Release 1.2
 -----------
 
