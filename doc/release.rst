@@ -31,13 +31,13 @@ for byte, and the 1.2 database is the ECO's start. ``make release-1.1`` and
 ``make release-1.2`` rebuild, sign off and check those releases from the same
 checkout.
 
-Release 1.3 is the commit that completes these notes (see the README). It
-differs from f0d01b3, the commit of its build, in documents, run records and
-the recorded figures (committed at 3e433a6), none of which changes a built
-file. ``make signoff`` from a clean checkout of either, with an empty build
+Release 1.3 is commit 52619ee, which completes these notes. It differs from
+f0d01b3, the commit of its build, in documents, run records and the recorded
+figures (committed at 3e433a6), none of which changes a built file. ``make signoff`` from a clean checkout of either, with an empty build
 folder, rebuilds the tile, the 1.1 top, the 1.2 top and the 1.3 top, signs off
 the tile and the 1.3 top, writes the views and runs the own checks, and stops
-at the model check, which stays open.
+at the model check, which stays open. The commits after 52619ee add to the
+notes and run records only.
 
 Changes from 1.2
 ~~~~~~~~~~~~~~~~
