@@ -1,5 +1,6 @@
 # Bagnolite-ATTN reference model
 
+import math
 from collections import namedtuple
 
 DIMENSIONS = 64
@@ -10,6 +11,11 @@ TILES = 8
 CHUNK_KEYS = 128
 MAX_LENGTH = 4096
 SHIFT_LIMIT = 31
+QUERY_TRANSFERS = 2 * TILES
+
+STATUS_READY = 1 << 1
+STATUS_FRAME_ERROR = 1 << 2
+STATUS_EARLY_LAST = 1 << 3
 
 MASK32 = (1 << 32) - 1
 MASK128 = (1 << 128) - 1
@@ -18,6 +24,7 @@ TABLE = [round(2 ** 15 * 2 ** (-n / 16)) for n in range(17)]
 
 KeyTrace = namedtuple("KeyTrace", "score x ceiling maximum shift argument weight")
 TileResult = namedtuple("TileResult", "accumulators row_sum maximum trace")
+Framing = namedtuple("Framing", "packet frame_error early_last taken discarded")
 
 
 def check_bytes(vector, name):
@@ -213,6 +220,76 @@ def unpack_input_stream(stream):
     return queries, keys, values
 
 
+def vector_order(length):
+    # Queries, then keys and values one chunk at a time, two transfers a vector
+    order = [("query", tile) for tile in range(TILES)]
+    for start in range(0, length, CHUNK_KEYS):
+        end = min(start + CHUNK_KEYS, length)
+        order.extend(("key", index) for index in range(start, end))
+        order.extend(("value", index) for index in range(start, end))
+    return order
+
+
+def job_transfers(length):
+    return QUERY_TRANSFERS + 4 * length
+
+
+def check_length(length):
+    if not 1 <= length <= MAX_LENGTH:
+        raise ValueError(f"LENGTH {length} is outside 1 to {MAX_LENGTH}")
+
+
+def framing_outcome(length, last_index):
+    # last_index counts from 0 at the packet's first transfer, None for a packet without TLAST
+    check_length(length)
+    if last_index is not None and last_index < 0:
+        raise ValueError(f"TLAST on transfer {last_index}")
+    expected = job_transfers(length)
+
+    # End the job on an early TLAST, with no result packet
+    if last_index is not None and last_index < expected - 1:
+        return Framing(False, True, True, last_index + 1, 0)
+
+    # Complete the job on its own transfers and discard the rest through TLAST
+    if last_index == expected - 1:
+        return Framing(True, False, False, expected, 0)
+    discarded = None if last_index is None else last_index + 1 - expected
+    return Framing(True, True, False, expected, discarded)
+
+
+def status_after(framing):
+    # Read STATUS once BUSY reads 0 after the job
+    status = STATUS_READY
+    if framing.frame_error:
+        status |= STATUS_FRAME_ERROR
+    if framing.early_last:
+        status |= STATUS_EARLY_LAST
+    return status
+
+
+def core_sources(length, source_keys):
+    # Name the source vector that the core takes as each of its keys and values, when
+    # the source lays out source_keys keys and LENGTH is length
+    check_length(length)
+    source = vector_order(source_keys)
+    core = vector_order(length)
+    if len(source) < len(core):
+        raise ValueError(f"{source_keys} keys end the job early, so it has no results")
+    taken = {"key": [None] * length, "value": [None] * length}
+    for position, (kind, index) in enumerate(core):
+        if kind != "query":
+            taken[kind][index] = source[position]
+    return taken["key"], taken["value"]
+
+
+def core_job(stream, length):
+    # Take the job from the first transfers of a packet that is at least as long as LENGTH asks
+    check_length(length)
+    if len(stream) < job_transfers(length):
+        raise ValueError(f"{len(stream)} transfers end the job early, so it has no results")
+    return unpack_input_stream(stream[:job_transfers(length)])
+
+
 def output_packet(results):
     if len(results) != TILES:
         raise ValueError(f"a packet holds {TILES} tile results, not {len(results)}")
@@ -220,3 +297,178 @@ def output_packet(results):
     for result in results:
         packet.extend(pack_result(result))
     return packet
+
+
+CORE_PERIOD_NS = 0.7407
+HCLK_PERIOD_NS = 2.5
+READY_HOLD = 16
+STATE_DWELL = 16
+END_CYCLES = 52
+
+HclkRule = namedtuple("HclkRule", "name longest_ns")
+
+
+def level_changes(close_at, release="1.3", request_low_at=0):
+    # Step the state level {ready, busy} from a commit at clk edge 0, with PHASE_CLOSE entered at
+    # edge close_at, and list each edge at which the level changes
+    if close_at < 1:
+        raise ValueError(f"PHASE_CLOSE at edge {close_at} comes before the commit's run")
+    phase = "idle"
+    count = READY_HOLD
+    commit_shift = [0, 0]
+    close_shift = [0, 0]
+    ready, busy = 1, 0
+    changes = []
+    for edge in range(close_at + 2 * STATE_DWELL + 8):
+        commit = edge == 0
+        request = edge < request_low_at
+        dwell_end = count == STATE_DWELL - 1
+
+        # Release 1.2 ends both changes on the second shift bit, release 1.3 on the dwell count
+        if release == "1.2":
+            clear_ready = commit_shift[1]
+            clear_busy = close_shift[1]
+        else:
+            clear_ready = dwell_end and phase != "close"
+            clear_busy = dwell_end and phase == "close"
+
+        # Next phase and dwell count
+        next_phase = phase
+        if commit:
+            next_phase = "run"
+        elif edge == close_at:
+            next_phase = "close"
+        elif phase == "close" and clear_busy:
+            next_phase = "idle"
+        next_count = count
+        if commit_shift[1] or close_shift[1]:
+            next_count = 2
+        elif count < STATE_DWELL:
+            next_count = count + 1
+
+        # Next level
+        next_ready = ready
+        if clear_ready:
+            next_ready = 0
+        elif phase == "close" and not request:
+            next_ready = 1
+        next_busy = 1 if commit else (0 if clear_busy else busy)
+        close_shift = [int(phase == "close" and not request and not ready), close_shift[0]]
+        commit_shift = [int(commit), commit_shift[0]]
+
+        if (next_ready, next_busy) != (ready, busy):
+            changes.append((edge, f"{next_ready}{next_busy}"))
+        phase, count, ready, busy = next_phase, next_count, next_ready, next_busy
+    return changes
+
+
+def shortest_job(release="1.3", discarding=False):
+    # An early TLAST on the first query transfer, offered as soon as s_axis_tready rises; a
+    # transfer can be taken a cycle earlier while the input still discards after a core reset
+    taken = 1 if discarding else 2
+    flags = taken + 1
+    end = flags + 1
+    close = end + END_CYCLES
+    changes = level_changes(close, release)
+    return {"taken": taken, "flags": flags, "end": end, "close": close, "changes": changes}
+
+
+def status_after_hresetn(reads, release="1.3"):
+    # STATUS {READY, BUSY} of reads in the first hclk cycles after hresetn returns high, with the
+    # core idle; a read returns the view after the edge that starts its address phase
+    core_ready, core_busy = 1, 0
+    ready_stages = [0, 0]
+    busy_stages = [1, 1]
+    busy_previous = 1 if release != "1.2" else 0
+    views = []
+    for _ in range(reads):
+        busy = busy_stages[1] | busy_previous
+        views.append(f"{ready_stages[1] & (1 - busy)}{busy}")
+        if release != "1.2":
+            busy_previous = busy_stages[1]
+        ready_stages = [core_ready, ready_stages[0]]
+        busy_stages = [core_busy, busy_stages[0]]
+    return views
+
+
+def hclk_rules(crossing_ns=CORE_PERIOD_NS, dwell=STATE_DWELL, second_sample=True):
+    # Longest hclk period that each rule of the START handshake allows. A change reaches its first
+    # stage up to crossing_ns after the core edge, is taken at the first edge after that, and is
+    # shown one or two edges later. Two changes into hclk that reach their stages at least n
+    # periods apart are taken at least n edges apart, so one extra edge costs one period.
+    core = CORE_PERIOD_NS
+    samples = 1 if second_sample else 0
+    dwell_gap = dwell * core - crossing_ns
+    hold_gap = READY_HOLD * core - crossing_ns
+    rules = [
+        # Busy shown by the wait state no later than the loss of ready at a commit
+        HclkRule("commit", dwell_gap),
+        # READY shown by the time BUSY falls at the end of a job; the second sample covers any skew
+        HclkRule("end of a job", math.inf if samples else dwell_gap),
+        # The low ready of a core reset shown on at least one edge to a START's wait state
+        HclkRule("reset, START waits", hold_gap / 2),
+        # STATUS reads 00 on at least one edge after a core reset during a job
+        HclkRule("reset during a job", hold_gap / (2 + samples)),
+        # A request raised on a stale idle view reaches the core while it is still in PHASE_RESET:
+        # raised by crossing + 3 hclk periods, and seen at the third clk edge after it arrives,
+        # which must come before the first cycle of PHASE_IDLE, so the bound itself fails
+        HclkRule("request", ((READY_HOLD - 3) * core - 2 * crossing_ns) / 3),
+    ]
+    return rules
+
+
+def lowest_hclk_mhz(crossing_ns=CORE_PERIOD_NS, dwell=STATE_DWELL, second_sample=True):
+    rules = hclk_rules(crossing_ns, dwell, second_sample)
+    binding = min(rules, key=lambda rule: rule.longest_ns)
+    return 1000.0 / binding.longest_ns, binding.name
+
+
+def shown_at(change_fs, delay_fs, period_fs, phase_fs, extra):
+    # Edge at which a synchronizer shows a change: the second edge after it reaches the first
+    # stage, or the third when the first stage resolves to the old value
+    arrival = change_fs + delay_fs
+    first = phase_fs + ((arrival - phase_fs) // period_fs + 1) * period_fs
+    return first + (1 + extra) * period_fs
+
+
+def rule_fails(name, hclk_fs, core_fs, delays_fs, phase_fs, extras, dwell=STATE_DWELL, samples=1):
+    # Whether one case of a rule fails, for given delays, hclk phase and extra cycles
+    first, second = delays_fs
+    if name == "commit":
+        busy_seen = shown_at(0, first, hclk_fs, phase_fs, extras[0])
+        ready_lost = shown_at(dwell * core_fs, second, hclk_fs, phase_fs, extras[1])
+        return busy_seen > ready_lost
+    if name == "end of a job":
+        ready_seen = shown_at(0, first, hclk_fs, phase_fs, extras[0])
+        busy_lost = shown_at(dwell * core_fs, second, hclk_fs, phase_fs, extras[1]) + samples * hclk_fs
+        return ready_seen > busy_lost
+    if name == "reset, START waits":
+        ready_lost = shown_at(0, first, hclk_fs, phase_fs, extras[0])
+        ready_back = shown_at(READY_HOLD * core_fs, second, hclk_fs, phase_fs, extras[1])
+        return ready_lost >= ready_back
+    if name == "reset during a job":
+        busy_lost = shown_at(0, first, hclk_fs, phase_fs, extras[0]) + samples * hclk_fs
+        ready_back = shown_at(READY_HOLD * core_fs, second, hclk_fs, phase_fs, extras[1])
+        return busy_lost >= ready_back
+    if name == "request":
+        raised = shown_at(0, first, hclk_fs, phase_fs, extras[0])
+        seen = shown_at(raised, second, core_fs, 0, extras[1])
+        return seen >= READY_HOLD * core_fs
+    raise ValueError(f"no rule {name}")
+
+
+def rule_failure(name, hclk_ns, crossing_ns=CORE_PERIOD_NS, dwell=STATE_DWELL, samples=1, steps=2000):
+    # Search hclk phases, crossing delays and extra cycles for a failing case, in femtoseconds
+    hclk = round(hclk_ns * 1000000)
+    core = round(CORE_PERIOD_NS * 1000000)
+    crossing = round(crossing_ns * 1000000)
+    delays = sorted({0, crossing // 2, crossing})
+    for step in range(steps):
+        phase = step * hclk // steps
+        for first in delays:
+            for second in delays:
+                for extras in ((0, 0), (0, 1), (1, 0), (1, 1)):
+                    if rule_fails(name, hclk, core, (first, second), phase, extras, dwell, samples):
+                        return {"phase_ps": phase / 1000, "delays_ps": (first / 1000, second / 1000),
+                                "extras": extras}
+    return None
