@@ -1,7 +1,7 @@
 # Scan flush, flat timing and idle power
 
 OWN := $(BUILD)/own
-OWN_RELEASE := $(RELEASE_BUILD)/own
+OWN := $(BUILD)/own
 OWN_CASES := tests/cases/checks
 OWN_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
 OWN_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -21,20 +21,14 @@ $(OWN_CELL_MODELS): scripts/scan_flush.py
 	    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 # Top netlist and parasitics
-# The routed 1.1 top is taken when its final netlist and SPEF are newer than the placed database.
-# Otherwise the placed top's netlist and estimated parasitics are written from one database, so
-# that their names agree. Releases 1.2 and 1.3 are routed only, and their GDS is built first.
+# The checks read the routed top. With OWN_TOP_SPEF set empty they read the placed top instead,
+# whose netlist and estimated parasitics are written from one database, so that their names agree.
 OWN_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
-ifeq ($(RELEASE),1.1)
-OWN_ROUTED_TOP := $(shell [ $(TOP)/6_final.v -nt $(OWN_TOP_ODB) ] && [ -f $(TOP_RESULTS)/6_final.spef ] && echo yes)
-OWN_TOP_BUILT = $(OWN_TOP_V) $(OWN_TOP_PARASITICS)
-else
 OWN_ROUTED_TOP := yes
-OWN_TOP_BUILT = $(RELEASE_TOP)/6_final.gds
-endif
-OWN_TOP_NETLIST ?= $(if $(OWN_ROUTED_TOP),$(RELEASE_TOP)/6_final.v)
-OWN_TOP_SPEF ?= $(if $(OWN_ROUTED_TOP),$(RELEASE_TOP_RESULTS)/6_final.spef)
-OWN_ESTIMATE := $(OWN_RELEASE)/top_estimate
+OWN_TOP_BUILT = $(TOP)/6_final.gds
+OWN_TOP_NETLIST ?= $(if $(OWN_ROUTED_TOP),$(TOP)/6_final.v)
+OWN_TOP_SPEF ?= $(if $(OWN_ROUTED_TOP),$(TOP_RESULTS)/6_final.spef)
+OWN_ESTIMATE := $(OWN)/top_estimate
 OWN_ESTIMATE_LIBS = $(call tile_view_libs,SS) $(OWN_SRAM_LIB)
 
 ifeq ($(OWN_TOP_SPEF),)
@@ -79,7 +73,7 @@ scan-tile:
 	    SCAN_MODULE=attn_tile SCAN_OPTIONS="--clock clk --chains 4" SCAN_SOURCES="$(SCAN_TILE_NETLIST)"
 
 scan-top: $(OWN_TOP_BUILT)
-	$(MAKE) --no-print-directory scan-flush SCAN_DIR=$(OWN_RELEASE) SCAN_NAME=scan_top SCAN_NETLIST=$(SCAN_TOP_NETLIST) \
+	$(MAKE) --no-print-directory scan-flush SCAN_DIR=$(OWN) SCAN_NAME=scan_top SCAN_NETLIST=$(SCAN_TOP_NETLIST) \
 	    SCAN_MODULE=attn_top SCAN_BLOCKS="--block attn_tile=$(SCAN_TOP_TILE_NETLIST)" \
 	    SCAN_OPTIONS="--clock clk --clock hclk --chains 37" \
 	    SCAN_SOURCES="tb/fakeram_256x128.sv $(SCAN_TOP_TILE_NETLIST) $(SCAN_TOP_NETLIST)"
@@ -93,7 +87,7 @@ FLAT_SHIFT_SDC ?= constraints/attn_top.shift.sdc
 FLAT_MODES ?= --mode func=$(FLAT_FUNC_SDC) --mode shift=$(FLAT_SHIFT_SDC)
 FLAT_CORNERS ?= --corner "slow=$(call tile_view_libs,SS) $(OWN_SRAM_LIB)" \
     --corner "fast=$(call tile_view_libs,FF) $(OWN_SRAM_LIB)"
-FLAT_OUT ?= $(OWN_RELEASE)/flat_timing
+FLAT_OUT ?= $(OWN)/flat_timing
 FLAT_CMD = $(PNR_CMD) -threads $(PNR_THREADS)
 
 flat-timing: $(OWN_TOP_BUILT)
@@ -106,13 +100,13 @@ flat-timing: $(OWN_TOP_BUILT)
 # The simulator exits 1 when -timeout ends a run, which the script allows for. The testbench is
 # that of the release.
 POWER_SIM_SOURCES = $(OWN_CELL_MODELS) tb/fakeram_256x128.sv $(FLAT_TILE_NETLIST) $(OWN_TOP_V) \
-    $(RELEASE_BENCH_FILES)
+    $(TOP_BENCH_FILES)
 POWER_SIM = $(OWN_SIM) --threads 2 -initreg random:1 $(POWER_SIM_SOURCES) --top attn_top_tb +test=workload
 POWER_ACTIVITY = --activity {saif} --activity-from {start_ps} -timeout {end_ps} --activity-scope attn_top_tb.dut
-POWER_OUT ?= $(OWN_RELEASE)/idle_power
+POWER_OUT ?= $(OWN)/idle_power
 POWER_OPTIONS ?=
 
-idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT) $(RELEASE_BENCH_READY)
+idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT)
 	python3 scripts/idle_power.py --simulate "$(POWER_SIM)" --activity-options "$(POWER_ACTIVITY)" \
 	    --power "$(PNR_CMD) -threads $(PNR_THREADS)" --libs "$(call tile_view_libs,TT) $(OWN_SRAM_LIB)" \
 	    --lef "$(OWN_CELL_LEFS)" $(OWN_SRAM_LEF) --top-netlist $(OWN_TOP_V) --top-spef $(OWN_TOP_PARASITICS) \
@@ -122,13 +116,13 @@ idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT) $(RELEASE_BENCH_READY)
 # Bad inputs
 # Each target passes only when the check fails on its bad input for the stated reason.
 define own_expect_fail
-	@mkdir -p $(OWN_RELEASE)/selftest
+	@mkdir -p $(OWN)/selftest
 	@echo "$(1): expecting a failure"
-	@status=0; $(2) > $(OWN_RELEASE)/selftest/$(1).log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then tail -5 $(OWN_RELEASE)/selftest/$(1).log; echo "$(1): FAIL, the check passed"; exit 1; fi; \
-	if ! grep -q "$(3)" $(OWN_RELEASE)/selftest/$(1).log; then \
-	    tail -5 $(OWN_RELEASE)/selftest/$(1).log; echo "$(1): FAIL, it failed for another reason"; exit 1; fi; \
-	grep -m1 "$(3)" $(OWN_RELEASE)/selftest/$(1).log | sed 's/^/$(1): failed as expected: /'
+	@status=0; $(2) > $(OWN)/selftest/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then tail -5 $(OWN)/selftest/$(1).log; echo "$(1): FAIL, the check passed"; exit 1; fi; \
+	if ! grep -q "$(3)" $(OWN)/selftest/$(1).log; then \
+	    tail -5 $(OWN)/selftest/$(1).log; echo "$(1): FAIL, it failed for another reason"; exit 1; fi; \
+	grep -m1 "$(3)" $(OWN)/selftest/$(1).log | sed 's/^/$(1): failed as expected: /'
 endef
 
 scan-selftest: $(OWN_CELL_MODELS)
@@ -161,9 +155,9 @@ flat-timing-selftest: $(OWN_TOP_BUILT)
 	$(call own_expect_fail,flat_half_period,$(FLAT_SMALL) --mode func=$(OWN_CASES)/flat_half_period.sdc \
 	    --out $(OWN)/selftest/flat_half_period,func_slow: setup WNS)
 	$(call own_expect_fail,flat_no_spef,$(MAKE) --no-print-directory flat-timing \
-	    FLAT_TILE_SPEF=$(OWN_CASES)/missing_{corner}.spef FLAT_OUT=$(OWN_RELEASE)/selftest/flat_no_spef,tile SPEF is missing)
+	    FLAT_TILE_SPEF=$(OWN_CASES)/missing_{corner}.spef FLAT_OUT=$(OWN)/selftest/flat_no_spef,tile SPEF is missing)
 
-idle-power-selftest: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT) $(RELEASE_BENCH_READY)
+idle-power-selftest: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT)
 	$(call own_expect_fail,idle_swapped,$(MAKE) --no-print-directory idle-power \
 	    POWER_OPTIONS="--windows $(OWN_CASES)/idle_power_swapped.txt --reuse-activity",idle_power: FAIL idle power is)
 

@@ -1,134 +1,0 @@
-include = ["signoff/attn_top.limits.toml", "signoff/attn_top.sources.toml"]
-name = "attn_top-eco"
-design = "designs/attn_top_eco.json"
-
-[files]
-synth = "build/eco/synth/attn_top.v"
-def = "build/attn_top_eco/6_final.def"
-gds = "build/attn_top_eco/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/attn_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/attn_top.shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
-
-[[macro]]
-name = "attn_tile"
-lef = "build/attn_tile/views/attn_tile.lef"
-gds = "build/attn_tile/6_final.gds"
-lib = { slow = "build/attn_tile/views/attn_tile_slow.lib", typical = "build/attn_tile/views/attn_tile_typical.lib", fast = "build/attn_tile/views/attn_tile_fast.lib" }
-
-# Core reset, registered at the south pins like the stream inputs
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.33]
-
-# Scan ports in function, which carry nothing there
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.074]
-output_ns = [0.0, 0.074]
-
-# Scan shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Port environment
-[[timing.port]]
-name = "*"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.start_request", "u_job_ctrl.core_busy", "u_job_ctrl.core_ready", "u_job_ctrl.frame_error", "u_job_ctrl.frame_early"]
-reason = "the START request into clk, and the core state level and the two framing flags into hclk, each through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.scale", "u_ahb_regs.length"]
-to = ["u_job_ctrl.job_scale", "u_job_ctrl.job_length"]
-reason = "the bus holds SCALE and LENGTH from the request to the answer, and the core captures them in the cycle in which the synchronized request rises"
-
-# Inputs that no register needs
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "SEQ and NONSEQ transfers are handled alike, and no register holds a bit above 15"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-[power]
-workload = "test=workload"
-
-# Faults the benches must catch
-# The faults of release 1.1 patch rtl/, and the patched copy is made again from it.
-[[fault]]
-patch = "tests/faults/ahb_read_after_write.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/no_ready_hold.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/drain_overwrite.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_early_last_on_missing_tlast.patch"
-build = "make eco-sources"
-fails = "bench"
-
-# Without the AND, a read can give EARLY_LAST without FRAME_ERROR only when the two synchronizers
-# resolve a cycle apart, which the RTL's synchronizers never do
-[[fault]]
-patch = "tests/faults/eco_early_last_without_and.patch"
-build = "make eco-sources"
-command = "make eco-sync-jitter"
-says = "eco-sync-jitter: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"
-
-# Start of the change: the rebuilt 1.1 top
-[frozen]
-start = "build/attn_top/6_final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_job_ctrl.frame_early$_DFFE_PP_", "u_ahb_regs.u_frame_early_sync.first_stage$_SDFF_PP0_", "u_ahb_regs.u_frame_early_sync.data_out$_SDFF_PP0_"]
-reason = "the three registers of the change are new sinks, each on the nearest leaf net of its clock's tree, which is not rebuilt"
-
-# Size of the change, at most twice the specification's estimate (13 cells and 30 nets routed again)
-[[goal]]
-figure = "cells_added"
-max = 26
-
-[[goal]]
-figure = "nets_rerouted"
-max = 60
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0

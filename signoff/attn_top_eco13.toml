@@ -1,156 +1,0 @@
-include = ["signoff/attn_top.limits.toml", "signoff/attn_top.sources.toml"]
-name = "attn_top-eco13"
-design = "designs/attn_top_eco13.json"
-
-[files]
-synth = "build/eco13/synth/attn_top.v"
-def = "build/attn_top_eco13/6_final.def"
-gds = "build/attn_top_eco13/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/attn_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/attn_top.shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
-
-[[macro]]
-name = "attn_tile"
-lef = "build/attn_tile/views/attn_tile.lef"
-gds = "build/attn_tile/6_final.gds"
-lib = { slow = "build/attn_tile/views/attn_tile_slow.lib", typical = "build/attn_tile/views/attn_tile_typical.lib", fast = "build/attn_tile/views/attn_tile_fast.lib" }
-
-# Core reset, registered at the south pins like the stream inputs
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.33]
-
-# Scan ports in function, which carry nothing there
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.074]
-output_ns = [0.0, 0.074]
-
-# Scan shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Port environment
-[[timing.port]]
-name = "*"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.start_request", "u_job_ctrl.core_busy", "u_job_ctrl.core_ready", "u_job_ctrl.frame_error", "u_job_ctrl.frame_early"]
-reason = "the START request into clk, and the core state level and the two framing flags into hclk, each through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.scale", "u_ahb_regs.length"]
-to = ["u_job_ctrl.job_scale", "u_job_ctrl.job_length"]
-reason = "the bus holds SCALE and LENGTH from the request to the answer, and the core captures them in the cycle in which the synchronized request rises"
-
-# Inputs that no register needs
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "SEQ and NONSEQ transfers are handled alike, and no register holds a bit above 15"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-[power]
-workload = "test=workload"
-
-# Faults the benches must catch
-# The faults of release 1.1 patch rtl/, and the patched copy is made again from it.
-[[fault]]
-patch = "tests/faults/ahb_read_after_write.patch"
-build = "make eco13-sources"
-fails = "bench"
-
-# The 1.3 RTL patch holds the READY_HOLD line as context, so this fault changes it there too
-[[fault]]
-patch = "tests/faults/eco13_no_ready_hold.patch"
-build = "make eco13-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/drain_overwrite.patch"
-build = "make eco13-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_early_last_on_missing_tlast.patch"
-build = "make eco13-sources"
-fails = "bench"
-
-# Without the AND, a read can give EARLY_LAST without FRAME_ERROR only when the two synchronizers
-# resolve a cycle apart, which the RTL's synchronizers never do
-[[fault]]
-patch = "tests/faults/eco_early_last_without_and.patch"
-build = "make eco13-sources"
-command = "make eco13-skew"
-says = "eco13-skew: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"
-
-# The faults of release 1.3 patch eco/1.3/rtl.patch, and show only when the state synchronizers
-# resolve a cycle apart. With the second busy sample, a closing dwell of two cycles reads no 00 at the
-# ports, so only the skew run's check of the dwell at the synchronizer inputs sees it.
-[[fault]]
-patch = "tests/faults/eco13_dwell_at_commit_only.patch"
-build = "make eco13-sources"
-command = "make eco13-skew"
-says = "eco13-skew: FAIL, the 11 state lasted less than 16 core cycles"
-
-[[fault]]
-patch = "tests/faults/eco13_both_bits_at_once.patch"
-build = "make eco13-sources"
-command = "make eco13-skew"
-says = "eco13-skew: FAIL, a job ran after a START answered ERROR"
-
-[[fault]]
-patch = "tests/faults/eco13_ready_without_second_busy_sample.patch"
-build = "make eco13-sources"
-command = "make eco13-skew"
-says = "eco13-skew: FAIL, READY read 1 before the end of a core reset hold"
-
-# Start of the change: the rebuilt 1.2 top
-[frozen]
-start = "build/attn_top_eco/6_final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ahb_regs.busy_previous$_SDFF_PP1_"]
-reason = "the register of the change is a new sink on the nearest leaf net of the hclk tree, which is not rebuilt"
-
-# Size of the change, at most twice the specification's estimate (17 cells and 42 nets routed again)
-[[goal]]
-figure = "cells_added"
-max = 34
-
-[[goal]]
-figure = "nets_rerouted"
-max = 84
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
