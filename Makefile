@@ -11,47 +11,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PROJECT := $(CURDIR)
 BUILD := build
 
-# Release of the top
-# Release 1.2 is a functional change on the routed 1.1 top, made by eco.mk, and release 1.3 a second
-# one on the routed 1.2 top, made by eco13.mk. RELEASE picks the top layout that the hand-off views,
-# the own checks and the top's sign-off read. The tile is the same in all three. The outputs of 1.1
-# and 1.2 go to folders of their own, so that they never overwrite those of 1.3. The changes have no
-# placed stage, so their routed DEF also stands as the placed top of the first-cell rule.
-RELEASE ?= 1.3
+# Release
+# Releases 1.0 to 1.3 are rebuilt from their own commits by releases.mk.
+RELEASE := 1.4
 
-ifeq ($(RELEASE),1.1)
-RELEASE_TOP = $(TOP)
-RELEASE_TOP_RESULTS = $(TOP_RESULTS)
-RELEASE_TOP_PLACED = $(TOP)/3_place.def
-RELEASE_BENCH_DIR = tb
-RELEASE_BENCH_READY =
-RELEASE_SIGNOFF_CONFIG = signoff/attn_top.toml
-RELEASE_SIGNOFF_NAME = attn_top
-RELEASE_BUILD = $(BUILD)/release-1.1
-else ifeq ($(RELEASE),1.2)
-RELEASE_TOP = $(ECO_TOP)
-RELEASE_TOP_RESULTS = $(ECO_RESULTS)
-RELEASE_TOP_PLACED = $(ECO_TOP)/6_final.def
-RELEASE_BENCH_DIR = $(ECO_SRC)/tb
-RELEASE_BENCH_READY = $(ECO_SRC)/applied
-RELEASE_SIGNOFF_CONFIG = signoff/attn_top_eco.toml
-RELEASE_SIGNOFF_NAME = attn_top-eco
-RELEASE_BUILD = $(BUILD)/release-1.2
-else ifeq ($(RELEASE),1.3)
-RELEASE_TOP = $(ECO13_TOP)
-RELEASE_TOP_RESULTS = $(ECO13_RESULTS)
-RELEASE_TOP_PLACED = $(ECO13_TOP)/6_final.def
-RELEASE_BENCH_DIR = $(ECO13_SRC)/tb
-RELEASE_BENCH_READY = $(ECO13_SRC)/applied
-RELEASE_SIGNOFF_CONFIG = signoff/attn_top_eco13.toml
-RELEASE_SIGNOFF_NAME = attn_top-eco13
-RELEASE_BUILD = $(BUILD)
-else
-$(error RELEASE is 1.1, 1.2 or 1.3, not '$(RELEASE)')
-endif
-
-RELEASE_CHECKS = $(RELEASE_BUILD)/checks
-RELEASE_BENCH_FILES = $(addprefix $(RELEASE_BENCH_DIR)/,attn_tb_pkg.sv attn_tb_cases.sv attn_top_tb.sv)
+TOP_BENCH_FILES := $(addprefix tb/,attn_tb_pkg.sv attn_tb_cases.sv attn_top_tb.sv)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-cts clean-tile FORCE
 all: tile
@@ -59,11 +23,13 @@ all: tile
 # Content stamps
 # A stage runs again only when the content of its inputs changes. Each stamp holds a hash of
 # the stage's input files and settings, and is rewritten only when that hash differs, so the
-# stage's result is never older than its stamp unless something it reads has changed.
+# stage's result is never older than its stamp unless something it reads has changed. The hash is
+# written to a file of its own and renamed, so that two make calls never read a half-written stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ for file in $(1); do sha256sum "$$file"; done; echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(@F) changed"; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	{ for file in $(1); do sha256sum "$$file"; done; echo "$(2)"; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 # Layout pictures and DEF
@@ -245,9 +211,7 @@ tile-views: $(TILE_VIEWS)/source_stage
 clean-tile:
 	rm -rf $(TILE)
 include flow/attn_top/rules.mk
-include eco.mk
-include eco13.mk
-include eco13_bench.mk
 include checks.mk
 include handoff.mk
+include releases.mk
 include tools/unit_size.mk

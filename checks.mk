@@ -1,12 +1,12 @@
 # Checks run by continuous integration
 
-.PHONY: ci model-test own-checks bench-tile bench-top bench-eco bench-eco13 early-tile early-top
+.PHONY: ci model-test own-checks bench-tile bench-top early-tile early-top
 
 SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
-ci: model-test own-checks poweron bench-tile bench-top bench-eco bench-eco13 tile top early-tile early-top flow-tile \
-    flow-top eco-final flow-eco eco13-final flow-eco13 eco13-skew eco13-skew-1.2 eco13-poweron first-cells-all
+ci: model-test own-checks poweron skew bench-tile bench-top tile top early-tile early-top flow-tile flow-top \
+    top-first-cells
 
 # Model and vectors
 model-test:
@@ -24,14 +24,6 @@ bench-tile:
 bench-top:
 	$(SIGNOFF) run signoff/attn_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/bench_top
 
-# The bench of release 1.2 runs on the patched copy of the sources.
-bench-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/attn_top_eco.toml --only lock,design,bench --out $(CHECKS)/bench_eco
-
-# The bench of release 1.3 runs on the copy with both patch sets.
-bench-eco13: $(ECO13_SRC)/applied
-	$(SIGNOFF) run signoff/attn_top_eco13.toml --only lock,design,bench --out $(CHECKS)/bench_eco13
-
 # Constraints and taps on the placed layouts
 early-tile: $(TILE)/3_place.def
 	$(SIGNOFF) run signoff/attn_tile.toml --early $< --out $(CHECKS)/early_tile
@@ -39,22 +31,12 @@ early-tile: $(TILE)/3_place.def
 early-top: $(TOP)/3_place.def
 	$(SIGNOFF) run signoff/attn_top.toml --early $< --out $(CHECKS)/early_top
 
-# Four-state power-up run of the top
-SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_TOP_FILES := $(shell awk '!seen[$$0]++' rtl/tile/files.f rtl/top/files.f)
-
-.PHONY: poweron
-poweron:
-	@mkdir -p $(CHECKS)
-	$(SIM_CMD) $(SIM_CELL_MODELS) tb/fakeram_256x128.sv $(SIM_TOP_FILES) tb/attn_tb_pkg.sv \
-	    tb/attn_top_poweron_tb.sv --top attn_top_poweron_tb --seed 1 2>&1 | tee $(CHECKS)/poweron.log
-	@tail -1 $(CHECKS)/poweron.log | grep -q "BENCH PASS"
-
 include tools/equiv.mk
 include tools/own_checks.mk
+include tools/bench.mk
 
 # Routed flow of each level against the open items
-.PHONY: flow-tile flow-top flow-eco
+.PHONY: flow-tile flow-top
 flow-tile: $(TILE)/6_final.gds $(TOP_TILE_VIEWS)
 	python3 scripts/check_flow.py --level attn_tile --setup $(TILE)/views/attn_tile_slow.rpt:setup_wns_ps \
 	    --hold $(TILE)/views/attn_tile_fast.rpt:hold_wns_ps --drc $(TILE)/5_route_drc.rpt
@@ -63,32 +45,18 @@ flow-top: $(TOP)/6_final.gds
 	python3 scripts/check_flow.py --level attn_top --setup $(TOP)/6_final_figures.rpt:setup_wns_clk_ps \
 	    --hold $(TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $(TOP)/5_route_drc.rpt
 
-# The repair stage of the change runs the router only when it changed a net, and then its report
-# is the last one.
-flow-eco: $(ECO_TOP)/6_final.gds
-	drc=$(ECO_CHANGE_REPORTS)/7_functional_eco_drc.rpt; \
-	if [ -f $(ECO_REPORTS)/7_eco_drc.rpt ]; then drc=$(ECO_REPORTS)/7_eco_drc.rpt; fi; \
-	python3 scripts/check_flow.py --level attn_top-eco --setup $(ECO_TOP)/6_final_figures.rpt:setup_wns_clk_ps \
-	    --hold $(ECO_TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $$drc
-
 # First cells of the top's south inputs
 # The floorplan check of the placed top holds them already. This adds the routed top, where repair
-# may have put a cell in front of a boundary buffer, and the routed length of each listed net. Every
-# release keeps the floorplan of 1.1.
-FIRST_CELLS := $(RELEASE_CHECKS)/first_cells
+# may have put a cell in front of a boundary buffer, and the routed length of each listed net.
+FIRST_CELLS := $(CHECKS)/first_cells
 FIRST_CELLS_RUN = python3 scripts/check_floorplan.py --level top --only first-cells \
     --config flow/attn_top/config.mk --floorplan $(TOP)/2_floorplan.def --lef $(TOP_LEFS)
 FIRST_CELLS_SELFTEST_PORT ?= rst_n
 
-.PHONY: top-first-cells first-cells-all top-floorplan-selftest
-top-first-cells: $(RELEASE_TOP)/6_final.gds
+.PHONY: top-first-cells top-floorplan-selftest
+top-first-cells: $(TOP)/6_final.gds
 	@mkdir -p $(FIRST_CELLS)
-	$(FIRST_CELLS_RUN) --placed $(RELEASE_TOP_PLACED) --routed $(RELEASE_TOP)/6_final.def | tee $(FIRST_CELLS)/first_cells.log
-
-first-cells-all:
-	$(MAKE) --no-print-directory top-first-cells RELEASE=1.1
-	$(MAKE) --no-print-directory top-first-cells RELEASE=1.2
-	$(MAKE) --no-print-directory top-first-cells RELEASE=1.3
+	$(FIRST_CELLS_RUN) --placed $(TOP)/3_place.def --routed $(TOP)/6_final.def | tee $(FIRST_CELLS)/first_cells.log
 
 # The placed top with the first cell of one listed input moved 20 um north must fail the wire rule
 # at that input. The unmoved top is checked first, so that the failure is known to come from the move.
@@ -113,13 +81,13 @@ top-floorplan-selftest: $(TOP)/3_place.def
 # Timing models of the top against its layout
 # The bound is the largest difference in ps between the model's port slack and the layout's. With
 # sharp edges at the ports the two agree to 0.13 ps, so 1 ps leaves room for rounding alone.
-MODEL_CHECK := $(RELEASE_BUILD)/model_check
+MODEL_CHECK := $(BUILD)/model_check
 MODEL_CHECK_BOUND ?= 1
 MODEL_CHECK_JOBS ?= 4
 MODEL_CHECK_MODEL ?= $(TOP_VIEWS)/attn_top_{corner}.lib
 MODEL_CHECK_CORNERS ?= --corner "slow=$(call tile_view_libs,SS)" --corner "typical=$(call tile_view_libs,TT)" \
     --corner "fast=$(call tile_view_libs,FF)"
-MODEL_CHECK_RUN = python3 scripts/model_check.py --command "$(PNR_CMD)" --netlist $(RELEASE_TOP)/6_final.v \
+MODEL_CHECK_RUN = python3 scripts/model_check.py --command "$(PNR_CMD)" --netlist $(TOP)/6_final.v \
     --spef $(TOP_VIEWS)/attn_top_{corner}.spef --macro-lib $(TILE_VIEWS)/attn_tile_{corner}.lib \
     --macro-lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --bound $(MODEL_CHECK_BOUND) --jobs $(MODEL_CHECK_JOBS)
 

@@ -7,12 +7,12 @@
 # corner are read with the cells, and the SRAM has only its typical view. The top's models then
 # get the port checks of paths through output-to-output arcs, which the model writer leaves out.
 # They are written from the final database of the release's top.
-TOP_VIEWS := $(RELEASE_TOP)/views
+TOP_VIEWS := $(TOP)/views
 top_view_libs = $(call tile_view_libs,$(2)) $(TILE_VIEWS)/attn_tile_$(1).lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 define top_view
 	VIEW_CORNER=$(1) VIEW_LIBS="$(call top_view_libs,$(1),$(2))" \
-	VIEW_ODB=$(RELEASE_TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/attn_top.edge.sdc VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/attn_top.edge.sdc VIEW_DIR=$(TOP_VIEWS) \
 	VIEW_DESIGN=attn_top VIEW_EXTRACT=1 VIEW_LEF=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) -threads $(PNR_THREADS) flow/write_top_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || \
 	    { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
@@ -20,14 +20,14 @@ endef
 
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,attn_top.lef \
     $(foreach corner,slow typical fast,attn_top_$(corner).lib attn_top_$(corner).spef))
-TOP_VIEW_INPUTS = $(RELEASE_TOP_RESULTS)/6_final.odb flow/write_top_views.tcl flow/write_views.tcl flow/model_output_arcs.tcl \
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb flow/write_top_views.tcl flow/write_views.tcl flow/model_output_arcs.tcl \
     constraints/attn_top.edge.sdc constraints/attn_top.flow.sdc tools/tools.mk \
     $(foreach corner,slow typical fast,$(TILE_VIEWS)/attn_tile_$(corner).lib)
 
-$(RELEASE_TOP)/stamps/views: $(RELEASE_TOP)/6_final.gds $(TILE_VIEWS)/source_stage FORCE
+$(TOP)/stamps/views: $(TOP)/6_final.gds $(TILE_VIEWS)/source_stage FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS),$(foreach corner,SS TT FF,$(call tile_view_libs,$(corner))))
 
-$(TOP_VIEW_FILES) &: $(RELEASE_TOP)/stamps/views
+$(TOP_VIEW_FILES) &: $(TOP)/stamps/views
 	@echo "top: views of release $(RELEASE) from 6_final"
 	@mkdir -p $(TOP_VIEWS)
 	$(call top_view,slow,SS,1)
@@ -42,8 +42,8 @@ top-views: $(TOP_VIEW_FILES)
 # corner, and constraints for each mode and corner. The manifest gives every file's SHA-256 and
 # size. Every view is written again only when the content of what it is made from changes. The
 # set of release 1.1 holds the same tile and is written under build/release-1.1.
-HANDOFF := $(RELEASE_BUILD)/handoff
-HANDOFF_WORK := $(RELEASE_BUILD)/handoff_work
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
@@ -68,7 +68,7 @@ $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/icg_liberty.py $< $@
 
-handoff_layout = $(if $(filter attn_tile,$(1)),$(TILE),$(RELEASE_TOP))
+handoff_layout = $(if $(filter attn_tile,$(1)),$(TILE),$(TOP))
 handoff_view_dir = $(if $(filter attn_tile,$(1)),$(TILE_VIEWS),$(TOP_VIEWS))
 handoff_view_target = $(if $(filter attn_tile,$(1)),$(TILE_VIEWS)/source_stage,$(TOP_VIEW_FILES))
 handoff_lefs = $(CELL_LEFS) $(if $(filter attn_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef)
@@ -168,8 +168,8 @@ views: $(HANDOFF)/MANIFEST
 # compared with sign-off's final timing of the same corner. HANDOFF_SIGNOFF is the sign-off run of
 # the release's top. The script reads each level's run under the level's name, so links give it
 # those names.
-HANDOFF_CHECK := $(RELEASE_BUILD)/handoff_check
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(RELEASE_SIGNOFF_NAME)
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/attn_top
 HANDOFF_SIGNOFF_TILE ?= $(BUILD)/signoff/attn_tile
 HANDOFF_SIGNOFF_LEVELS := $(HANDOFF_CHECK)/signoff
 HANDOFF_BOUND ?= 1
@@ -232,36 +232,28 @@ handoff-check-selftest: $(HANDOFF)/attn_tile/attn_tile.func.slow.sdc $(HANDOFF)/
 # make has built anything. The model check is last, because it is an open item and stops make.
 SIGNOFF_FLAGS ?=
 
-.PHONY: release-1.1 release-1.2
-
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/attn_tile.toml $(SIGNOFF_FLAGS)
 
-signoff-top: $(RELEASE_TOP)/6_final.gds signoff-tile
-	$(SIGNOFF) run $(RELEASE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+signoff-top: $(TOP)/6_final.gds signoff-tile
+	$(SIGNOFF) run signoff/attn_top.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-top views tile top top-first-cells
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory own-signoff
 	$(MAKE) --no-print-directory model-check
 
-release-1.1:
-	$(MAKE) --no-print-directory signoff RELEASE=1.1
-
-release-1.2:
-	$(MAKE) --no-print-directory signoff RELEASE=1.2
-
 # Own checks on the final layouts
 FANOUT_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/attn_tile.lef
 
 .PHONY: fanout vt-share
-fanout: $(RELEASE_TOP)/6_final.gds
-	@mkdir -p $(RELEASE_CHECKS)
-	python3 scripts/fanout_rule.py $(RELEASE_TOP)/6_final.v --lef $(FANOUT_LEFS) | tee $(RELEASE_CHECKS)/fanout.log
+fanout: $(TOP)/6_final.gds
+	@mkdir -p $(CHECKS)
+	python3 scripts/fanout_rule.py $(TOP)/6_final.v --lef $(FANOUT_LEFS) | tee $(CHECKS)/fanout.log
 
-vt-share: $(TILE)/6_final.gds $(RELEASE_TOP)/6_final.gds
-	@mkdir -p $(CHECKS) $(RELEASE_CHECKS)
+vt-share: $(TILE)/6_final.gds $(TOP)/6_final.gds
+	@mkdir -p $(CHECKS) $(CHECKS)
 	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(CHECKS)/vt_share_tile.log
-	python3 scripts/vt_share.py $(RELEASE_TOP)/6_final.def | tee $(RELEASE_CHECKS)/vt_share_top.log
+	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(CHECKS)/vt_share_top.log
 
 own-signoff: fanout vt-share scan-tile scan-top flat-timing idle-power

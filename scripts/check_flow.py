@@ -17,13 +17,14 @@ def read_figures(path):
     return figures
 
 
-def pending_keys(path):
+def pending_keys(paths):
     keys = set()
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                if line.strip() and not line.startswith("#"):
-                    keys.add(line.split()[0])
+    for path in paths:
+        if os.path.exists(path):
+            with open(path) as handle:
+                for line in handle:
+                    if line.strip() and not line.startswith("#"):
+                        keys.add(line.split()[0])
     return keys
 
 
@@ -33,7 +34,8 @@ def main():
     parser.add_argument("--setup", required=True, help="figures file and key of the slow-corner setup WNS, FILE:KEY")
     parser.add_argument("--hold", required=True, help="figures file and key of the fast-corner hold WNS, FILE:KEY")
     parser.add_argument("--drc", required=True, help="the router's violation report")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", nargs="+", default=["tb/pending", "signoff/pending"],
+                        help="lists of open items, of which the project keeps one")
     args = parser.parse_args()
 
     # read the figures

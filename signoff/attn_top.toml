@@ -54,8 +54,8 @@ load_ff = 5
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.start_request", "u_job_ctrl.core_busy", "u_job_ctrl.core_ready", "u_job_ctrl.frame_error"]
-reason = "the START request into clk, and the core state level and the framing flag into hclk, each through its own two-flop synchronizer"
+from = ["u_ahb_regs.start_request", "u_job_ctrl.core_busy", "u_job_ctrl.core_ready", "u_job_ctrl.frame_error", "u_job_ctrl.frame_early"]
+reason = "the START request into clk, and the core state level and the two framing flags into hclk, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,3 +90,32 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/drain_overwrite.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/early_last_on_missing_tlast.patch"
+fails = "bench"
+
+# Without the AND, a read can give EARLY_LAST without FRAME_ERROR only when the two synchronizers
+# resolve a cycle apart, which the RTL's synchronizers never do
+[[fault]]
+patch = "tests/faults/early_last_without_and.patch"
+command = "make skew"
+says = "skew: FAIL, a STATUS read gave EARLY_LAST 1 with FRAME_ERROR 0"
+
+# These show only when the state synchronizers resolve a cycle apart. With the second busy sample, a
+# closing dwell of two cycles reads no 00 at the ports, so only the skew run's check of the dwell at
+# the synchronizer inputs sees it.
+[[fault]]
+patch = "tests/faults/dwell_at_commit_only.patch"
+command = "make skew"
+says = "skew: FAIL, the 11 state lasted less than 16 core cycles"
+
+[[fault]]
+patch = "tests/faults/both_bits_at_once.patch"
+command = "make skew"
+says = "skew: FAIL, a job ran after a START answered ERROR"
+
+[[fault]]
+patch = "tests/faults/ready_without_second_busy_sample.patch"
+command = "make skew"
+says = "skew: FAIL, READY read 1 before the end of a core reset hold"
