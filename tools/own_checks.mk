@@ -111,7 +111,8 @@ idle-power: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT)
 	    --power "$(PNR_CMD) -threads $(PNR_THREADS)" --libs "$(call tile_view_libs,TT) $(OWN_SRAM_LIB)" \
 	    --lef "$(OWN_CELL_LEFS)" $(OWN_SRAM_LEF) --top-netlist $(OWN_TOP_V) --top-spef $(OWN_TOP_PARASITICS) \
 	    --top-spef-kind $(OWN_TOP_KIND) --tile-netlist $(FLAT_TILE_NETLIST) \
-	    --tile-spef $(TILE_VIEWS)/attn_tile_typical.spef --sdc $(FLAT_FUNC_SDC) $(POWER_OPTIONS) --out $(POWER_OUT)
+	    --tile-spef $(TILE_VIEWS)/attn_tile_typical.spef --sdc $(FLAT_FUNC_SDC) --max-busy-mw $(POWER_BUSY_GOAL_MW) \
+	    $(POWER_OPTIONS) --out $(POWER_OUT)
 
 # Bad inputs
 # Each target passes only when the check fails on its bad input for the stated reason.
@@ -160,5 +161,7 @@ flat-timing-selftest: $(OWN_TOP_BUILT)
 idle-power-selftest: $(OWN_CELL_MODELS) $(OWN_TOP_BUILT)
 	$(call own_expect_fail,idle_swapped,$(MAKE) --no-print-directory idle-power \
 	    POWER_OPTIONS="--windows $(OWN_CASES)/idle_power_swapped.txt --reuse-activity",idle_power: FAIL idle power is)
+	$(call own_expect_fail,busy_over_goal,$(MAKE) --no-print-directory idle-power \
+	    POWER_OPTIONS="--reuse-activity" POWER_BUSY_GOAL_MW=1,idle_power: FAIL busy power is)
 
 own-selftest: scan-selftest flat-timing-selftest idle-power-selftest
