@@ -31,6 +31,12 @@ early-tile: $(TILE)/3_place.def
 early-top: $(TOP)/3_place.def
 	$(SIGNOFF) run signoff/attn_top.toml --early $< --out $(CHECKS)/early_top
 
+# Goals of release 1.4 that sign-off gives no figure for
+# Each is 1.3's figure less the specification's saving: the busy window's standard-cell power of the
+# idle-power run (241.3 mW in 1.3) and the top's hold buffers (3,213 in 1.3).
+POWER_BUSY_GOAL_MW := 229.2
+HOLD_BUFFER_GOAL := 1600
+
 include tools/equiv.mk
 include tools/own_checks.mk
 include tools/bench.mk

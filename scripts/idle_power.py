@@ -196,6 +196,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--scope", default="attn_top_tb/dut")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--max-busy-mw", type=float, help="bound on the busy window's standard-cell power")
     parser.add_argument("--windows", help="file naming the figures that open and close each window")
     parser.add_argument("--reuse-activity", action="store_true", help="keep activity already recorded for a window")
     parser.add_argument("--out", required=True)
@@ -332,11 +333,19 @@ def main():
                      "which counts most in the idle one, and clock slews are ideal")
     for note in notes:
         print(f"idle_power: estimate: {note}")
+    status = 0
     if ratio > args.limit_pct:
         print(f"idle_power: FAIL idle power is {ratio:.2f}% of busy power, above {args.limit_pct:.0f}%")
-        return 1
-    print(f"idle_power: PASS idle power is {ratio:.2f}% of busy power, within {args.limit_pct:.0f}%")
-    return 0
+        status = 1
+    else:
+        print(f"idle_power: PASS idle power is {ratio:.2f}% of busy power, within {args.limit_pct:.0f}%")
+    if args.max_busy_mw is not None:
+        if busy * 1000 > args.max_busy_mw:
+            print(f"idle_power: FAIL busy power is {busy * 1000:.1f} mW, above {args.max_busy_mw:g} mW")
+            status = 1
+        else:
+            print(f"idle_power: PASS busy power is {busy * 1000:.1f} mW, within {args.max_busy_mw:g} mW")
+    return status
 
 
 if __name__ == "__main__":

@@ -44,3 +44,8 @@ workload = "test=keys"
 [[fault]]
 patch = "tests/faults/weight_unit_extra_stage.patch"
 fails = "bench"
+
+# Release 1.4: no more cell area than release 1.3
+[[goal]]
+figure = "cell_area_um2"
+max = 5401.8

@@ -119,3 +119,40 @@ says = "skew: FAIL, a job ran after a START answered ERROR"
 patch = "tests/faults/ready_without_second_busy_sample.patch"
 command = "make skew"
 says = "skew: FAIL, READY read 1 before the end of a core reset hold"
+
+# Release 1.4: no more cell area than release 1.3, spare cells included
+[[goal]]
+figure = "cell_area_um2"
+max = 3519.4
+
+# Release 1.4: mean clock arrival at the registers within 10 ps of release 1.3 at each corner,
+# because the die's tree and the router's registers are balanced against it
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.4129
+max = 0.4329
+
+[[goal]]
+figure = "clock_arrival_clk_func_TT_ns"
+min = 0.3027
+max = 0.3227
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.2396
+max = 0.2596
+
+[[goal]]
+figure = "clock_arrival_hclk_func_SS_ns"
+min = 0.1265
+max = 0.1465
+
+[[goal]]
+figure = "clock_arrival_hclk_func_TT_ns"
+min = 0.0874
+max = 0.1074
+
+[[goal]]
+figure = "clock_arrival_hclk_func_FF_ns"
+min = 0.0657
+max = 0.0857
