@@ -13,8 +13,10 @@ proc overlap {low_a high_a low_b high_b} {
 }
 
 # Count the standard cells by kind
-set kinds {cells 0 flops 0 clock_gates 0 buffers 0 taps 0 fillers 0 slvt 0 lvt 0 rvt 0}
+# Spare cells are counted apart and kept out of every other figure, area included.
+set kinds {cells 0 flops 0 clock_gates 0 buffers 0 clock_buffers 0 hold_buffers 0 taps 0 fillers 0 slvt 0 lvt 0 rvt 0 spares 0 spare_flops 0}
 set cell_area 0.0
+set spare_area 0.0
 set sram_area 0.0
 set tiles {}
 set srams {}
@@ -38,8 +40,20 @@ foreach inst [$block getInsts] {
         dict incr kinds fillers
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        dict incr kinds spares
+        if {[$master isSequential]} { dict incr kinds spare_flops }
+        set spare_area [expr {$spare_area + [area_of $master]}]
+        continue
+    }
     dict incr kinds cells
     set cell_area [expr {$cell_area + [area_of $master]}]
+    if {[string match hold* [$inst getName]]} { dict incr kinds hold_buffers }
+    set output [$inst getFirstOutput]
+    if {[regexp {^(BUF|HB)} $name] && $output ne "NULL" && [$output getNet] ne "NULL" &&
+            [[$output getNet] getSigType] eq "CLOCK"} {
+        dict incr kinds clock_buffers
+    }
     if {[regexp {^(SDF|DFF)} $name]} { dict incr kinds flops }
     if {[string match ICG* $name]} { dict incr kinds clock_gates }
     if {[regexp {^(BUF|HB)} $name]} { dict incr kinds buffers }
@@ -52,6 +66,12 @@ foreach inst [$block getInsts] {
 dict for {kind count} $kinds { lappend figures $kind $count }
 lappend figures slvt_share_pct [format %.1f [expr {100.0 * [dict get $kinds slvt] / [dict get $kinds cells]}]]
 lappend figures cell_area_um2 [format %.1f $cell_area]
+lappend figures spare_area_um2 [format %.1f $spare_area]
+lappend figures cell_area_with_spares_um2 [format %.1f [expr {$cell_area + $spare_area}]]
+
+# Count the hold buffers by the pin that each chain ends at
+source [file join [file dirname [info script]] hold_chains.tcl]
+dict for {cause count} [hold_buffer_causes $block] { lappend figures hold_$cause $count }
 
 # Measure the spine between the tile columns
 # Utilization counts the standard cells and the SRAM footprints over the spine.
@@ -62,7 +82,7 @@ set spine_right [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $tiles { e
 set spine_area [expr {($spine_right - $spine_left) * $die_height}]
 lappend figures die_um [format "%.3f x %.3f" [ord::dbu_to_microns [$die dx]] $die_height]
 lappend figures spine_um [format "%.3f x %.3f" [expr {$spine_right - $spine_left}] $die_height]
-lappend figures spine_utilization_pct [format %.1f [expr {100 * ($cell_area + $sram_area) / $spine_area}]]
+lappend figures spine_utilization_pct [format %.1f [expr {100 * ($cell_area + $spare_area + $sram_area) / $spine_area}]]
 
 # Report setup and hold by capturing clock
 foreach {side scene label} {max slow setup min fast hold} {

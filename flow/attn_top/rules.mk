@@ -75,7 +75,8 @@ top-sources: $(TOP)/2_floorplan.def
 
 # Placement and scan stitch
 # The picture colours the AHB slave, the feeders and the beat distribution.
-TOP_PLACE_INPUTS := flow/attn_top/boundary_buffers.tcl flow/attn_top/pin_buffers.tcl flow/attn_top/scan_stitch.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl
+TOP_PLACE_INPUTS := flow/attn_top/boundary_buffers.tcl flow/attn_top/pin_buffers.tcl flow/attn_top/scan_stitch.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl \
+    flow/attn_top/hold_chains.tcl
 TOP_PICTURE_GROUPS := {u_ahb_regs.*} {u_feeder.*} {u_beat_dist.*}
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.def FORCE
@@ -205,3 +206,11 @@ top-band-picture:
 # The routed top at the README's size
 top-routed-picture:
 	convert $(TOP)/6_final.png -resize 480x480 doc/images/attn_top_routed.png
+
+# Hold buffers of a top layout by cause
+# HOLD_DEF may name the DEF of another build, such as a release's final top.
+HOLD_DEF ?= $(TOP)/6_final.def
+
+.PHONY: top-hold-causes
+top-hold-causes:
+	HOLD_LEFS="$(TOP_LEFS)" HOLD_DEF=$(HOLD_DEF) $(PNR_CMD) flow/attn_top/hold_report.tcl 2>&1 | grep "^hold buffers"
