@@ -59,6 +59,19 @@ export PIN_BUFFER_ROWS = 4
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk {32 33 34 35} hclk {36}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/scan_stitch.tcl
+
+# Spare cells
+# Four groups stand beside the AHB slave, job control, stream input and drain, placed with the
+# scan stitch. Each holds the mix of the two functional ECOs (four flops in 40 cells) scaled to 56
+# cells, with inputs tied low, eight cells to a tie cell. The AHB slave's flops are on hclk.
+export SPARE_UNITS = u_ahb_regs hclk u_job_ctrl clk u_stream_in clk u_drain clk
+export SPARE_MIX = SDFHx1_ASAP7_75t_R 6 INVx1_ASAP7_75t_R 10 AND2x2_ASAP7_75t_R 4 AND3x1_ASAP7_75t_R 2 \
+    AND4x1_ASAP7_75t_R 1 AND5x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 4 OR3x1_ASAP7_75t_R 3 OR4x1_ASAP7_75t_R 1 \
+    NOR2x1_ASAP7_75t_R 4 AO21x1_ASAP7_75t_R 5 AO221x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 5 AOI21x1_ASAP7_75t_R 2 \
+    OA21x2_ASAP7_75t_R 2 OA331x1_ASAP7_75t_R 3 OA33x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_SHARE = 8
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_top/report_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_top/report_place.tcl
 
 # Clock tree

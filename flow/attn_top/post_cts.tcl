@@ -99,6 +99,9 @@ foreach {name net_name} $::sram_clock_nets {
         $arrival [llength $feeds] [$nearest getName] [ord::dbu_to_microns $distance]]
     incr index
 }
+# Keep the spare flops again, now that the tree holds them
+foreach inst $::spare_flops { $inst setDoNotTouch 1 }
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -8,3 +8,6 @@ foreach corner $::env(CORNERS) {
 
 set stage 6_final
 source [file join [file dirname [info script]] report_stage.tcl]
+
+# List the spare cells with their places
+source [file join [file dirname [info script]] spare_report.tcl]

@@ -14,3 +14,15 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "pre cts: [dict size $::sram_clock_nets] SRAM clock pins taken off [lsort -unique [dict values $::sram_clock_nets]]"
+
+# Free the spare flops for the tree builder and the second stitch
+# Their clock pins are moved to the tree's leaves and their scan inputs to new neighbours, which a
+# dont_touch instance refuses. post_cts.tcl keeps them again after the stitch.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend ::spare_flops $inst
+    }
+}
+puts "pre cts: [llength $::spare_flops] spare flops freed for the tree"

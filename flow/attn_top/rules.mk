@@ -75,8 +75,9 @@ top-sources: $(TOP)/2_floorplan.def
 
 # Placement and scan stitch
 # The picture colours the AHB slave, the feeders and the beat distribution.
-TOP_PLACE_INPUTS := flow/attn_top/boundary_buffers.tcl flow/attn_top/pin_buffers.tcl flow/attn_top/scan_stitch.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl flow/attn_top/report_stage.tcl \
-    flow/attn_top/hold_chains.tcl
+TOP_PLACE_INPUTS := flow/attn_top/boundary_buffers.tcl flow/attn_top/pin_buffers.tcl flow/attn_top/scan_stitch.tcl \
+    flow/attn_top/scan_stitch_procs.tcl flow/attn_top/spare_cells.tcl flow/scan_chain.tcl flow/attn_top/report_place.tcl \
+    flow/attn_top/report_stage.tcl flow/attn_top/hold_chains.tcl
 TOP_PICTURE_GROUPS := {u_ahb_regs.*} {u_feeder.*} {u_beat_dist.*}
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.def FORCE
@@ -137,7 +138,7 @@ $(TOP)/5_route.def: $(TOP)/stamps/route
 # Final database, extraction and GDS
 # The tile's routed GDS is merged as its macro, so a new tile layout makes a new top GDS. The
 # stream's dates are cleared as in the tile's.
-TOP_FINAL_INPUTS := flow/attn_top/pre_final_report.tcl flow/attn_top/post_final_report.tcl \
+TOP_FINAL_INPUTS := flow/attn_top/pre_final_report.tcl flow/attn_top/post_final_report.tcl flow/attn_top/spare_report.tcl \
     flow/attn_top/report_stage.tcl flow/attn_top/routed_picture.tcl $(TILE)/6_final.gds
 
 $(TOP)/stamps/final: $(TOP)/5_route.def FORCE
@@ -148,7 +149,7 @@ $(TOP)/6_final.gds: $(TOP)/stamps/final
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP)/
 	cp $(TOP_REPORTS)/6_final_figures.rpt $(TOP_REPORTS)/6_final_setup_paths.rpt $(TOP_REPORTS)/6_final_hold_paths.rpt \
-	    $(TOP_REPORTS)/6_final_clock_tree.rpt $(TOP)/
+	    $(TOP_REPORTS)/6_final_clock_tree.rpt $(TOP_REPORTS)/6_final_spares.rpt $(TOP)/
 	cp $(TOP_RESULTS)/6_final.gds $@
 	python3 scripts/gds_stream.py clear-dates $@
 	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(TOP)/6_final_vt.rpt
@@ -187,8 +188,8 @@ clean-top:
 # fence after global placement.
 FLOORPLAN_PICTURE := flow/floorplan_picture.py
 
-.PHONY: pictures top-floorplan-picture tile-floorplan-picture top-band-picture top-routed-picture
-pictures: top-floorplan-picture tile-floorplan-picture top-band-picture top-routed-picture
+.PHONY: pictures top-floorplan-picture tile-floorplan-picture top-band-picture top-routed-picture top-spare-picture
+pictures: top-floorplan-picture tile-floorplan-picture top-band-picture top-routed-picture top-spare-picture
 
 top-floorplan-picture:
 	python3 $(FLOORPLAN_PICTURE) --floorplan $(TOP)/2_floorplan.def --final $(TOP)/6_final.def \
@@ -214,3 +215,9 @@ HOLD_DEF ?= $(TOP)/6_final.def
 .PHONY: top-hold-causes
 top-hold-causes:
 	HOLD_LEFS="$(TOP_LEFS)" HOLD_DEF=$(HOLD_DEF) $(PNR_CMD) flow/attn_top/hold_report.tcl 2>&1 | grep "^hold buffers"
+
+# The routed top with its spare cells highlighted, and the four units they stand beside
+top-spare-picture:
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/images/attn_top_spares.png \
+	PICTURE_GROUPS='{spare_*} {u_ahb_regs.*} {u_job_ctrl.*} {u_stream_in.*} {u_drain.*}' \
+	    $(PICTURE_CMD) flow/picture.tcl > $(TOP)/spare_picture.log 2>&1 || { tail -5 $(TOP)/spare_picture.log; exit 1; }

@@ -4,25 +4,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source [file join [file dirname [info script]] .. scan_chain.tcl]
+source [file join [file dirname [info script]] scan_stitch_procs.tcl]
 
-proc clock_root {iterm} {
-    # Follow a clock pin back through buffers, inverters and clock gates to its port
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        set iterm ""
-        foreach pin {CLK A} {
-            set input [$inst findITerm $pin]
-            if {$input ne "NULL"} { set iterm $input; break }
-        }
-        if {$iterm eq ""} { return "" }
-    }
-    return ""
-}
+# Place the spare cells, whose flops join the chains of their clock
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 proc serpentine {flops lane_height increasing} {
     # Order flops in lanes across the band, alternating direction, from south to north or back
@@ -123,3 +108,8 @@ source [file join [file dirname [info script]] pin_buffers.tcl]
 set chain_ports [lmap chain $chains_of_top { $block findBTerm "scan_in\[$chain\]" }]
 insert_pin_buffers $block $chain_ports [$db findMaster $::env(PIN_BUFFER_CELL)] \
     [$db findMaster $::env(PIN_CLOCK_BUFFER_CELL)] $::env(PIN_BUFFER_ROWS)
+
+# Keep repair from removing or resizing the spare cells, now that they are wired
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
