@@ -1,51 +1,54 @@
 # attn_top timing repair after the clock tree
 
-proc leaf_buffers {net} {
-    # List the buffers below a net, through buffers only, that drive registers other than clock gates
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst getFirstOutput] getNet]
-        foreach load [$output getITerms] {
-            set master [[$load getInst] getMaster]
-            if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-                lappend found $inst
-                break
-            }
-        }
-        lappend found {*}[leaf_buffers $output]
-    }
-    return $found
-}
-
-proc pin_arrival {pin} {
-    # Return the clock arrival at a pin at the slow corner, midway between early and late
-    with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
-    regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
-    return [expr {($early + $late) / 2}]
-}
+source [file join [file dirname [info script]] clock_taps.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Read the constraints again, so that port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [mean_clock_arrival clk slow]
-puts [format "post cts: mean register arrival of clk %.1f ps at the slow corner" $target]
-
-# Hang each SRAM clock pin on the register tree of its own clock
-# Each pin gets an x12 buffer of its own beside it. It is tried on the net that feeds the leaf buffer
-# nearest to the pin and on each net above that one, up to the clock gate, and stays on the net that
-# brings its arrival closest to the registers' mean. The far SRAMs of the feed clock need an earlier net
-# than the near ones, because their buffer drives the long wire from the tree.
-set block [ord::get_db_block]
-set leaves {}
-foreach net_name [lsort -unique [dict values $::sram_clock_nets]] {
-    dict set leaves $net_name [leaf_buffers [$block findNet $net_name]]
+foreach clock {clk hclk} {
+    puts [format "post cts: mean register arrival of %s as built, %.1f ps slow, %.1f ps fast" $clock \
+        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
-set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# Pad each tree at its root to the arrival that the die is balanced against
+source [file join [file dirname [info script]] clock_padding.tcl]
+
+# Hang each SRAM clock pin on a tap of its own
+# Each SRAM is clocked ahead of the registers that write it by the SRAM's hold time, since its input
+# pins need about 50 ps of hold and its write data comes straight from registers. An SRAM behind a
+# clock gate gets a copy of that gate beside its pin, with the gate's own enable, clocked by an x12
+# buffer that taps a net of the ungated tree beside that net's pin nearest to the SRAM. On the
+# gate's own net the far SRAMs came out 40 to 110 ps after their writers, because that branch has
+# two levels and its long wires load the gate, and a gate copy wired straight to a trunk net made
+# that net 40 ps later for the tiles below it. An SRAM on the ungated tree gets an x12 buffer beside
+# it on the net that feeds its nearest leaf or a net above that. Of the nets tried, the one whose arrival at both corners comes closest to the
+# goal is kept. A second pass chooses again with every other SRAM in place.
+proc ungated_nets {net} {
+    # List the nets of a tree below a net, through buffers only
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} { lappend found {*}[ungated_nets $output] }
+    }
+    return $found
+}
+
+set root_net [[[$block findInst pin_buffer_clk] findITerm Y] getNet]
+set tree_nets {}
+foreach net [ungated_nets $root_net] {
+    if {[$net getFirstOutput] eq "NULL"} continue
+    lappend tree_nets [list $net [lmap iterm [$net getITerms] { [$iterm getInst] getLocation }]]
+}
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set lead $::env(SRAM_CLOCK_LEAD)
+set srams {}
 set index 0
 foreach {name net_name} $::sram_clock_nets {
     set sram [$block findInst $name]
@@ -54,52 +57,95 @@ foreach {name net_name} $::sram_clock_nets {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    # Find the nearest leaf buffer
-    set nearest ""
-    set distance 0
-    foreach leaf_buffer [dict get $leaves $net_name] {
-        lassign [$leaf_buffer getLocation] x y
-        set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $span < $distance} {
-            set nearest $leaf_buffer
-            set distance $span
-        }
+    # Find the registers that write the SRAM
+    set writers {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        foreach register [source_registers $iterm 4] { dict set writers [$register getName] 1 }
     }
-    if {$nearest eq ""} { error "post cts: no leaf buffer under $net_name for $name" }
+    if {[dict size $writers] == 0} { error "post cts: no registers write $name" }
+    lassign [arrivals [lmap register [dict keys $writers] { get_pins $register/CLK }]] writer_slow writer_fast
+    set goal [list [expr {$writer_slow - [dict get $lead slow]}] [expr {$writer_fast - [dict get $lead fast]}]]
 
-    # List the nets from the leaf's input up to the root of this clock
-    set feeds [list [[$nearest findITerm A] getNet]]
-    while {[[lindex $feeds end] getName] ne $net_name} {
-        set driver [[lindex $feeds end] getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        lappend feeds [[[$driver getInst] findITerm A] getNet]
-    }
-
-    # Place the buffer and try each net
-    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+    # Make the tap cell: a copy of the clock gate, or a buffer
+    set gate [[[$block findNet $net_name] getFirstOutput] getInst]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set best ""
-    foreach feed $feeds {
-        [$buffer findITerm A] connect $feed
-        estimate_parasitics -placement
-        set arrival [pin_arrival [get_pins $name/clk]]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $feed $arrival]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        set copy [odb::dbInst_create $block [$gate getMaster] "sram_clock_gate_$index"]
+        foreach input {ENA SE} { [$copy findITerm $input] connect [[$gate findITerm $input] getNet] }
+        [$copy findITerm GCLK] connect $net
+        move_buffer $copy [list $pin_x $pin_y]
+        set tap [odb::dbInst_create $block $buffer_master "sram_clock_tap_$index"]
+        set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm Y] connect $tap_net
+        [$copy findITerm CLK] connect $tap_net
+        set tap_pin A
+        set ranked {}
+        foreach entry $tree_nets {
+            lassign $entry feed places
+            set nearest ""
+            foreach place $places {
+                set gap [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
+                if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $place] }
+            }
+            lappend ranked [list {*}$nearest $feed]
         }
-        [$buffer findITerm A] disconnect
+        set ranked [lsort -integer -index 0 $ranked]
+        set feeds [lmap entry [lrange $ranked 0 [expr {$::env(SRAM_CLOCK_TAPS) - 1}]] { lrange $entry 1 2 }]
+    } else {
+        set tap [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+        [$tap findITerm Y] connect $net
+        set tap_pin A
+        set nearest ""
+        set distance 0
+        foreach leaf_buffer [leaf_buffers [$block findNet $net_name]] {
+            lassign [$leaf_buffer getLocation] x y
+            set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $gap < $distance} {
+                set nearest $leaf_buffer
+                set distance $gap
+            }
+        }
+        if {$nearest eq ""} { error "post cts: no leaf buffer under $net_name for $name" }
+        set feeds [lmap feed [feeds_above $nearest $net_name] { list [list $pin_x $pin_y] $feed }]
     }
-    lassign $best feed arrival
-    [$buffer findITerm A] connect $feed
-    puts [format "post cts: %-28s on %-24s %.1f ps, %d nets tried, leaf %s at %.1f um" $name [$feed getName] \
-        $arrival [llength $feeds] [$nearest getName] [ord::dbu_to_microns $distance]]
+    $pin connect $net
+    move_buffer $tap [list $pin_x $pin_y]
+    dict set srams $name [list $tap $tap_pin $goal $feeds [dict size $writers]]
     incr index
 }
-# Keep the spare flops again, now that the tree holds them
+foreach pass {1 2} {
+    dict for {name entry} $srams {
+        lassign $entry tap tap_pin goal feeds writers
+        set best ""
+        foreach candidate $feeds {
+            lassign $candidate place feed
+            [$tap findITerm $tap_pin] disconnect
+            [$tap findITerm $tap_pin] connect $feed
+            move_buffer $tap $place
+            lassign [arrivals [list [get_pins $name/clk]]] slow fast
+            set miss [expr {abs($slow - [lindex $goal 0]) + abs($fast - [lindex $goal 1])}]
+            if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $feed $place $slow $fast] }
+        }
+        lassign $best miss feed place slow fast
+        [$tap findITerm $tap_pin] disconnect
+        [$tap findITerm $tap_pin] connect $feed
+        move_buffer $tap $place
+        if {$pass == 2} {
+            puts [format "post cts: %-26s %-22s on %-34s %.1f and %.1f ps for %.1f and %.1f, %d writers, %d nets tried" \
+                $name [[$tap getMaster] getName] [$feed getName] $slow $fast {*}$goal $writers [llength $feeds]]
+        }
+    }
+}
+estimate_parasitics -placement
+
+# Clock the data registers of the input stream early
+source [file join [file dirname [info script]] port_clocks.tcl]
+
+# Stitch the top's scan chains again in the order of the tree
+source [file join [file dirname [info script]] scan_restitch.tcl]
 foreach inst $::spare_flops { $inst setDoNotTouch 1 }
 
 detailed_placement
@@ -111,10 +157,14 @@ foreach pin [get_pins {u_tile_*/clk *u_macro/clk}] {
     puts [format "post cts: %-30s %.1f ps" [get_full_name $pin] [pin_arrival $pin]]
 }
 
-# Read the constraints once more, for the mean arrival with the SRAM buffers in place
+# Read the constraints once more, for the mean arrival with the new clock cells in place
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach clock {clk hclk} {
+    puts [format "post cts: mean register arrival of %s before repair, %.1f ps slow, %.1f ps fast" $clock \
+        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
 
 # Repair setup and hold at both corners
 repair_timing_helper

@@ -98,7 +98,8 @@ $(TOP)/check_floorplan.log: $(TOP)/3_place.def scripts/check_floorplan.py
 	cat $@
 
 # Clock tree and timing repair
-TOP_CTS_INPUTS := flow/attn_top/pre_cts.tcl flow/attn_top/post_cts.tcl flow/attn_top/report_stage.tcl
+TOP_CTS_INPUTS := flow/attn_top/pre_cts.tcl flow/attn_top/post_cts.tcl flow/attn_top/report_stage.tcl \
+    flow/attn_top/clock_taps.tcl flow/attn_top/clock_padding.tcl flow/attn_top/port_clocks.tcl flow/attn_top/scan_restitch.tcl
 
 $(TOP)/stamps/cts: $(TOP)/3_place.def FORCE
 	$(call stamp,$(TOP)/3_place.def $(TOP_FLOORPLAN_INPUTS) $(TOP_CTS_INPUTS))

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
     set master [[$inst getMaster] getName]
-    regexp {^spare_(.+)_(tie_)?\d+$} $name -> group
+    regexp {^spare_(.+?)_(?:tie_)?\d+$} $name -> group
     lassign [dict get $units $group] unit clock
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [$box xMin]]
