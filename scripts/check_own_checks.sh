@@ -59,6 +59,12 @@ expect pass python3 scripts/gds_stream.py compare $scratch/gds_box.gds $scratch/
 expect fail python3 scripts/gds_stream.py compare $scratch/gds_box.gds $cases/gds_box_moved.gds
 rm -rf $scratch
 expect fail python3 scripts/unit_size.py --out /dev/null --level attn_tile $cases/missing $cases/missing.rpt
+scratch=$(mktemp -d)
+expect_fail_at "has no scope flat_top_tb/dut" python3 scripts/power_breakdown.py --power false --libs "" \
+    --lef $cell_lef --top flat_top --tile flat_tile --top-netlist $cases/flat_top.v --top-spef $cases/flat_top.spef \
+    --tile-netlist $cases/flat_tile.v --tile-spef $cases/flat_tile.spef --sdc $cases/flat_pass.sdc \
+    --saif $cases/power_tile_scope.saif --scope flat_top_tb/dut --clocks clk --out $scratch
+rm -rf $scratch
 
 good=$cases/first_cell_good.def
 expect pass first_cells --floorplan $good --placed $good --routed $good
