@@ -156,12 +156,12 @@ Saved clock and Saved logic are the two estimates in mW. The ten add up to
   90 to 270 times in each tile), so almost every shift step loaded a word with
   itself. The weights change rarely (0.03 toggles a bit and cycle), and by the
   estimate above a word takes a new value in about 0.10 of the cycles against
-  0.25 add steps, so most add steps added a zero product. The logic ahead of the words, the shared shifter
-  and adder with their selects, toggles at 0.47 a cycle all the same, which
-  makes the accumulator datapath the largest single item of the core
-  (38.35 mW of logic and 16.79 mW of clock). An enable that skips the shift
-  step when the shift is zero and the add step when the product is zero, with
-  the operands held, addresses both.
+  0.25 add steps, so most add steps added a zero product. The logic ahead of
+  the words, the shared shifter and adder with their selects, toggles at 0.47
+  a cycle all the same, which makes the accumulator datapath the largest
+  single item of the core (38.35 mW of logic and 16.79 mW of clock). An enable
+  that skips the shift step when the shift is zero and the add step when the
+  product is zero, with the operands held, addresses both.
 * ``value_product`` loads every cycle, and by the estimate only about half of
   the cycles give it a new value.
   ``weight_out`` and ``shift_out`` pass the weight and shift up the chain
