@@ -214,4 +214,5 @@ include flow/attn_top/rules.mk
 include checks.mk
 include handoff.mk
 include releases.mk
+include power.mk
 include tools/unit_size.mk
