@@ -277,8 +277,9 @@ def check_tile(args, settings, sizes, layers, check):
           f"core {x1 - x0:.2f} x {y1 - y0:.2f} um")
     die = placed["die"]
     height = float(settings["TILE_HEIGHT"])
-    check.expect(abs(die[3] - die[1] - height) < 1e-3,
-                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, height {height:g} um")
+    width = float(settings["TILE_WIDTH"])
+    check.expect(abs(die[3] - die[1] - height) < 1e-3 and abs(die[2] - die[0] - width) < 1e-3,
+                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, outline {width:g} x {height:g} um")
 
     middle = (die[1] + die[3]) / 2
     top_layer = settings["MAX_ROUTING_LAYER"]

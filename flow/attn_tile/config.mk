@@ -26,6 +26,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # Floorplan
 export TILE_HEIGHT = 70
+export TILE_WIDTH = 113.616
 export TILE_UTILIZATION = 0.68
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/attn_tile/die.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/attn_tile/floorplan.tcl

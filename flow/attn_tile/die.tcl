@@ -1,4 +1,4 @@
-# Tile outline from the synthesized area
+# Tile outline
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,17 +16,18 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Fix the height for the tile column and derive the width
-# The core keeps four rows of margin on every side for the end caps and the pin access.
+# Fix the outline of the tile column
+# The outline was sized at RTL freeze for 68% of the scan netlist and is now fixed, because the top
+# and the die place the tile by it. The core keeps four rows of margin on every side for the end
+# caps and the pin access.
 set row 0.27
 set site 0.054
 set margin [expr {4 * $row}]
 set height $::env(TILE_HEIGHT)
+set width $::env(TILE_WIDTH)
 set rows [expr {int(($height - 2 * $margin) / $row)}]
 set core_height [expr {$rows * $row}]
-set core_width [expr {$area / $::env(TILE_UTILIZATION) / $core_height}]
-set core_width [expr {ceil($core_width / (4 * $site)) * 4 * $site}]
-set width [expr {$core_width + 2 * $margin}]
+set core_width [expr {$width - 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
