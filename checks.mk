@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
 ci: model-test own-checks poweron skew bench-tile bench-top tile top early-tile early-top flow-tile flow-top \
-    top-first-cells
+    top-first-cells hold-chains
 
 # Model and vectors
 model-test:

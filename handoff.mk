@@ -256,4 +256,4 @@ vt-share: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(CHECKS)/vt_share_tile.log
 	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(CHECKS)/vt_share_top.log
 
-own-signoff: fanout vt-share scan-tile scan-top flat-timing idle-power
+own-signoff: fanout vt-share scan-tile scan-top flat-timing idle-power hold-chains

@@ -32,8 +32,9 @@ HOLD_CHAINS_NETLIST ?= $(TOP)/6_final.v
 HOLD_CHAINS_DEF ?= $(TOP)/6_final.def
 HOLD_CHAINS_TILE_LEF ?= $(TILE_VIEWS)/attn_tile.lef
 HOLD_CHAINS_OUT ?= $(ANALYSIS_OUT)/hold_chains
+HOLD_CHAINS_LAYOUT ?= $(TOP)/6_final.gds
 
-hold-chains:
+hold-chains: $(HOLD_CHAINS_LAYOUT)
 	@mkdir -p $(HOLD_CHAINS_OUT)
 	python3 scripts/hold_chains.py --netlist $(HOLD_CHAINS_NETLIST) --def $(HOLD_CHAINS_DEF) \
 	    --lef "$(ANALYSIS_CELL_LEFS)" $(ANALYSIS_SRAM_LEF) $(HOLD_CHAINS_TILE_LEF) \

@@ -73,7 +73,9 @@ def main():
     parser.add_argument("--top", default="attn_top")
     parser.add_argument("--tile", default="attn_tile")
     parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"])
-    parser.add_argument("--goal", type=int, help="hold buffers that the layout aims at, for the report only")
+    parser.add_argument("--goal", type=int, help="most hold buffers that the layout may hold")
+    parser.add_argument("--pending", nargs="+", default=["tb/pending", "signoff/pending"],
+                        help="lists of open items, where a miss of the goal may stand as hold_buffers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -297,10 +299,22 @@ def main():
         key = re.sub(r"[^a-z0-9]+", "_", kind.lower()).strip("_")
         print(f"FIGURE hold_chains_{key} {len(by_class[kind])}")
     print(f"FIGURE hold_buffers {len(holds)}")
-    if args.goal is not None:
-        print(f"hold_chains: {len(holds)} hold buffers against the goal of {args.goal}")
-    print(f"hold_chains: PASS {len(chains)} chain ends, {len(holds)} buffers, written to {args.out}")
-    return 0
+    print(f"hold_chains: {len(chains)} chain ends, {len(holds)} buffers, written to {args.out}")
+    if args.goal is None:
+        return 0
+    if len(holds) <= args.goal:
+        print(f"hold_chains: PASS {len(holds)} hold buffers, within the goal of {args.goal}")
+        return 0
+    listed = set()
+    for path in args.pending:
+        if os.path.exists(path):
+            with open(path) as handle:
+                listed.update(line.split()[0] for line in handle if line.strip() and not line.startswith("#"))
+    if "hold_buffers" in listed:
+        print(f"hold_chains: open {len(holds)} hold buffers, above the goal of {args.goal}, listed as hold_buffers")
+        return 0
+    print(f"hold_chains: FAIL {len(holds)} hold buffers, above the goal of {args.goal}")
+    return 1
 
 
 if __name__ == "__main__":
