@@ -67,7 +67,8 @@
       "+test=start_race",
       "+test=framing",
       "+test=backpressure",
-      "+test=ahb_reset"
+      "+test=ahb_reset",
+      "+test=early_last"
     ]
   },
   "spec": "doc/specification.rst",
