@@ -126,34 +126,27 @@ Offset   Name    Access  Reset  Fields
 0x000    SCALE   RW      0      15:0 SCALE, the unsigned fraction ``SCALE / 2^16``; 31:16 read 0
 0x004    LENGTH  RW      0      12:0 keys in the next job, 1 to 4,096; 31:13 read 0
 0x008    CTRL    W       --     0 START; reads 0
-0x00C    STATUS  R       --     0 BUSY, 1 READY, 2 FRAME_ERROR, 3 EARLY_LAST (new in release 1.2); 31:4 read 0
+0x00C    STATUS  R       --     0 BUSY, 1 READY, 2 FRAME_ERROR, 3 EARLY_LAST; 31:4 read 0
 =======  ======  ======  =====  ==============================================================================
 
-* BUSY is 1 while the synchronized core state reads busy; READY is 1 while it
-  reads idle and ready. Both 0 means the core is in reset or in the 16 cycles
-  after it. In release 1.3 BUSY stays 1 for one ``hclk`` cycle after the
-  synchronized state stops reading busy, and READY is 0 while BUSY is 1, so
-  at the end of a job BUSY falls and READY rises in the same cycle.
-* At the end of a job STATUS reads BUSY 14 core cycles and one ``hclk`` cycle
-  longer in release 1.3 than in release 1.2, and a START after a job is
-  accepted that much later. A START is accepted only once STATUS reads READY.
+* BUSY is 1 while the synchronized core state reads busy, and for one
+  ``hclk`` cycle after it stops reading busy. READY is 1 while the
+  synchronized state reads idle and ready and BUSY is 0, so at the end of a
+  job BUSY falls and READY rises in the same cycle. Both 0 means the core is
+  in reset or in the 16 cycles after it.
+* At a commit and at the end of a job the core's state passes through 11
+  (busy and ready) for 16 core cycles, which the specification gives edge by
+  edge (*Bagnolite-ATTN specification*, section "State dwell"). A START is
+  accepted only once STATUS reads READY.
 * After ``hresetn``, with the core idle, STATUS reads BUSY in the first three
   ``hclk`` cycles after ``hresetn`` returns high and READY from the fourth.
-  Releases 1.0 to 1.2 read BUSY in the first two.
-* Known limit of releases 1.0 to 1.2, fixed in release 1.3: when the busy and
-  ready synchronizers resolve one ``hclk`` cycle apart, STATUS can read 00 for
-  one ``hclk`` cycle at the end of a job, and a START held in its wait state
-  can be answered ERROR although the core has committed the job. With those
-  releases, read STATUS again after a 00 or an ERROR to START before acting on
-  it (design review, E3 and E4).
 * FRAME_ERROR is 1 when the last job ended on a misplaced TLAST. It is valid
   while BUSY is 0, is cleared when a START is committed, and is cleared by a
   core reset.
-* EARLY_LAST (new in release 1.2, where release 1.1 reads bit 3 as 0) is 1
-  when the last job ended on an early TLAST. It is 0 when FRAME_ERROR is 0 or
-  when the packet ran past ``16 + 4 * LENGTH`` transfers. It is set in the
-  core cycle in which FRAME_ERROR is set by an early TLAST, is cleared with
-  FRAME_ERROR, and is valid whenever FRAME_ERROR is. Both flags hold their
+* EARLY_LAST is 1 when the last job ended on an early TLAST. It is 0 when
+  FRAME_ERROR is 0 or when the packet ran past ``16 + 4 * LENGTH`` transfers.
+  It is set in the core cycle in which FRAME_ERROR is set by an early TLAST,
+  is cleared with FRAME_ERROR, and is valid whenever FRAME_ERROR is. Both flags hold their
   final values from the first read in which BUSY reads 0 after a job.
 * A core reset clears READY, FRAME_ERROR and EARLY_LAST in one core cycle,
   and their synchronizers can take the new values one ``hclk`` cycle apart.
@@ -167,6 +160,14 @@ Offset   Name    Access  Reset  Fields
 * SCALE and LENGTH written while a job runs apply to the next job; the running
   job keeps the values captured at its start.
 * A write to STATUS, or to CTRL with bit 0 low, has no effect and gets OKAY.
+
+Releases 1.0 to 1.2 had neither the dwell nor the second sample of the busy
+bit. At the end of a job they cleared BUSY 14 core cycles and one ``hclk``
+cycle earlier, and after ``hresetn`` they read BUSY in the first two ``hclk``
+cycles only. When the busy and ready synchronizers resolved one ``hclk`` cycle
+apart, they could read 00 for one ``hclk`` cycle at the end of a job, and
+answer ERROR to a START whose job the core had committed (design review, E3
+and E4). Releases 1.0 and 1.1 read STATUS bit 3 as 0.
 
 Transfer timing
 ~~~~~~~~~~~~~~~
@@ -200,11 +201,11 @@ SEQ and NONSEQ are treated alike.
   An OKAY means that exactly one job was committed. An ERROR means that no job
   runs.
 
-In release 1.3 the START handshake and STATUS behave as stated here for an
-``hclk`` above 368.2 MHz (a period below 2.716 ns). The bound comes from the
-request's way back into the core after a core reset, and the derivation is in
-the specification (*Bagnolite-ATTN specification*, section "State dwell
-(release 1.3)"). At the nominal 400 MHz that rule keeps 0.65 ns of margin.
+The START handshake and STATUS behave as stated here for an ``hclk`` above
+368.2 MHz (a period below 2.716 ns). The bound comes from the request's way
+back into the core after a core reset, and the derivation is in the
+specification (*Bagnolite-ATTN specification*, section "Lowest ``hclk``
+frequency"). At the nominal 400 MHz that rule keeps 0.65 ns of margin.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -221,10 +222,10 @@ cycles after it
 START in the first ``hclk`` cycle after             ERROR, because the synchronizers read busy
 ``hresetn`` returns high
 core reset while a START is held                    ERROR if the reset comes before the commit;
-                                                    OKAY, then the job aborted, if after. In
-                                                    release 1.3, a reset within about one
-                                                    ``hclk`` period of the commit can give
-                                                    either answer, and no job runs either way
+                                                    OKAY, then the job aborted, if after. A
+                                                    reset within about one ``hclk`` period of
+                                                    the commit can give either answer, and no
+                                                    job runs either way
 AHB reset while a START is held                     no response (the master is reset too); the
                                                     job starts only if the core committed before
                                                     the request fell
@@ -255,7 +256,7 @@ proceed, so a source at full rate sees no stall after the first chunk.
 
 Transfers are counted from 0 at the first transfer of the packet, and ``L`` is
 the job's LENGTH. FRAME_ERROR and EARLY_LAST are given as STATUS reads them
-once BUSY reads 0. EARLY_LAST is new in release 1.2.
+once BUSY reads 0.
 
 =====================================  =======  ===========  ==========  ========================================
 Case                                   Packet   FRAME_ERROR  EARLY_LAST  Input

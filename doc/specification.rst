@@ -112,27 +112,24 @@ Reference model
 is the reference for every bench. ``model/gen_cases.py`` writes the test
 vectors in ``tests/cases/`` from fixed seeds.
 
-Release 1.2 adds the framing outcome of a packet to the model.
 ``framing_outcome`` takes LENGTH and the transfer that carries TLAST (or none)
 and gives whether a result packet is sent, FRAME_ERROR and EARLY_LAST.
 ``core_sources`` and ``core_job`` give the vectors that the core takes as its
-keys and values when the source sends more keys than LENGTH. The model belongs
-to the frozen sources of release 1.1, so this addition is ``eco/model.patch``,
-which ``make eco-sources`` applies to a copy in ``build/eco/src/``. Run
-``python3 build/eco/src/model/test_model.py`` to check it.
+keys and values when the source sends more keys than LENGTH.
 
-Release 1.3 adds the timing of the START handshake, as ``eco/1.3/model.patch``
-on top of the 1.2 model, which ``make eco13-sources`` applies to a copy in
-``build/eco13/src/``. ``level_changes`` steps the state level from a commit to
-the end of the closing dwell, for the dwell of release 1.3 or the two cycles
-of release 1.2, and ``shortest_job`` places the early TLAST of the shortest
-job. ``status_after_hresetn`` gives the STATUS reads after an AHB reset.
-``hclk_rules`` gives the longest ``hclk`` period of each rule under "Lowest
-``hclk`` frequency", and ``lowest_hclk_mhz`` the lowest frequency and its
-binding rule. ``rule_failure`` searches ``hclk`` phases, crossing delays and
-extra synchronizer edges for a case that breaks a rule, and the self-test
-uses it to confirm each closed form just below and just above its bound. Run
-``python3 build/eco13/src/model/test_model.py`` to check it.
+The model also gives the timing of the START handshake. ``level_changes``
+steps the state level from a commit to the end of the closing dwell, and
+``shortest_job`` places the early TLAST of the shortest job.
+``status_after_hresetn`` gives the STATUS reads after an AHB reset. These
+three take a release as well, so that the timing of releases 1.0 to 1.2 can
+be compared with the current one. ``hclk_rules`` gives the longest ``hclk``
+period of each rule under "Lowest ``hclk`` frequency", and
+``lowest_hclk_mhz`` the lowest frequency and its binding rule.
+``rule_failure`` searches ``hclk`` phases, crossing delays and extra
+synchronizer edges for a case that breaks a rule, and the self-test uses it to
+confirm each closed form just below and just above its bound. ``make
+model-test`` runs the self-test (``model/test_model.py``) and checks the
+vectors.
 
 Tile
 ----
@@ -345,7 +342,7 @@ level, ``{ready, busy}``: ``10`` idle, ``01`` busy, ``00`` not ready. Every
 change between these codes either flips one bit or passes through ``00`` or
 ``11``, neither of which reads idle and ready. The ``hclk`` synchronizers reset
 to ``01``. Each bit crosses in its own two-flop synchronizer (``attn_sync``).
-The framing-error flag crosses the same way and is stable whenever the level
+The two framing flags cross the same way and are stable whenever the level
 reads idle.
 
 Every path between the clocks is bounded by ``set_max_delay
@@ -368,19 +365,18 @@ AHB reset (``hresetn`` low)    clears SCALE, LENGTH and the handshake; a running
 
 The 16 cycles of not ready are longer than three ``hclk`` periods, so the AHB
 side always sees a core reset and refuses a START that was pending across it.
-The exact rules, with the crossing's bound, are derived for release 1.3 under
-"Lowest ``hclk`` frequency" below.
+The exact rules, with the crossing's bound, are derived under "Lowest ``hclk``
+frequency" below.
 
-Framing flags (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Framing flags
+~~~~~~~~~~~~~
 
-Release 1.1 reports a misplaced TLAST only as FRAME_ERROR. Release 1.2 adds
-the cause as STATUS bit 3, EARLY_LAST, so that software can tell a job that
-was cut short from one whose packet ran past ``16 + 4 * LENGTH`` transfers.
-After an early TLAST no result packet comes and the job must run again. After
-a missing TLAST the packet was sent and later transfers were discarded through
-the next TLAST. The change is made as an ECO on the routed 1.1 top. The tile,
-the ports and the other registers and fields stay as they are.
+A misplaced TLAST sets FRAME_ERROR, and STATUS bit 3, EARLY_LAST, gives its
+cause, so that software can tell a job that was cut short from one whose
+packet ran past ``16 + 4 * LENGTH`` transfers. After an early TLAST no result
+packet comes and the job must run again. After a missing TLAST the packet was
+sent and later transfers were discarded through the next TLAST. EARLY_LAST was
+added in release 1.2. Release 1.1 reads bit 3 as 0.
 
 ========================================  ===============  ===============
 Event in the core                         ``frame_error``  ``frame_early``
@@ -414,20 +410,22 @@ Edge  Job control after an early TLAST
 0     ``input_abort`` sets ``frame_error``, ``frame_early`` and ``aborted``
 1     ``PHASE_RUN`` to ``PHASE_END``, or later while ``feed_busy`` is high
 53    ``PHASE_CLOSE``, after ``END_CYCLES`` = 52 cycles in ``PHASE_END``
-54    ``close_shift[0]`` and ``core_ready`` set (request low)
+54    ``close_shift[0]`` and ``core_ready`` set (request low, level 11)
 55    ``close_shift[1]`` set
-56    ``core_busy`` cleared, ``PHASE_IDLE``
+56    ``ready_count`` loaded with 2 (see "State dwell")
+70    ``core_busy`` cleared, ``PHASE_IDLE`` (level 10)
 ====  ==========================================================================
 
-The flags therefore rise at least 56 core periods (41.48 ns, 16.6 ``hclk``
-periods) before ``core_busy`` falls. A feeder that is still busy or a request
+The flags therefore rise at least 70 core periods (51.85 ns, 20.7 ``hclk``
+periods) before ``core_busy`` falls. In releases 1.0 to 1.2, without the
+closing dwell, ``core_busy`` fell at edge 56 (41.48 ns). A feeder that is still busy or a request
 that is still high in ``PHASE_CLOSE`` only adds to this. A synchronizer shows
 a change at the second or third ``hclk`` edge after the change reaches it, and
 the path to its first stage is bounded to one core period, so a flag reads
 its new value at most 3 x 2.5 + 0.74 = 8.24 ns after it changes. BUSY reads
 the fall of ``core_busy`` no earlier than 2.5 ns after it. The two agree when
 the flags rise more than 5.74 ns (two ``hclk`` periods and one core period)
-before ``core_busy`` falls, and they rise 41.48 ns before. A missing TLAST
+before ``core_busy`` falls, and they rise 51.85 ns before. A missing TLAST
 sets ``frame_error`` at the end of the input, and that job still drains its
 eight tiles before ``core_busy`` falls. Its margin is larger.
 
@@ -440,25 +438,24 @@ AND a read could give EARLY_LAST 1 with FRAME_ERROR 0, a cause without an
 error. With it EARLY_LAST reads 1 only when both synchronized flags are 1.
 
 An ``hresetn`` alone resets the four synchronizers (READY 0, BUSY 1, both
-flags 0) and leaves the core's flags as they are. STATUS reads BUSY with both
-flags at 0 for the two ``hclk`` cycles that the synchronizers take, and then
-follows the core again, as FRAME_ERROR does in release 1.1. Because the
-core's flags do not change while it is idle, all four synchronizers take them
-on the same edge.
+flags 0) and leaves the core's flags as they are. STATUS reads both flags at 0
+for the two ``hclk`` cycles that the synchronizers take, and then follows the
+core again, except that BUSY reads 1 for one cycle more (see "Second busy
+sample"). Because the core's flags do not change while it is idle, all four
+synchronizers take them on the same edge.
 
-State dwell (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+State dwell
+~~~~~~~~~~~
 
-In releases 1.0 to 1.2 the level passes through 11 for two core cycles
-(1.48 ns) at a commit and at the end of a job, which is less than one ``hclk``
-period. When the busy and ready synchronizers take such a change one ``hclk``
-cycle apart, the slave sees 00 in the middle of it. At a commit it then answers
-ERROR to a START that the core has committed and runs, and at the end of a job
-STATUS can read neither BUSY nor READY for one ``hclk`` cycle. Release 1.3
-holds the 11 state for ``STATE_DWELL`` = 16 core cycles and lets the slave
-keep its synchronized busy bit one ``hclk`` cycle longer. The change is an ECO
-on the routed 1.2 top. The tile, the ports, the registers and their fields stay
-as they are, and only the timing of READY and BUSY moves.
+The level holds the 11 state for ``STATE_DWELL`` = 16 core cycles at a commit
+and at the end of a job, and the slave keeps its synchronized busy bit one
+``hclk`` cycle longer (see "Second busy sample"). A passage through 11 that is
+shorter than one ``hclk`` period is not safe. When the busy and ready
+synchronizers take such a change one ``hclk`` cycle apart, the slave sees 00
+in the middle of it. At a commit it then answers ERROR to a START that the
+core has committed and runs, and at the end of a job STATUS reads neither BUSY
+nor READY for one ``hclk`` cycle. Releases 1.0 to 1.2 passed through 11 for
+two core cycles (1.48 ns) and had both faults (design review, E3 and E4).
 
 ======================  ================  ==================================
 Change of the level     Codes             11 held for
@@ -476,8 +473,8 @@ on ``ready_count``, which holds ``READY_HOLD`` = 16 once the core has left
 the dwell began, and it then counts up to 16 and stays there. When it
 reads ``STATE_DWELL - 1`` = 15 the next edge ends the dwell. At a commit that
 edge clears ``core_ready``. At the end of a job it clears ``core_busy`` and
-returns the phase to ``PHASE_IDLE``. ``commit_shift[0]`` is still the job
-start. Counted in ``clk`` edges from the commit:
+returns the phase to ``PHASE_IDLE``. ``commit_shift[0]`` is the job start,
+so the dwell moves neither latency nor throughput. Counted in ``clk`` edges from the commit:
 
 ====  =======================================================================
 Edge  Job control at a commit
@@ -505,7 +502,7 @@ Edge  Job control at the end of a job
 17    ``core_busy`` cleared, ``PHASE_IDLE``, ``ready_count`` 16 (level 10)
 ====  =======================================================================
 
-In release 1.2 ``core_ready`` is cleared at edge 2 of the commit and
+In releases 1.0 to 1.2 ``core_ready`` was cleared at edge 2 of the commit and
 ``core_busy`` at edge 3 of the close. A request that is still high in
 ``PHASE_CLOSE`` delays edge 1 of the close until the request is seen low.
 
@@ -531,8 +528,9 @@ If the input was still discarding after a core reset when the START was
 committed, the first transfer can be taken one cycle earlier, and the close
 then starts at edge 55. A close therefore starts 39 edges after the end of
 the commit's dwell at the earliest. A feeder that is still busy or a request
-that is still high only delays it. The framing flags now
-rise at least 70 core periods before ``core_busy`` falls, instead of 56.
+that is still high only delays it. From the early TLAST at edge 3 to the fall
+of ``core_busy`` at edge 73 are the 70 core periods counted under "Framing
+flags".
 
 A START is refused while the synchronized level does not read idle and ready,
 so a START written during the closing dwell gets ERROR, and so does one whose
@@ -553,14 +551,15 @@ View                       Function
 STATUS BUSY                ``busy_sync | busy_previous``
 STATUS READY               ``ready_sync & ~(busy_sync | busy_previous)``
 idle check in BUS_SAMPLE   as READY
-OKAY in BUS_WAIT           ``busy_sync``, as in 1.2
-ERROR in BUS_WAIT          ``~ready_sync & ~busy_sync``, as in 1.2
+OKAY in BUS_WAIT           ``busy_sync`` alone
+ERROR in BUS_WAIT          ``~ready_sync & ~busy_sync``
 =========================  ==================================================
 
 At the end of a job ``ready_sync`` rises during the dwell, so READY rises on
 the edge on which BUSY falls, and STATUS changes from 01 to 10 with no 00 and
 no 11 between them. STATUS reads BUSY for 14 core cycles and one ``hclk``
-cycle longer than in release 1.2, and a START is accepted that much later.
+cycle longer than in releases 1.0 to 1.2, and a START is accepted that much
+later.
 
 A core reset during a dwell clears both bits on one core edge. Both changes
 reach their first stages within one core period, less than one ``hclk``
@@ -577,7 +576,8 @@ After ``hresetn`` the synchronizers read busy and not ready and
 ``busy_previous`` reads 1. With the core idle, a STATUS read whose address
 phase is in one of the first three ``hclk`` cycles after ``hresetn`` returns
 high reads BUSY (the two synchronizer stages and ``busy_previous``), and a
-read in the fourth reads READY. In release 1.2 the first two read BUSY.
+read in the fourth reads READY. In releases 1.0 to 1.2 the first two read
+BUSY.
 FRAME_ERROR and EARLY_LAST read 0 in the first two and follow the core from
 the third.
 
@@ -668,17 +668,17 @@ one for each of the 32 tile chains, four for the spine's core flops and one for
 the ``hclk`` flops. Clock gates take ``scan_en`` on their test enable. Chains
 never mix clock domains and never end on a synchronizer's first stage.
 
-In release 1.2 ``u_job_ctrl.frame_early`` joins one of the four spine core
-chains (chain 33, right after ``frame_error``) and both flops of ``u_frame_early_sync`` join the ``hclk`` chain, which
-still does not end on a synchronizer's first stage. That core chain then
-holds 1,369 flops and the ``hclk`` chain 77. The scan flops have only an
-inverted output, and a chain with an odd number of flops inverts its data.
-The core chain that takes ``frame_early`` therefore starts to invert.
+The scan flops have only an inverted output, so a chain with an odd number of
+flops inverts its data. The stitch orders each domain's flops by location, and
+the lengths of the four core chains and of the ``hclk`` chain are those of
+the layout's own record.
 
-In release 1.3 ``u_ahb_regs.busy_previous`` joins the ``hclk`` chain (chain
-36), which then holds 78 flops and, with an even count, no longer inverts.
-The job control's changes add no flop, so the core chains keep their lengths.
-The flop on which chain 36 ends is given in the record of the 1.3 layout.
+The layouts of releases 1.2 and 1.3 were changed in place instead of being
+stitched again. There ``u_job_ctrl.frame_early`` joined chain 33 right after
+``frame_error`` (1,369 flops, so that chain inverts), the two flops of
+``u_frame_early_sync`` joined the ``hclk`` chain (77 flops), and
+``u_ahb_regs.busy_previous`` joined the ``hclk`` chain after the busy
+synchronizer (78 flops, which no longer inverts).
 
 Size
 ----
@@ -706,8 +706,10 @@ cells of the final layouts, without taps, fillers and decaps. With 16 elements
 per row, the top of the accepted range, the core holds 8 x 34,692 + 22,499 =
 300,035 placed cells against the estimate of about 330,000. The top grows in
 layout because 8,997 of its placed cells are buffers, against 5 after
-synthesis. Placed counts are those of release 1.1. In release 1.0 the top had
-27,169, of which 13,676 were buffers.
+synthesis. The counts are those of the sources and layouts of release 1.1.
+In release 1.0 the top had 27,169 placed cells, of which 13,676 were buffers.
+The sign-off of release 1.3 synthesized that release's sources, which are the
+current ones, to 13,485 cells of the top's own logic.
 
 Units
 ~~~~~
@@ -766,9 +768,12 @@ Wrapper                Level          Instances  Cells each  Cells  Flip-flops  
 
 In the tile, two clock gates belong to the tile itself, four to each element
 and nine to the weight unit. In the top, ten belong to the clock regions, eight
-to the feeder, three to the drain and one to the input. Three synchronizers
-belong to the AHB slave and one to the job control. Each clock gate wrapper
-holds the kit's gate and the last gates of its enable.
+to the feeder, three to the drain and one to the input. Each clock gate wrapper
+holds the kit's gate and the last gates of its enable. The AHB slave now holds
+four synchronizers and the job control one. The tables count the three of the
+AHB slave in release 1.1, before ``u_frame_early_sync``, and the figures of the
+AHB slave and the job control are those of release 1.1, without the changes
+of releases 1.2 and 1.3.
 
 Most cells at both levels are flip-flops and inverters. The flip-flops that
 synthesis may use have only an inverted output, and every register keeps its
@@ -793,14 +798,19 @@ The tile holds more flip-flops than the plan's 5,800 because the products of
 both chains are registered, the partial sums are 20 bits wide and the value
 word passes between elements.
 
-Release 1.2 change
-~~~~~~~~~~~~~~~~~~
+Size of the release 1.2 change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of release 1.2 adds three flip-flops and their logic to the routed
-1.1 top. Its size is estimated here from the RTL change and the kit's cells,
-before any layout work, and the ECO's goals hold the layout to twice this
-estimate in cells added and in nets routed again. The estimate follows the
-structures that synthesis built for the same logic in 1.1:
+Releases 1.2 and 1.3 were made as functional changes on the routed top of the
+release before, and each was sized here before its layout work. Its goals
+held the changed layout to twice the estimate in cells added and in nets
+routed again. The top is now built from the current sources as a whole, so
+these estimates bound no current build. They are kept with their derivations
+as the record of those two changes.
+
+The change of release 1.2 added three flip-flops and their logic to the routed
+1.1 top. The estimate follows the structures that synthesis built for the same
+logic in 1.1:
 
 * The kit's scan flop ``SDFHx1_ASAP7_75t_R`` has only the inverted output QN,
   so logic that needs the true value adds an inverter.
@@ -847,20 +857,19 @@ Total                          13     13        17
 =============================  =====  ========  ============  ===========================================
 
 The estimate is 13 cells added and 30 nets routed again (13 new and 17
-changed), so the ECO's goals allow 26 cells and 60 nets. These are estimates.
-The cells can differ by a gate or two where the ECO maps the same logic to
+changed), so the goals allowed 26 cells and 60 nets. These are estimates.
+The cells can differ by a gate or two where the change maps the same logic to
 other cells of the kit, and the hold buffers are a margin, not a count of
 repair that has run.
 
-Release 1.3 change
-~~~~~~~~~~~~~~~~~~
+Size of the release 1.3 change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO of release 1.3 adds one flip-flop (``u_ahb_regs.busy_previous``) and
-changes the next states of existing registers in the job control and the AHB
-slave. Its size is estimated here in the same way as that of 1.2, from the RTL
-change and the kit's cells, before any layout work, and the ECO's goals again
-allow twice the estimate. The estimate follows the cells that compute the
-affected next states in the routed 1.2 netlist:
+The change of release 1.3 added one flip-flop (``u_ahb_regs.busy_previous``)
+and changed the next states of existing registers in the job control and the
+AHB slave. Its size was estimated in the same way as that of 1.2, and the
+goals again allowed twice the estimate. The estimate follows the cells that
+compute the affected next states in the routed 1.2 netlist:
 
 * ``STATE_DWELL - 1`` and ``READY_HOLD - 1`` are both 15, and 1.2 already
   decodes ``ready_count == 15`` in one ``NOR2`` for ``PHASE_RESET``. The end of
@@ -931,9 +940,9 @@ Total                          17     17        25
 =============================  =====  ========  ============  ===========================================
 
 The estimate is 17 cells added and 42 nets routed again (17 new and 25
-changed), so the ECO's goals allow 34 cells and 84 nets. The mapping above was
+changed), so the goals allowed 34 cells and 84 nets. The mapping above was
 evaluated against the 1.3 next states of the registers concerned on random
-states of the 1.2 netlist, but the ECO may map the change to other cells, and
+states of the 1.2 netlist, but the change may map to other cells, and
 a rebuilt cone of ``ready_count`` or of the phase would be larger. The router
 also routes neighbouring nets again to clear its first violations (41 nets
 against 34 with changed pins in 1.2), which no count from the RTL gives. The
