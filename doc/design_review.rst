@@ -37,7 +37,8 @@ for the tile testbench) and the project's own scripts.
      - serious
      - Reset-hold term ORed into every gate enable, held for the reset
        pipeline depth plus two cycles; resets of one cycle are legal.
-     - Four-state power-up run of the top (``tb/attn_top_poweron_tb.sv``);
+     - ``make poweron``, the four-state power-up run of the top
+       (``tb/attn_top_poweron_tb.sv``);
        gate-level simulation from all ones; ``top:core_reset`` (reset in
        mid-drain, then a bit-exact job of 136 beats).
    * - R3
@@ -273,11 +274,8 @@ requirements. Its cases B1 to B6 follow the rows above.
 Release 1.2
 -----------
 
-The change of release 1.2, STATUS bit 3 EARLY_LAST made as an ECO on the
-routed 1.1 top, was reviewed before the layout work against the same
-requirements. Its cases E1 and E2 follow. The benches and the model are those
-of the patched copy that ``make eco-sources`` writes, and the runs named here
-are those of the patched top testbench.
+The change of release 1.2, STATUS bit 3 EARLY_LAST, was reviewed before its
+layout work against the same requirements. Its cases E1 and E2 follow.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +298,13 @@ are those of the patched top testbench.
        ``16 + 4 * LENGTH`` transfers. The interface states that the packet
        holds the job's results only if the source lost just its TLAST, and
        that software compares its own key count with LENGTH.
-     - The patched top testbench's framing run: LENGTH 100 with a 101-key
-       packet (FRAME_ERROR 1, EARLY_LAST 0, one packet), beside the correctly
-       sized packet without TLAST. A fault that sets EARLY_LAST on a missing
-       TLAST must fail it. The patched model's self-test checks the framing
-       outcomes and the values that the core takes from the 101-key packet.
+     - ``top:early_last`` (LENGTH 127 with a 128-key packet: FRAME_ERROR 1,
+       EARLY_LAST 0, one packet) and ``top:framing`` (a correctly sized
+       packet without TLAST). The fault
+       ``tests/faults/early_last_on_missing_tlast.patch``, which sets
+       EARLY_LAST on a missing TLAST, must fail the bench. The model's
+       self-test checks the framing outcomes and the values that the core
+       takes from a 101-key packet with LENGTH 100.
    * - E2
      - After an early TLAST (READY, FRAME_ERROR and EARLY_LAST all 1) a core
        reset clears ``core_ready``, ``frame_error`` and ``frame_early`` on one
@@ -314,17 +314,17 @@ are those of the patched top testbench.
      - EARLY_LAST reads as the AND of the two synchronized flags. The
        interface states that STATUS can mix old and new values for one
        ``hclk`` cycle after a core reset starts.
-     - The testbench's assertion that no STATUS read gives EARLY_LAST 1 with
-       FRAME_ERROR 0, run by ``make eco-sync-jitter`` with a simulation model
-       of the synchronizer that lets each synchronizer take one cycle more at
-       random around core resets. The patched top testbench's STATUS read
-       sequence around a core reset with the flags set. A fault that removes
-       the AND must fail it.
+     - The assertion ``early_last_with_frame_error`` on every STATUS read of
+       the top testbench, which ``make skew`` exercises with every
+       synchronizer skewed and core resets with both flags set. The fault
+       ``tests/faults/early_last_without_and.patch`` must fail ``make skew``.
+       ``top:early_last`` reads STATUS in every ``hclk`` cycle around core
+       resets with the flags set.
 
 The skew run of the 1.2 testbench, in which every synchronizer may take one
-cycle more at random, showed two more cases in the START handshake of the
-frozen RTL. They are not fixed in release 1.2, whose RTL change is limited to
-EARLY_LAST. Release 1.3 fixes both (see below).
+cycle more at random, showed two more cases in the START handshake. They were
+not fixed in release 1.2, whose change was limited to EARLY_LAST. Release 1.3
+fixed both.
 
 .. list-table::
    :header-rows: 1
@@ -344,46 +344,39 @@ EARLY_LAST. Release 1.3 fixes both (see below).
        committed the job and runs it. Seen at about 4,982 ns into the
        ``early_last`` run with every synchronizer skewed.
      - serious
-     - None in release 1.2. Fixed in release 1.3: the 11 state lasts
-       ``STATE_DWELL`` = 16 core cycles at a commit, so the slave sees busy no
-       later than the loss of ready.
-     - Release 1.2: ``make eco-sync-jitter`` without
-       ``+sync_steady=u_busy_sync``, which holds the busy synchronizer steady
-       so that it can judge E2. Release 1.3: ``make eco13-skew``, with every
-       synchronizer skewed and back-to-back STARTs, asserts that a START
-       answered OKAY runs exactly one job and that after one answered ERROR no
-       job runs. ``make eco13-skew-1.2``, the same run on the 1.2 patched RTL,
-       must fail.
+     - Fixed in release 1.3: the 11 state lasts ``STATE_DWELL`` = 16 core
+       cycles at a commit, so the slave sees busy no later than the loss of
+       ready.
+     - ``make skew``, with every synchronizer skewed and back-to-back STARTs,
+       checks that a START answered OKAY runs exactly one job and that after
+       one answered ERROR no job runs. The fault
+       ``tests/faults/both_bits_at_once.patch`` (10 to 01 on one edge at a
+       commit) must fail it. In release 1.3 the same run on the 1.2 RTL
+       failed on E3 and E4, as it must.
    * - E4
      - At the end of a job ``core_ready`` rises two ``clk`` cycles before
        ``core_busy`` falls. With the same skew a STATUS read can give 00
        (neither busy nor ready) for one ``hclk`` cycle, which the interface
        reserves for a core in reset. Seen as STATUS ``0xC`` in the skew run.
      - minor
-     - None in release 1.2, for the same reason. Software that reads 00 once
-       should read STATUS again before it treats the core as in reset. Fixed
-       in release 1.3: the 11 state lasts 16 core cycles at the end of a job,
-       and BUSY and READY change on the same ``hclk`` edge (H1).
-     - Release 1.2: ``make eco-sync-jitter`` (the reads are printed in its
-       log). Release 1.3: ``make eco13-skew`` asserts that STATUS never reads
-       00 except from a core reset until READY rises after it, and
-       ``make eco13-skew-1.2`` must fail. The faults
-       ``tests/faults/eco13_dwell_at_commit_only.patch`` (a closing dwell of
-       two cycles) and ``tests/faults/eco13_both_bits_at_once.patch`` (10 to
-       01 on one edge at a commit) must each fail the skew run. With the
-       second busy sample a two-cycle closing dwell does not bring 00 back at
-       the ports, so the skew run also checks the length of each dwell at the
-       synchronizers' inputs, and that check is what catches the first fault.
+     - Fixed in release 1.3: the 11 state lasts 16 core cycles at the end of
+       a job, and BUSY and READY change on the same ``hclk`` edge (H1).
+       Releases 1.0 to 1.2 keep it as a known limit, which the interface
+       states.
+     - ``make skew`` checks that STATUS never reads 00 except from a core
+       reset until READY rises after it. With the second busy sample a
+       two-cycle closing dwell brings no 00 to the ports, so the run also
+       checks the length of each dwell at the synchronizers' inputs. The
+       fault ``tests/faults/dwell_at_commit_only.patch`` (a closing dwell of
+       two cycles) must fail that check.
 
 Release 1.3
 -----------
 
 The change of release 1.3, a dwell of 16 core cycles in the 11 state and a
-second sample of the synchronized busy bit, made as an ECO on the routed 1.2
-top, was reviewed before the layout work against the same requirements. Its
-cases H1 to H3 follow. The tests and runs named here are those that the
-release uses, on the patched copy that ``make eco13-sources`` writes. This
-table gives no results. They go into the release notes of 1.3.
+second sample of the synchronized busy bit, was reviewed before its layout
+work against the same requirements. Its cases H1 to H3 follow. This table
+gives no results. The release notes of 1.3 hold them.
 
 .. list-table::
    :header-rows: 1
@@ -409,11 +402,11 @@ table gives no results. They go into the release notes of 1.3.
        ``BUS_SAMPLE`` need the same, so BUSY and READY still change together
        at the end of a job. A second sample for READY alone would read 00 for
        one ``hclk`` cycle after every job.
-     - ``make eco13-skew``, with a core reset during each dwell and an
-       ``hresetn`` alone during each dwell, asserts that READY never reads 1
-       from a core reset until the end of its hold. The fault
-       ``tests/faults/eco13_ready_without_second_busy_sample.patch`` must fail
-       it. ``make eco13-poweron`` checks that the new flop leaves reset known.
+     - ``make skew``, with a core reset during each dwell and an ``hresetn``
+       alone during each dwell, checks that READY never reads 1 from a core
+       reset until the end of its hold. The fault
+       ``tests/faults/ready_without_second_busy_sample.patch`` must fail it.
+       ``make poweron`` checks that the new flop leaves reset known.
    * - H2
      - The lowest ``hclk`` frequency was taken from the dwell alone, 169 MHz
        (2 / 11.85 ns), which leaves out the crossing's bound and the other
@@ -430,10 +423,10 @@ table gives no results. They go into the release notes of 1.3.
        by the request's way back, against the plan's estimate of about
        310 MHz. The interface states it.
      - The specification's derivation with its cycle counts (*Bagnolite-ATTN
-       specification*, section "State dwell (release 1.3)"). The 1.3 model's
-       self-test checks each rule's bound against a search of ``hclk`` phases,
-       crossing delays and extra synchronizer edges, on both sides of the
-       bound, and finds this case at 200 MHz.
+       specification*, section "Lowest ``hclk`` frequency"). The model's
+       self-test (``make model-test``) checks each rule's bound against a
+       search of ``hclk`` phases, crossing delays and extra synchronizer
+       edges, on both sides of the bound, and finds this case at 200 MHz.
    * - H3
      - With ``rst_n`` such that the core reset lands one cycle after a commit,
        ``core_busy`` is high for 0.74 ns, and in most ``hclk`` phases
@@ -444,4 +437,4 @@ table gives no results. They go into the release notes of 1.3.
        period of a commit gives that START ERROR or OKAY, and that no job
        runs either way. The skew run checks that no job runs after an ERROR
        (no packet, the input discarded), not the internal commit.
-     - ``make eco13-skew`` with a core reset in the cycle after a commit.
+     - ``make skew`` with a core reset in the cycle after a commit.
