@@ -11,44 +11,35 @@ target, reads its inputs from make variables, and fails when an input is
 missing or a report cannot be read. The tool commands live in
 ``tools/own_checks.mk``, and the scripts in ``scripts/`` hold the method.
 
-Releases
---------
+Where results go
+----------------
 
-The make variable ``RELEASE`` picks the top that the checks of the top read.
-Release 1.3, the default, is the top after the START handshake change
-(``build/attn_top_eco13``), release 1.2 the top after the EARLY_LAST change
-that 1.3 was made from (``build/attn_top_eco``), and release 1.1 the top that
-1.2 was made from (``build/attn_top``). The tile is the same in all three. The
-hand-off views, the hand-off check, the model check, the fanout rule, the Vt
-share, the first-cell rule, scan flush, flat timing and idle power follow
-``RELEASE``, and so does the top's sign-off configuration. Idle power runs the
-release's own testbench, which for 1.3 is the patched copy in
-``build/eco13/src/tb`` and for 1.2 the one in ``build/eco/src/tb``.
+The checks read the tile and the top that the flow builds from the current
+sources, in ``build/attn_tile`` and ``build/attn_top``. Each writes its results
+to one place:
 
-Release 1.3 writes its results where the table below and the sections give
-them. Releases 1.1 and 1.2 write the same files under ``build/release-1.1``
-and ``build/release-1.2``, so that none overwrites another. Results of the
-tile alone (``make scan-tile``, the tile's Vt share) have one place for all.
-The changes have no placed stage, so the first-cell rule is given their routed
-DEF as the placed and the routed top, with the floorplan of 1.1.
-``make release-1.1`` and ``make release-1.2`` run ``make signoff`` for those
-releases.
+==================  ===============================
+Results             Folder
+==================  ===============================
+hand-off set        ``build/handoff``
+hand-off check      ``build/handoff_check``
+top's sign-off      ``build/signoff/attn_top``
+model check         ``build/model_check``
+scan, flat, power   ``build/own``
+fanout, first cell  ``build/checks``
+==================  ===============================
 
-==================  ================================  ===========================================
-Results             ``RELEASE=1.3``                   ``RELEASE=1.2`` (1.1 alike)
-==================  ================================  ===========================================
-hand-off set        ``build/handoff``                 ``build/release-1.2/handoff``
-hand-off check      ``build/handoff_check``           ``build/release-1.2/handoff_check``
-top's sign-off      ``build/signoff/attn_top-eco13``  ``build/signoff/attn_top-eco`` (1.1:
-                                                      ``build/signoff/attn_top``)
-model check         ``build/model_check``             ``build/release-1.2/model_check``
-scan, flat, power   ``build/own``                     ``build/release-1.2/own``
-fanout, first cell  ``build/checks``                  ``build/release-1.2/checks``
-==================  ================================  ===========================================
-
-``make handoff-check`` compares with the top's sign-off run of the release,
-which ``HANDOFF_SIGNOFF`` can replace, and with the tile's run in
+``make handoff-check`` compares with the top's sign-off run, which
+``HANDOFF_SIGNOFF`` can replace, and with the tile's run in
 ``build/signoff/attn_tile`` (``HANDOFF_SIGNOFF_TILE``).
+
+Earlier releases are rebuilt from their own commits. ``make release-1.0`` to
+``make release-1.3`` export the release's commit to ``build/release-N/src``
+and run that commit's own ``make signoff`` there, with a build folder inside
+that copy, writing the log to ``build/release-N/signoff.log``. The
+manifest of the hand-off views that it wrote is then compared, file by file,
+with the release notes (``scripts/release_manifest.py``), which fails on any
+hash that differs.
 
 Scan shift flush
 ----------------
@@ -95,10 +86,9 @@ and land in the drain (``u_drain``). For the worst path to each endpoint the
 skew is the capture register's clock arrival minus the launch register's, each
 taken midway between early and late.
 
-The checks of release 1.1 take the routed top (``build/attn_top/6_final.v``
-and its extracted SPEF) when its final netlist is newer than its placed
-database, and those of release 1.2 always take the routed change. Until
-then the top's netlist and parasitics are written from the placed database,
+The checks take the routed top (``build/attn_top/6_final.v`` and its
+extracted SPEF). With ``OWN_TOP_SPEF`` set empty they take the placed top
+instead, whose netlist and parasitics are written from the placed database,
 the parasitics estimated from placement, and the output says so. A placed top
 has no clock tree either. Its clocks are then left ideal, and each tile's tree
 is timed from its root buffer by a clock of the same period and uncertainty,
@@ -110,8 +100,8 @@ propagated.
 Variable               Default                                             Meaning
 =====================  ==================================================  ==========================
 ``OWN_TOP_ODB``        ``build/attn_top/results/.../3_place.odb``          placed top database
-``OWN_TOP_NETLIST``    routed, or written from ``OWN_TOP_ODB``             top netlist
-``OWN_TOP_SPEF``       routed, or estimated from ``OWN_TOP_ODB``           top parasitics
+``OWN_TOP_NETLIST``    ``build/attn_top/6_final.v``                        top netlist
+``OWN_TOP_SPEF``       the routed top's SPEF, or empty for an estimate     top parasitics
 ``FLAT_TILE_NETLIST``  ``build/attn_tile/6_final.v``                       tile netlist
 ``FLAT_TILE_SPEF``     ``build/attn_tile/views/attn_tile_{corner}.spef``   tile parasitics per corner
 =====================  ==================================================  ==========================
@@ -130,7 +120,9 @@ loads. Power is computed at the typical corner with the tile's typical SPEF
 and the top's parasitics. SRAM macro power is reported but not counted.
 
 The check prints ``FIGURE idle_power_mw``, ``FIGURE busy_power_mw`` and
-``FIGURE idle_ratio_pct``, and fails above 15%. A full run takes about ten
+``FIGURE idle_ratio_pct``, and fails above 15%. It also fails when the busy
+window's standard-cell power exceeds ``POWER_BUSY_GOAL_MW``, which
+``checks.mk`` sets. A full run takes about ten
 minutes, most of it in the two recording runs.
 
 Hand-off constraints
@@ -239,6 +231,7 @@ Target                          Bad input                                       
 ``flat-timing-selftest``        no tile SPEF                                        missing input
 ``idle-power-selftest``         ``idle_power_swapped.txt``, with the windows        ratio above 15%
                                 swapped
+``idle-power-selftest``         ``POWER_BUSY_GOAL_MW`` set to 1 mW                  busy power above its bound
 ``handoff-check-selftest``      the tile's constraints with the output budget       10 ps apart from sign-off
                                 10 ps short, by ``handoff_budget.awk``
 ``model-check-selftest``        the slow model with one input's setup 50 ps         difference beyond 1 ps
