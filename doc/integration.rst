@@ -9,12 +9,12 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels to ``build/handoff/``,
-with a manifest. The top's views are those of release 1.3, the top of
-``build/attn_top_eco13``, whose outline, pins and pin order are those of 1.1
-and whose clock tree is that of 1.2 with one new sink; ``make views
-RELEASE=1.2`` and ``RELEASE=1.1`` write those of 1.2 and 1.1 to
-``build/release-1.2/handoff/`` and ``build/release-1.1/handoff/``. Only ``attn_top``'s are needed on the die; the tile's are for
-flat analysis.
+with a manifest, from the tile and the top that the flow builds from the
+current sources. Only ``attn_top``'s are needed on the die, and the tile's are
+for flat analysis. The views of an earlier release are rebuilt from its own
+commit by ``make release-1.0`` to ``make release-1.3``, under
+``build/release-N/src/build/handoff/``, and checked against the manifest in
+the release notes.
 
 =====================================  ==================================================
 File                                   Contents
@@ -105,19 +105,20 @@ of +9.1 ps at the fast corner, and in ``shift`` setup slack of +488.0 ps at
 the slow corner and +623.3 ps at the fast corner (1.2: +8.6, +9.1, +489.9 and
 +624.1 ps; 1.1: +8.6, +9.1, +490.3 and +624.3 ps).
 
-Release 1.2 adds STATUS bit 3, EARLY_LAST, the cause of a framing error
-(``doc/interface.rst``). Software that keeps a packet after FRAME_ERROR with
-EARLY_LAST 0 must compare its own key count with LENGTH first. Nothing else
-at the ports changes. The abstract of 1.2 is that of 1.1, byte for byte, and
-its timing models differ from those of 1.1 by the small changes that the
-rerouted nets bring to the extraction.
+Software
+--------
 
-Release 1.3 changes only the timing of READY and BUSY in STATUS
-(``doc/interface.rst``). At the end of a job BUSY reads 1 for 14 core cycles
-and one ``hclk`` cycle longer than in 1.2, and after ``hresetn`` for three
-``hclk`` cycles instead of two. The START handshake holds for an ``hclk``
-above 368.2 MHz, so a fabric that runs ``hclk`` slower must not be used with
-this macro. The abstract of 1.3 is that of 1.1, byte for byte.
+STATUS bit 3, EARLY_LAST, gives the cause of a framing error
+(``doc/interface.rst``). Software that keeps a packet after FRAME_ERROR with
+EARLY_LAST 0 must compare its own key count with LENGTH first. The START
+handshake holds for an ``hclk`` above 368.2 MHz, so a fabric that runs
+``hclk`` slower must not be used with this macro.
+
+Releases 1.2 and 1.3 changed only STATUS at the ports. Release 1.2 added
+EARLY_LAST. Release 1.3 changed the timing of READY and BUSY, so that BUSY
+reads 1 for 14 core cycles and one ``hclk`` cycle longer than in 1.2 at the
+end of a job, and for three ``hclk`` cycles instead of two after ``hresetn``.
+The abstracts of 1.2 and 1.3 are that of 1.1, byte for byte.
 
 Outline and pins
 ----------------
@@ -163,14 +164,18 @@ through the tiles (tile ``t``, chain ``i`` is chain ``4t + i``), chains 32 to
 both clocks run at 10 ns with ``scan_en`` high. ASAP7's scan flops have only an
 inverted output, so a chain with an odd number of flops inverts its data.
 
-==========  =====================  ==============================
-Chains      Clock                  Flops
-==========  =====================  ==============================
+==========  =====================  ======================================
+Chains      Clock                  Flops in the layout of release 1.3
+==========  =====================  ======================================
 0 to 31     ``clk``, in the tiles  1,625 or 1,626
 32, 34, 35  ``clk``                1,368
-33          ``clk``                1,369 (1,368 in release 1.1)
-36          ``hclk``               78 (75 in release 1.1, 77 in 1.2)
-==========  =====================  ==============================
+33          ``clk``                1,369
+36          ``hclk``               78
+==========  =====================  ======================================
+
+A top built from the current sources stitches the spine's flops again by
+location, so its chains 32 to 36 can differ in length from these, and
+``make scan-top`` reports them.
 
 Power
 -----
