@@ -44,8 +44,9 @@ Level           Cells        RVT     LVT     SLVT    Limit
 
 The tile's figure comes from its routed layout, built at commit e5ac6f5 and
 unchanged since, and the top's from the top of release 1.3 (1,205 SLVT
-cells of 22,539, 5.35%). The ECOs of releases 1.2 and 1.3 added 12 and 28
-cells, none of them SLVT, to the 22,499 of release 1.1 (5.36%). The top had 27,169 cells and 6.4% SLVT in
+cells of 22,539, 5.35%). The changes of releases 1.2 and 1.3, made on the
+routed tops of 1.1 and 1.2, added 12 and 28 cells, none of them SLVT, to the
+22,499 of release 1.1 (5.36%). The top had 27,169 cells and 6.4% SLVT in
 release 1.0, before its boundary buffers and new clock tree took away most of
 its hold buffers.
 
@@ -69,9 +70,9 @@ idle, after the packet has left     3.96         8.55
 ==================================  ===========  ==============
 
 The figures come from ``make idle-power`` on the top of release 1.3 and the
-routed tile (commit e5ac6f5), with the patched testbench of 1.3 and the
-eight tiles
-simulated as their final netlists and the top's extracted parasitics. The activity comes from a
-simulation without cell delays, so glitch power is not counted. The SRAM
+routed tile (commit e5ac6f5), with the testbench of release 1.3, which is the
+current one. The eight tiles are simulated as their final netlists, with the
+top's extracted parasitics. The activity comes from a simulation without cell
+delays, so glitch power is not counted. The SRAM
 figures are estimates from the macro's typical-only view and are not part of
 the ratio.
