@@ -376,7 +376,7 @@ cause, so that software can tell a job that was cut short from one whose
 packet ran past ``16 + 4 * LENGTH`` transfers. After an early TLAST no result
 packet comes and the job must run again. After a missing TLAST the packet was
 sent and later transfers were discarded through the next TLAST. EARLY_LAST was
-added in release 1.2. Release 1.1 reads bit 3 as 0.
+added in release 1.2, and releases 1.0 and 1.1 read bit 3 as 0.
 
 ========================================  ===============  ===============
 Event in the core                         ``frame_error``  ``frame_early``
@@ -418,8 +418,9 @@ Edge  Job control after an early TLAST
 
 The flags therefore rise at least 70 core periods (51.85 ns, 20.7 ``hclk``
 periods) before ``core_busy`` falls. In releases 1.0 to 1.2, without the
-closing dwell, ``core_busy`` fell at edge 56 (41.48 ns). A feeder that is still busy or a request
-that is still high in ``PHASE_CLOSE`` only adds to this. A synchronizer shows
+closing dwell, ``core_busy`` fell at edge 56 (41.48 ns). A feeder that is
+still busy or a request that is still high in ``PHASE_CLOSE`` only adds to
+this. A synchronizer shows
 a change at the second or third ``hclk`` edge after the change reaches it, and
 the path to its first stage is bounded to one core period, so a flag reads
 its new value at most 3 x 2.5 + 0.74 = 8.24 ns after it changes. BUSY reads
@@ -474,7 +475,8 @@ the dwell began, and it then counts up to 16 and stays there. When it
 reads ``STATE_DWELL - 1`` = 15 the next edge ends the dwell. At a commit that
 edge clears ``core_ready``. At the end of a job it clears ``core_busy`` and
 returns the phase to ``PHASE_IDLE``. ``commit_shift[0]`` is the job start,
-so the dwell moves neither latency nor throughput. Counted in ``clk`` edges from the commit:
+so the dwell moves neither latency nor throughput. Counted in ``clk`` edges
+from the commit:
 
 ====  =======================================================================
 Edge  Job control at a commit
