@@ -1,7 +1,6 @@
 # Scan flush, flat timing and idle power
 
 OWN := $(BUILD)/own
-OWN := $(BUILD)/own
 OWN_CASES := tests/cases/checks
 OWN_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef
 OWN_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -97,8 +96,7 @@ flat-timing: $(OWN_TOP_BUILT)
 
 # Idle power
 # The workload runs once on the netlists for its windows, then once for each window with activity.
-# The simulator exits 1 when -timeout ends a run, which the script allows for. The testbench is
-# that of the release.
+# The simulator exits 1 when -timeout ends a run, which the script allows for.
 POWER_SIM_SOURCES = $(OWN_CELL_MODELS) tb/fakeram_256x128.sv $(FLAT_TILE_NETLIST) $(OWN_TOP_V) \
     $(TOP_BENCH_FILES)
 POWER_SIM = $(OWN_SIM) --threads 2 -initreg random:1 $(POWER_SIM_SOURCES) --top attn_top_tb +test=workload
