@@ -252,7 +252,7 @@ fanout: $(TOP)/6_final.gds
 	python3 scripts/fanout_rule.py $(TOP)/6_final.v --lef $(FANOUT_LEFS) | tee $(CHECKS)/fanout.log
 
 vt-share: $(TILE)/6_final.gds $(TOP)/6_final.gds
-	@mkdir -p $(CHECKS) $(CHECKS)
+	@mkdir -p $(CHECKS)
 	python3 scripts/vt_share.py $(TILE)/6_final.def | tee $(CHECKS)/vt_share_tile.log
 	python3 scripts/vt_share.py $(TOP)/6_final.def | tee $(CHECKS)/vt_share_top.log
 
