@@ -438,3 +438,98 @@ gives no results. The release notes of 1.3 hold them.
        runs either way. The skew run checks that no job runs after an ERROR
        (no packet, the input discarded), not the internal commit.
      - ``make skew`` with a core reset in the cycle after a commit.
+
+Release 1.4
+-----------
+
+The plan of release 1.4, a new layout of both levels for power and area with
+the function of 1.3, was reviewed before its layout work against the same
+requirements. Its cases P1 to P6 follow. The release notes of 1.4 hold the
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Every port budget counts from the mean clock arrival at the registers,
+       and the die's tree and the router's registers are balanced against
+       1.3's (422.9 ps for ``clk`` at SS). A tree built for power that loses
+       a level moves the mean about 35 ps earlier. Sign-off still passes
+       against the new mean, but on the die the router's inputs to the core
+       lose 35 ps of setup and the core's outputs 35 ps of the router's hold,
+       in all 64 cores.
+     - serious
+     - The mean arrival of ``clk`` and ``hclk`` at the top's registers stays
+       within 10 ps of 1.3's at each corner (``clk`` 422.9, 312.7 and
+       249.6 ps, ``hclk`` 136.5, 97.4 and 75.7 ps at SS, TT and FF), padded at
+       the root where a tree gets shorter. The integration notes give the new
+       figures.
+     - Six goals on sign-off's ``clock_arrival`` figures in
+       ``signoff/attn_top.toml``, and the clock table of the 1.4 top at three
+       corners in the release record.
+   * - P2
+     - The floorplan check holds every flop to be a scan flop on one chain,
+       once. A spare flop with its clock tied cannot shift, and an unclocked
+       register fails the clock checks. The plan's mix also counted one flop
+       an ECO, where 1.2 took three and 1.3 one.
+     - serious
+     - Spare flops are scan flops on the clock tree, in the chains of their
+       clock, with the data input tied. The mix follows four flops in 40
+       cells, with a pair of flops beside the AHB slave.
+     - ``make scan-top`` through every chain at its new length, spares
+       included, and the floorplan check's chain rule on the 1.4 top.
+   * - P3
+     - A register changed to load only when needed has a mutant that forces
+       the enable on, which changes nothing at the ports and survives the
+       locked testbench.
+     - minor
+     - Each RTL power change carries an assertion of its intent: the
+       accumulator gate opens only for a step that changes the word, and the
+       word always equals what the update of every step would give. Sign-off's
+       mutant check rebuilds each mutant without the RTL's assertions, so the
+       assertions cannot catch its mutants there. Faults that hold each term
+       of the enable at 1 stand in, and the control draw stays open as a
+       fault of that check.
+     - ``tests/faults/acc_*_forced.patch`` in sign-off's faults check, where
+       each must fail the tile bench, and the tile's mutant draws with their
+       survivors traced (``tb/pending``, run record of the change).
+   * - P4
+     - The power goal named a figure that sign-off does not give. 241.3 mW is
+       the idle-power run's workload window without SRAMs, while sign-off's
+       top ``power_mw`` is 296.0 mW with the tiles at their own 25.4 mW and the
+       SRAMs at 3 mW, so 229.2 mW there would be a cut of 22.6%.
+     - minor
+     - The goal is held on the idle-power run's busy window, and sign-off's
+       ``power_mw`` of each level is recorded beside it.
+     - ``make idle-power`` with its bound of 229.2 mW
+       (``POWER_BUSY_GOAL_MW``), which fails on a bound of 1 mW in
+       ``make idle-power-selftest``.
+   * - P5
+     - The hold-buffer causes (936 scan, 526 data and 438 SRAM chain ends)
+       were counted on 1.0 after global routing, before 1.1's tree, and the
+       port registers already sat within 18 ps of the mean.
+     - minor
+     - The chain ends are counted again on the 1.3 top before the layout.
+       Data-only input port registers are clocked early by the hold margin,
+       within the port-skew rule, while the valid and ready registers stay at
+       the mean.
+     - ``make hold-chains`` on the 1.3 and the 1.4 tops, with the goal of
+       1,600 hold buffers (``runs/attn_top/12_power_breakdown.rst`` and the
+       release record).
+   * - P6
+     - The floorplan check holds the tile to 68% plus or minus one point of
+       its fixed 7,553 um2 core, 5,061 to 5,212 um2 with scan flops. About
+       840 gates of 0.09 um2 move it out, and the fixed outline cannot follow.
+     - minor
+     - Every RTL change keeps both levels inside their windows, checked at its
+       first synthesis. The tile's outline is now fixed in the flow instead of
+       being sized from the netlist, so that a change of area shows as a
+       change of utilization.
+     - The floorplan check on the 1.4 layouts: the tile's scan netlist is
+       5,104 um2, 67.6% of its core.
