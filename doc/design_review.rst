@@ -532,4 +532,4 @@ results.
        being sized from the netlist, so that a change of area shows as a
        change of utilization.
      - The floorplan check on the 1.4 layouts: the tile's scan netlist is
-       5,104 um2, 67.6% of its core.
+       5,139 um2, 68.0% of its core (1.3: 5,136 um2).
