@@ -37,7 +37,8 @@ for the tile testbench) and the project's own scripts.
      - serious
      - Reset-hold term ORed into every gate enable, held for the reset
        pipeline depth plus two cycles; resets of one cycle are legal.
-     - Four-state power-up run of the top (``tb/attn_top_poweron_tb.sv``);
+     - ``make poweron``, the four-state power-up run of the top
+       (``tb/attn_top_poweron_tb.sv``);
        gate-level simulation from all ones; ``top:core_reset`` (reset in
        mid-drain, then a bit-exact job of 136 beats).
    * - R3
@@ -273,11 +274,8 @@ requirements. Its cases B1 to B6 follow the rows above.
 Release 1.2
 -----------
 
-The change of release 1.2, STATUS bit 3 EARLY_LAST made as an ECO on the
-routed 1.1 top, was reviewed before the layout work against the same
-requirements. Its cases E1 and E2 follow. The benches and the model are those
-of the patched copy that ``make eco-sources`` writes, and the runs named here
-are those of the patched top testbench.
+The change of release 1.2, STATUS bit 3 EARLY_LAST, was reviewed before its
+layout work against the same requirements. Its cases E1 and E2 follow.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +298,13 @@ are those of the patched top testbench.
        ``16 + 4 * LENGTH`` transfers. The interface states that the packet
        holds the job's results only if the source lost just its TLAST, and
        that software compares its own key count with LENGTH.
-     - The patched top testbench's framing run: LENGTH 100 with a 101-key
-       packet (FRAME_ERROR 1, EARLY_LAST 0, one packet), beside the correctly
-       sized packet without TLAST. A fault that sets EARLY_LAST on a missing
-       TLAST must fail it. The patched model's self-test checks the framing
-       outcomes and the values that the core takes from the 101-key packet.
+     - ``top:early_last`` (LENGTH 127 with a 128-key packet: FRAME_ERROR 1,
+       EARLY_LAST 0, one packet) and ``top:framing`` (a correctly sized
+       packet without TLAST). The fault
+       ``tests/faults/early_last_on_missing_tlast.patch``, which sets
+       EARLY_LAST on a missing TLAST, must fail the bench. The model's
+       self-test checks the framing outcomes and the values that the core
+       takes from a 101-key packet with LENGTH 100.
    * - E2
      - After an early TLAST (READY, FRAME_ERROR and EARLY_LAST all 1) a core
        reset clears ``core_ready``, ``frame_error`` and ``frame_early`` on one
@@ -314,17 +314,17 @@ are those of the patched top testbench.
      - EARLY_LAST reads as the AND of the two synchronized flags. The
        interface states that STATUS can mix old and new values for one
        ``hclk`` cycle after a core reset starts.
-     - The testbench's assertion that no STATUS read gives EARLY_LAST 1 with
-       FRAME_ERROR 0, run by ``make eco-sync-jitter`` with a simulation model
-       of the synchronizer that lets each synchronizer take one cycle more at
-       random around core resets. The patched top testbench's STATUS read
-       sequence around a core reset with the flags set. A fault that removes
-       the AND must fail it.
+     - The assertion ``early_last_with_frame_error`` on every STATUS read of
+       the top testbench, which ``make skew`` exercises with every
+       synchronizer skewed and core resets with both flags set. The fault
+       ``tests/faults/early_last_without_and.patch`` must fail ``make skew``.
+       ``top:early_last`` reads STATUS in every ``hclk`` cycle around core
+       resets with the flags set.
 
 The skew run of the 1.2 testbench, in which every synchronizer may take one
-cycle more at random, showed two more cases in the START handshake of the
-frozen RTL. They are not fixed in release 1.2, whose RTL change is limited to
-EARLY_LAST. Release 1.3 fixes both (see below).
+cycle more at random, showed two more cases in the START handshake. They were
+not fixed in release 1.2, whose change was limited to EARLY_LAST. Release 1.3
+fixed both.
 
 .. list-table::
    :header-rows: 1
@@ -344,46 +344,39 @@ EARLY_LAST. Release 1.3 fixes both (see below).
        committed the job and runs it. Seen at about 4,982 ns into the
        ``early_last`` run with every synchronizer skewed.
      - serious
-     - None in release 1.2. Fixed in release 1.3: the 11 state lasts
-       ``STATE_DWELL`` = 16 core cycles at a commit, so the slave sees busy no
-       later than the loss of ready.
-     - Release 1.2: ``make eco-sync-jitter`` without
-       ``+sync_steady=u_busy_sync``, which holds the busy synchronizer steady
-       so that it can judge E2. Release 1.3: ``make eco13-skew``, with every
-       synchronizer skewed and back-to-back STARTs, asserts that a START
-       answered OKAY runs exactly one job and that after one answered ERROR no
-       job runs. ``make eco13-skew-1.2``, the same run on the 1.2 patched RTL,
-       must fail.
+     - Fixed in release 1.3: the 11 state lasts ``STATE_DWELL`` = 16 core
+       cycles at a commit, so the slave sees busy no later than the loss of
+       ready.
+     - ``make skew``, with every synchronizer skewed and back-to-back STARTs,
+       checks that a START answered OKAY runs exactly one job and that after
+       one answered ERROR no job runs. The fault
+       ``tests/faults/both_bits_at_once.patch`` (10 to 01 on one edge at a
+       commit) must fail it. In release 1.3 the same run on the 1.2 RTL
+       failed on E3 and E4, as it must.
    * - E4
      - At the end of a job ``core_ready`` rises two ``clk`` cycles before
        ``core_busy`` falls. With the same skew a STATUS read can give 00
        (neither busy nor ready) for one ``hclk`` cycle, which the interface
        reserves for a core in reset. Seen as STATUS ``0xC`` in the skew run.
      - minor
-     - None in release 1.2, for the same reason. Software that reads 00 once
-       should read STATUS again before it treats the core as in reset. Fixed
-       in release 1.3: the 11 state lasts 16 core cycles at the end of a job,
-       and BUSY and READY change on the same ``hclk`` edge (H1).
-     - Release 1.2: ``make eco-sync-jitter`` (the reads are printed in its
-       log). Release 1.3: ``make eco13-skew`` asserts that STATUS never reads
-       00 except from a core reset until READY rises after it, and
-       ``make eco13-skew-1.2`` must fail. The faults
-       ``tests/faults/eco13_dwell_at_commit_only.patch`` (a closing dwell of
-       two cycles) and ``tests/faults/eco13_both_bits_at_once.patch`` (10 to
-       01 on one edge at a commit) must each fail the skew run. With the
-       second busy sample a two-cycle closing dwell does not bring 00 back at
-       the ports, so the skew run also checks the length of each dwell at the
-       synchronizers' inputs, and that check is what catches the first fault.
+     - Fixed in release 1.3: the 11 state lasts 16 core cycles at the end of
+       a job, and BUSY and READY change on the same ``hclk`` edge (H1).
+       Releases 1.0 to 1.2 keep it as a known limit, which the interface
+       states.
+     - ``make skew`` checks that STATUS never reads 00 except from a core
+       reset until READY rises after it. With the second busy sample a
+       two-cycle closing dwell brings no 00 to the ports, so the run also
+       checks the length of each dwell at the synchronizers' inputs. The
+       fault ``tests/faults/dwell_at_commit_only.patch`` (a closing dwell of
+       two cycles) must fail that check.
 
 Release 1.3
 -----------
 
 The change of release 1.3, a dwell of 16 core cycles in the 11 state and a
-second sample of the synchronized busy bit, made as an ECO on the routed 1.2
-top, was reviewed before the layout work against the same requirements. Its
-cases H1 to H3 follow. The tests and runs named here are those that the
-release uses, on the patched copy that ``make eco13-sources`` writes. This
-table gives no results. They go into the release notes of 1.3.
+second sample of the synchronized busy bit, was reviewed before its layout
+work against the same requirements. Its cases H1 to H3 follow. This table
+gives no results. The release notes of 1.3 hold them.
 
 .. list-table::
    :header-rows: 1
@@ -409,11 +402,11 @@ table gives no results. They go into the release notes of 1.3.
        ``BUS_SAMPLE`` need the same, so BUSY and READY still change together
        at the end of a job. A second sample for READY alone would read 00 for
        one ``hclk`` cycle after every job.
-     - ``make eco13-skew``, with a core reset during each dwell and an
-       ``hresetn`` alone during each dwell, asserts that READY never reads 1
-       from a core reset until the end of its hold. The fault
-       ``tests/faults/eco13_ready_without_second_busy_sample.patch`` must fail
-       it. ``make eco13-poweron`` checks that the new flop leaves reset known.
+     - ``make skew``, with a core reset during each dwell and an ``hresetn``
+       alone during each dwell, checks that READY never reads 1 from a core
+       reset until the end of its hold. The fault
+       ``tests/faults/ready_without_second_busy_sample.patch`` must fail it.
+       ``make poweron`` checks that the new flop leaves reset known.
    * - H2
      - The lowest ``hclk`` frequency was taken from the dwell alone, 169 MHz
        (2 / 11.85 ns), which leaves out the crossing's bound and the other
@@ -430,10 +423,10 @@ table gives no results. They go into the release notes of 1.3.
        by the request's way back, against the plan's estimate of about
        310 MHz. The interface states it.
      - The specification's derivation with its cycle counts (*Bagnolite-ATTN
-       specification*, section "State dwell (release 1.3)"). The 1.3 model's
-       self-test checks each rule's bound against a search of ``hclk`` phases,
-       crossing delays and extra synchronizer edges, on both sides of the
-       bound, and finds this case at 200 MHz.
+       specification*, section "Lowest ``hclk`` frequency"). The model's
+       self-test (``make model-test``) checks each rule's bound against a
+       search of ``hclk`` phases, crossing delays and extra synchronizer
+       edges, on both sides of the bound, and finds this case at 200 MHz.
    * - H3
      - With ``rst_n`` such that the core reset lands one cycle after a commit,
        ``core_busy`` is high for 0.74 ns, and in most ``hclk`` phases
@@ -444,4 +437,99 @@ table gives no results. They go into the release notes of 1.3.
        period of a commit gives that START ERROR or OKAY, and that no job
        runs either way. The skew run checks that no job runs after an ERROR
        (no packet, the input discarded), not the internal commit.
-     - ``make eco13-skew`` with a core reset in the cycle after a commit.
+     - ``make skew`` with a core reset in the cycle after a commit.
+
+Release 1.4
+-----------
+
+The plan of release 1.4, a new layout of both levels for power and area with
+the function of 1.3, was reviewed before its layout work against the same
+requirements. Its cases P1 to P6 follow. The release notes of 1.4 hold the
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Every port budget counts from the mean clock arrival at the registers,
+       and the die's tree and the router's registers are balanced against
+       1.3's (422.9 ps for ``clk`` at SS). A tree built for power that loses
+       a level moves the mean about 35 ps earlier. Sign-off still passes
+       against the new mean, but on the die the router's inputs to the core
+       lose 35 ps of setup and the core's outputs 35 ps of the router's hold,
+       in all 64 cores.
+     - serious
+     - The mean arrival of ``clk`` and ``hclk`` at the top's registers stays
+       within 10 ps of 1.3's at each corner (``clk`` 422.9, 312.7 and
+       249.6 ps, ``hclk`` 136.5, 97.4 and 75.7 ps at SS, TT and FF), padded at
+       the root where a tree gets shorter. The integration notes give the new
+       figures.
+     - Six goals on sign-off's ``clock_arrival`` figures in
+       ``signoff/attn_top.toml``, and the clock table of the 1.4 top at three
+       corners in the release record.
+   * - P2
+     - The floorplan check holds every flop to be a scan flop on one chain,
+       once. A spare flop with its clock tied cannot shift, and an unclocked
+       register fails the clock checks. The plan's mix also counted one flop
+       an ECO, where 1.2 took three and 1.3 one.
+     - serious
+     - Spare flops are scan flops on the clock tree, in the chains of their
+       clock, with the data input tied. The mix follows four flops in 40
+       cells, with a pair of flops beside the AHB slave.
+     - ``make scan-top`` through every chain at its new length, spares
+       included, and the floorplan check's chain rule on the 1.4 top.
+   * - P3
+     - A register changed to load only when needed has a mutant that forces
+       the enable on, which changes nothing at the ports and survives the
+       locked testbench.
+     - minor
+     - Each RTL power change carries an assertion of its intent: the
+       accumulator gate opens only for a step that changes the word, and the
+       word always equals what the update of every step would give. Sign-off's
+       mutant check rebuilds each mutant without the RTL's assertions, so the
+       assertions cannot catch its mutants there. Faults that hold each term
+       of the enable at 1 stand in, and the control draw stays open as a
+       fault of that check.
+     - ``tests/faults/acc_*_forced.patch`` in sign-off's faults check, where
+       each must fail the tile bench, and the tile's mutant draws with their
+       survivors traced (``tb/pending``, run record of the change).
+   * - P4
+     - The power goal named a figure that sign-off does not give. 241.3 mW is
+       the idle-power run's workload window without SRAMs, while sign-off's
+       top ``power_mw`` is 296.0 mW with the tiles at their own 25.4 mW and the
+       SRAMs at 3 mW, so 229.2 mW there would be a cut of 22.6%.
+     - minor
+     - The goal is held on the idle-power run's busy window, and sign-off's
+       ``power_mw`` of each level is recorded beside it.
+     - ``make idle-power`` with its bound of 229.2 mW
+       (``POWER_BUSY_GOAL_MW``), which fails on a bound of 1 mW in
+       ``make idle-power-selftest``.
+   * - P5
+     - The hold-buffer causes (936 scan, 526 data and 438 SRAM chain ends)
+       were counted on 1.0 after global routing, before 1.1's tree, and the
+       port registers already sat within 18 ps of the mean.
+     - minor
+     - The chain ends are counted again on the 1.3 top before the layout.
+       Data-only input port registers are clocked early by the hold margin,
+       within the port-skew rule, while the valid and ready registers stay at
+       the mean.
+     - ``make hold-chains`` on the 1.3 and the 1.4 tops, with the goal of
+       1,600 hold buffers (``runs/attn_top/12_power_breakdown.rst`` and the
+       release record).
+   * - P6
+     - The floorplan check holds the tile to 68% plus or minus one point of
+       its fixed 7,553 um2 core, 5,061 to 5,212 um2 with scan flops. About
+       840 gates of 0.09 um2 move it out, and the fixed outline cannot follow.
+     - minor
+     - Every RTL change keeps both levels inside their windows, checked at its
+       first synthesis. The tile's outline is now fixed in the flow instead of
+       being sized from the netlist, so that a change of area shows as a
+       change of utilization.
+     - The floorplan check on the 1.4 layouts: the tile's scan netlist is
+       5,139 um2, 68.0% of its core (1.3: 5,136 um2).
