@@ -2,10 +2,13 @@
 
 # Pad each clock at its root up to its goal
 # The goal is sign-off's mean register arrival of release 1.3 at the slow and fast corner, plus
-# what this stage's estimate reads over the extracted wires. Buffers are added one by one between
-# the root and the tree while the slow corner is short of the goal by more than half the window.
-# Each step takes the first cell, from the end of the list, that keeps both corners within the
-# window. The padding is measured on the tree as built, so it follows the tiles' insertion delay.
+# what this stage's estimate read over sign-off's figures. Buffers are added one by one between the
+# root and the tree while each brings the corner further from its goal nearer to it. Each step tries
+# every cell of the list, beside the tree's root or halfway along the wire to it. Halfway, a pad also
+# splits the long wire from the hclk pin, so it adds less delay there than at the root. The corners
+# cannot all meet their goals at once, because this tree's slow and fast arrivals stand in another
+# ratio than 1.3's. The padding is measured on the tree as built, so it follows the tiles' insertion
+# delay.
 set pad_masters [lmap cell $::env(CLOCK_PAD_CELLS) { $db findMaster $cell }]
 foreach {clock goals} $::env(CLOCK_ARRIVAL_GOAL) {
     set offset [dict get $::env(CLOCK_ARRIVAL_ESTIMATE_OFFSET) $clock]
@@ -23,48 +26,86 @@ foreach {clock goals} $::env(CLOCK_ARRIVAL_GOAL) {
     foreach iterm [$root getITerms] {
         if {[$iterm isInputSignal]} { lappend tree_loads $iterm }
     }
-    set place [[[lindex $tree_loads 0] getInst] getLocation]
+    set root_place [[[lindex $tree_loads 0] getInst] getLocation]
+    set source [net_driver_location $root]
+    set places [list $root_place [list [expr {([lindex $source 0] + [lindex $root_place 0]) / 2}] \
+        [expr {([lindex $source 1] + [lindex $root_place 1]) / 2}]]]
 
     set slow [mean_clock_arrival $clock slow]
     set fast [mean_clock_arrival $clock fast]
+    set miss [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
     set added 0
     set feed $root
-    while {$goal_slow - $slow > [expr {$::env(CLOCK_ARRIVAL_WINDOW) / 2.0}]} {
-        set taken ""
-        foreach master [lreverse $pad_masters] {
-            set pad [odb::dbInst_create $block $master "clock_pad_${clock}_$added"]
-            set output [odb::dbNet_create $block "clock_pad_${clock}_${added}_out"]
-            $output setSigType CLOCK
-            [$pad findITerm A] connect $feed
-            [$pad findITerm Y] connect $output
-            foreach iterm $tree_loads {
-                $iterm disconnect
-                $iterm connect $output
+    while {$slow < $goal_slow} {
+        # Try each cell in each place, and keep the one that leaves the worse corner nearest its goal
+        set best ""
+        foreach master $pad_masters {
+            foreach place $places {
+                set pad [odb::dbInst_create $block $master "clock_pad_${clock}_$added"]
+                set output [odb::dbNet_create $block "clock_pad_${clock}_${added}_out"]
+                $output setSigType CLOCK
+                [$pad findITerm A] connect $feed
+                [$pad findITerm Y] connect $output
+                foreach iterm $tree_loads {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                move_buffer $pad $place
+                estimate_parasitics -placement
+                set new_slow [mean_clock_arrival $clock slow]
+                set new_fast [mean_clock_arrival $clock fast]
+                set new_miss [expr {max(abs($new_slow - $goal_slow), abs($new_fast - $goal_fast))}]
+                if {$best eq "" || $new_miss < [lindex $best 0]} {
+                    set best [list $new_miss $master $place $new_slow $new_fast]
+                }
+                foreach iterm $tree_loads {
+                    $iterm disconnect
+                    $iterm connect $feed
+                }
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
             }
-            move_buffer $pad $place
-            estimate_parasitics -placement
-            set new_slow [mean_clock_arrival $clock slow]
-            set new_fast [mean_clock_arrival $clock fast]
-            if {$new_slow <= $goal_slow + $::env(CLOCK_ARRIVAL_WINDOW) / 2.0 &&
-                    $new_fast <= $goal_fast + $::env(CLOCK_ARRIVAL_WINDOW) / 2.0} {
-                set taken $pad
-                break
-            }
-            foreach iterm $tree_loads {
-                $iterm disconnect
-                $iterm connect $feed
-            }
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
         }
-        if {$taken eq ""} break
-        $taken setDoNotTouch 1
-        set feed [[$taken findITerm Y] getNet]
-        set slow $new_slow
-        set fast $new_fast
-        puts [format "clock padding: %s %s, mean %.1f ps slow and %.1f ps fast" $clock [[$taken getMaster] getName] $slow $fast]
+        if {[lindex $best 0] >= $miss} break
+
+        # Put the best pad in
+        lassign $best miss master place slow fast
+        set pad [odb::dbInst_create $block $master "clock_pad_${clock}_$added"]
+        set output [odb::dbNet_create $block "clock_pad_${clock}_${added}_out"]
+        $output setSigType CLOCK
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $output
+        foreach iterm $tree_loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        move_buffer $pad $place
+        $pad setDoNotTouch 1
+        set feed $output
+        puts [format "clock padding: %s %s, mean %.1f ps slow and %.1f ps fast" $clock [$master getName] $slow $fast]
         incr added
     }
+
+    # Size the tree's root for the rest
+    # A pad moves a small tree such as hclk's by about 20 ps, more than its window allows, so the
+    # root buffer of the tree is then tried in each size of the list as well.
+    set tree_root [[lindex $tree_loads 0] getInst]
+    if {[string match BUF* [[$tree_root getMaster] getName]]} {
+        set best [list $miss [$tree_root getMaster]]
+        foreach master $pad_masters {
+            $tree_root swapMaster $master
+            estimate_parasitics -placement
+            set new_miss [expr {max(abs([mean_clock_arrival $clock slow] - $goal_slow),
+                abs([mean_clock_arrival $clock fast] - $goal_fast))}]
+            if {$new_miss < [lindex $best 0]} { set best [list $new_miss $master] }
+        }
+        $tree_root swapMaster [lindex $best 1]
+        estimate_parasitics -placement
+        set slow [mean_clock_arrival $clock slow]
+        set fast [mean_clock_arrival $clock fast]
+        puts [format "clock padding: %s root %s as %s" $clock [$tree_root getName] [[lindex $best 1] getName]]
+    }
+
     estimate_parasitics -placement
     puts [format "clock padding: %s padded by %d cells to %.1f ps slow and %.1f ps fast, goal %.1f and %.1f" \
         $clock $added $slow $fast $goal_slow $goal_fast]

@@ -75,8 +75,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_top/report_place.tcl
 
 # Clock tree
 # The tree is built from LVT buffers up to x16 with an x24 root and a 40 ps skew bound. Its leaves
-# aim at a 50 ps slew at the slow corner rather than the libraries' 37.5 ps, so that fewer leaves
-# and levels drive the registers. The tiles' clock pins count with the insertion delay of their views. The SRAM clock
+# aim at 60 ps of slew at the slow corner rather than the libraries' 37.5 ps, and drive up to 64
+# registers, so that fewer leaves and levels drive the registers. At 75 ps the tree was no shorter
+# and the hold buffers at register data grew from about 530 to 1,463. The tiles' clock pins count with the insertion delay of their views. The SRAM clock
 # pins are taken off the tree before it is built and hung on it afterwards.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -84,14 +85,13 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 
 # Mean clock arrival at the registers
 # The die's tree and the router's registers are balanced against release 1.3's sign-off figures, so
-# each tree is padded at its root to within half the window of them. The offset is what this stage's
-# estimate read over the extracted wires on the unchanged flow (442.7 against 443.7 ps for clk and
-# 152.5 against 128.3 ps for hclk at the slow corner), because hclk's long wire from its pin is
+# each tree is padded at its root towards them. The offset is what this stage's estimate read over
+# sign-off's figures on the first routed run of this flow (425.0 against 430.3 ps for clk and
+# 164.7 against 153.4 ps for hclk at the slow corner), because hclk's long wire from its pin is
 # estimated high.
 export CLOCK_ARRIVAL_GOAL = clk {slow 422.9 fast 249.6} hclk {slow 136.5 fast 75.7}
-export CLOCK_ARRIVAL_ESTIMATE_OFFSET = clk {slow -1.0 fast 1.1} hclk {slow 24.2 fast 15.2}
-export CLOCK_ARRIVAL_WINDOW = 10
-export CLOCK_PAD_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_ARRIVAL_ESTIMATE_OFFSET = clk {slow -5.3 fast -3.1} hclk {slow 11.3 fast 6.7}
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # SRAM and input stream clocks
 # Each SRAM is clocked ahead of the registers that write it, by about its input hold time at the
@@ -102,7 +102,7 @@ export SRAM_CLOCK_TAPS = 8
 export PORT_DATA_INPUTS = s_axis_tdata*
 export PORT_CLOCK_LEAD = slow 20 fast 12
 export PORT_SKEW_LIMIT = 30
-export PORT_CLOCK_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export PORT_CLOCK_CELLS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/attn_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/attn_top/post_cts.tcl

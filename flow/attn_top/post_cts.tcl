@@ -14,9 +14,6 @@ foreach clock {clk hclk} {
         [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 
-# Pad each tree at its root to the arrival that the die is balanced against
-source [file join [file dirname [info script]] clock_padding.tcl]
-
 # Hang each SRAM clock pin on a tap of its own
 # Each SRAM is clocked ahead of the registers that write it by the SRAM's hold time, since its input
 # pins need about 50 ps of hold and its write data comes straight from registers. An SRAM behind a
@@ -143,6 +140,10 @@ estimate_parasitics -placement
 
 # Clock the data registers of the input stream early
 source [file join [file dirname [info script]] port_clocks.tcl]
+
+# Pad each tree at its root to the arrival that the die is balanced against
+# The SRAM taps and the early data registers load the tree, so the padding comes after them.
+source [file join [file dirname [info script]] clock_padding.tcl]
 
 # Stitch the top's scan chains again in the order of the tree
 source [file join [file dirname [info script]] scan_restitch.tcl]
