@@ -4,11 +4,28 @@
 # The goal is sign-off's mean register arrival of release 1.3 at the slow and fast corner, plus
 # what this stage's estimate read over sign-off's figures. Buffers are added one by one between the
 # root and the tree while each brings the corner further from its goal nearer to it. Each step tries
-# every cell of the list, beside the tree's root or halfway along the wire to it. Halfway, a pad also
-# splits the long wire from the hclk pin, so it adds less delay there than at the root. The corners
+# every cell of the list, beside the tree's root or halfway along the wire to it, within the rows.
+# hclk's halfway point lies over a tile, so its pads stand at the spine's edge. The corners
 # cannot all meet their goals at once, because this tree's slow and fast arrivals stand in another
 # ratio than 1.3's. The padding is measured on the tree as built, so it follows the tiles' insertion
 # delay.
+proc inside_rows {block place} {
+    # Move a place into the span of the rows, which cover the spine alone
+    set low_x {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$low_x eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] low_x low_y high_x high_y
+        }
+        set low_x [expr {min($low_x, [$box xMin])}]
+        set low_y [expr {min($low_y, [$box yMin])}]
+        set high_x [expr {max($high_x, [$box xMax])}]
+        set high_y [expr {max($high_y, [$box yMax])}]
+    }
+    lassign $place x y
+    list [expr {min(max($x, $low_x), $high_x)}] [expr {min(max($y, $low_y), $high_y)}]
+}
+
 set pad_masters [lmap cell $::env(CLOCK_PAD_CELLS) { $db findMaster $cell }]
 foreach {clock goals} $::env(CLOCK_ARRIVAL_GOAL) {
     set offset [dict get $::env(CLOCK_ARRIVAL_ESTIMATE_OFFSET) $clock]
@@ -28,15 +45,16 @@ foreach {clock goals} $::env(CLOCK_ARRIVAL_GOAL) {
     }
     set root_place [[[lindex $tree_loads 0] getInst] getLocation]
     set source [net_driver_location $root]
-    set places [list $root_place [list [expr {([lindex $source 0] + [lindex $root_place 0]) / 2}] \
-        [expr {([lindex $source 1] + [lindex $root_place 1]) / 2}]]]
+    set halfway [list [expr {([lindex $source 0] + [lindex $root_place 0]) / 2}] \
+        [expr {([lindex $source 1] + [lindex $root_place 1]) / 2}]]
+    set places [list $root_place [inside_rows $block $halfway]]
 
     set slow [mean_clock_arrival $clock slow]
     set fast [mean_clock_arrival $clock fast]
     set miss [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
     set added 0
     set feed $root
-    while {$slow < $goal_slow} {
+    while {$slow < $goal_slow && $added < [dict get $::env(CLOCK_PADS_MAX) $clock]} {
         # Try each cell in each place, and keep the one that leaves the worse corner nearest its goal
         set best ""
         foreach master $pad_masters {
@@ -87,8 +105,8 @@ foreach {clock goals} $::env(CLOCK_ARRIVAL_GOAL) {
     }
 
     # Size the tree's root for the rest
-    # A pad moves a small tree such as hclk's by about 20 ps, more than its window allows, so the
-    # root buffer of the tree is then tried in each size of the list as well.
+    # A pad moves hclk's small tree by about 28 ps in sign-off, more than its window allows, so that
+    # tree takes no pad and its root buffer is tried in each size of the list instead.
     set tree_root [[lindex $tree_loads 0] getInst]
     if {[string match BUF* [[$tree_root getMaster] getName]]} {
         set best [list $miss [$tree_root getMaster]]

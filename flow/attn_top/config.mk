@@ -86,12 +86,13 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # Mean clock arrival at the registers
 # The die's tree and the router's registers are balanced against release 1.3's sign-off figures, so
 # each tree is padded at its root towards them. The offset is what this stage's estimate read over
-# sign-off's figures on the first routed run of this flow (425.0 against 430.3 ps for clk and
-# 164.7 against 153.4 ps for hclk at the slow corner), because hclk's long wire from its pin is
-# estimated high.
+# sign-off's figures, on the first routed run of this flow for clk (425.0 against 430.3 ps at the
+# slow corner) and on the unchanged flow for hclk (152.5 against 125.1 ps), because hclk's long
+# wire from its pin is estimated high. hclk is sized at its root rather than padded.
 export CLOCK_ARRIVAL_GOAL = clk {slow 422.9 fast 249.6} hclk {slow 136.5 fast 75.7}
-export CLOCK_ARRIVAL_ESTIMATE_OFFSET = clk {slow -5.3 fast -3.1} hclk {slow 11.3 fast 6.7}
+export CLOCK_ARRIVAL_ESTIMATE_OFFSET = clk {slow -5.3 fast -3.1} hclk {slow 27.4 fast 16.5}
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_PADS_MAX = clk 4 hclk 0
 
 # SRAM and input stream clocks
 # Each SRAM is clocked ahead of the registers that write it, by about its input hold time at the
