@@ -489,16 +489,17 @@ results.
        the enable on, which changes nothing at the ports and survives the
        locked testbench.
      - minor
-     - Each RTL power change carries an assertion of its intent: the
-       accumulator gate opens only for a step that changes the word, and the
-       word always equals what the update of every step would give. Sign-off's
-       mutant check rebuilds each mutant without the RTL's assertions, so the
-       assertions cannot catch its mutants there. Faults that hold each term
-       of the enable at 1 stand in, and the control draw stays open as a
-       fault of that check.
-     - ``tests/faults/acc_*_forced.patch`` in sign-off's faults check, where
-       each must fail the tile bench, and the tile's mutant draws with their
-       survivors traced (``tb/pending``, run record of the change).
+     - An assertion of intent was tried with the one RTL change made: the
+       accumulator gate opened only for a step that changes the word. Its
+       assertions caught every forced-on term in the benches, but sign-off's
+       mutant check rebuilds each mutant without the RTL's assertions and
+       could not prove those mutants harmless, so five of its twenty control
+       mutants survived. No RTL power change goes into 1.4. The change and
+       its measured saving wait for a release whose testbench can grow.
+     - The tile's control draw with the change (12 of 20 caught) and the four
+       faults that forced each enable term on and failed the tile bench, in
+       the run record of the change. The tile's mutant draws of 1.4, on the
+       RTL of 1.3.
    * - P4
      - The power goal named a figure that sign-off does not give. 241.3 mW is
        the idle-power run's workload window without SRAMs, while sign-off's
@@ -531,5 +532,6 @@ results.
        first synthesis. The tile's outline is now fixed in the flow instead of
        being sized from the netlist, so that a change of area shows as a
        change of utilization.
-     - The floorplan check on the 1.4 layouts: the tile's scan netlist is
-       5,139 um2, 68.0% of its core (1.3: 5,136 um2).
+     - The floorplan check on the 1.4 layouts. With the change of P3 the
+       tile's scan netlist was 5,139 um2, 68.0% of its core. Without it the
+       RTL is that of 1.3 (5,136 um2).

@@ -49,22 +49,3 @@ fails = "bench"
 [[goal]]
 figure = "cell_area_um2"
 max = 5401.8
-
-# Accumulator gate of release 1.4
-# Each holds one term of the gate's enable at 1. The words stay as they are, so no output changes,
-# and the bench must fail on the gate's intent assertion.
-[[fault]]
-patch = "tests/faults/acc_add_step_forced.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/acc_shift_step_forced.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/acc_shift_term_forced.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/acc_enable_forced.patch"
-fails = "bench"
