@@ -37,6 +37,26 @@ puts $handle [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $handle [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $handle [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $handle [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+
+# Report each clock's arrival at its registers, midway between early and late
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+    }]
+    if {![llength $arrivals]} continue
+    puts $handle [format "${name}_arrival_min_ps %.1f" [tcl::mathfunc::min {*}$arrivals]]
+    puts $handle [format "${name}_arrival_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    puts $handle [format "${name}_arrival_max_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Report the power at the default activity, with every clock running
+with_output_to_variable power { report_power -digits 6 }
+foreach group {Sequential Combinational Clock Total} {
+    if {[regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $power -> watts]} {
+        puts $handle [format "power_[string tolower $group]_mw %.3f" [expr {$watts * 1000}]]
+    }
+}
 close $handle
 report_clock_latency -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
