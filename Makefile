@@ -136,7 +136,7 @@ $(TILE)/4_cts.def: $(TILE)/stamps/cts
 
 # Global route
 TILE_ROUTE_INPUTS := flow/attn_tile/route_layers.tcl flow/post_global_route.tcl flow/report_stage.tcl \
-    flow/fill_cells.tcl flow/post_route.tcl flow/net_wires.tcl
+    flow/fill_cells.tcl flow/post_route.tcl flow/recover_power.tcl flow/net_wires.tcl
 
 $(TILE)/stamps/grt: $(TILE)/4_cts.def FORCE
 	$(call stamp,$(TILE)/4_cts.def $(TILE_FLOORPLAN_INPUTS) $(TILE_CTS_INPUTS) $(TILE_ROUTE_INPUTS))

@@ -20,6 +20,11 @@ report_worst_slack -min
 # Repair hold and setup, and place the new cells
 global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN)
+
+# Recover power where the flow asks for it
+if {[info exists ::env(ROUTED_RECOVER_POWER)] && $::env(ROUTED_RECOVER_POWER) > 0} {
+    source [file join [file dirname [info script]] recover_power.tcl]
+}
 detailed_placement
 
 # Take the wires off every net whose pins changed or moved
