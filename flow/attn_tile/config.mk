@@ -59,8 +59,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 # gets the margin under a name of its own.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
-# Power recovery after routing, in percent of the paths with slack, and its bars in ps on the
-# flow's extraction: setup at the slow corner and hold at the fast corner.
-export ROUTED_RECOVER_POWER = 100
+# Power recovery after routing (1 on, 0 off), and its bars in ps on the flow's extraction: setup
+# at the slow corner and hold at the fast corner.
+export ROUTED_RECOVER_POWER = 1
 export RECOVER_SETUP_MARGIN = 10
 export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
