@@ -3,9 +3,9 @@
 set setup_bar $::env(RECOVER_SETUP_MARGIN)
 set hold_bar $::env(RECOVER_HOLD_MARGIN)
 
-# Keep the flow's banned cells out of the pass
-# The detailed routing stage does not set them, and sizing would take the xp cells there.
-set banned $::env(DONT_USE_CELLS)
+# Keep the banned cells out of the pass
+# The detailed routing stage does not set the flow's list, so the pass sets its own.
+set banned $::env(RECOVER_DONT_USE)
 set_dont_use $banned
 
 # Leave the port cells as they are

@@ -65,3 +65,8 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_RECOVER_POWER = 1
 export RECOVER_SETUP_MARGIN = 10
 export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# The pass may step down into the fractional drives (xp) of the logic cells, which synthesis and the
+# tree do not use. Delay cells, the clock inverters, the flops without a scan twin and the clock
+# gates stay out.
+export RECOVER_DONT_USE = *x1p*_ASAP7* HB*_ASAP7* CKINVDC*_ASAP7* ICG* DFFHQx4*
