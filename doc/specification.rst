@@ -950,6 +950,93 @@ also routes neighbouring nets again to clear its first violations (41 nets
 against 34 with changed pins in 1.2), which no count from the RTL gives. The
 factor of two is meant to cover both.
 
+Power and area (release 1.4)
+----------------------------
+
+Release 1.4 lays out both levels again for power and area, with the function,
+ports, pins and outlines of 1.3. The measures below were chosen from the power
+of the 1.3 core in the busy window of the idle-power run, at the typical
+corner with the workload's activity, split by level and group
+(``runs/attn_top/12_power_breakdown.rst``). The SRAMs are apart, as estimates
+from their typical-only model.
+
+======================================  ========  ========  ========
+Group, 1.3 (mW)                         Top       Tiles     Core
+======================================  ========  ========  ========
+``clk`` buffers and inverters           4.14      26.87     31.01
+clock gates                             0.04      1.07      1.11
+register clock pins                     5.91      55.78     61.70
+registers, data and outputs             4.16      35.45     39.61
+logic                                   4.11      76.67     80.79
+hold buffers                            1.59      2.80      4.39
+setup and repair buffers                9.74      10.23     19.98
+boundary buffers                        0.91      1.42      2.33
+leakage, all Vt                         0.02      0.29      0.31
+``hclk`` network                        0.06      --        0.06
+standard cells                          30.69     210.58    241.27
+SRAMs (estimate)                        37.99     --        37.99
+======================================  ========  ========  ========
+
+The clock network and the registers' clock pins carry 39% of the core, and
+three of the tile's four groups sit in its processing elements. Leakage is
+0.1%, so a higher Vt saves internal energy, not leakage. Each measure's
+saving was estimated before the layout of 1.4, from these figures and from
+trial runs on the layouts of 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 14 32
+
+   * - Measure
+     - Acts on (1.3)
+     - Estimate
+     - Basis
+   * - tile tree to a leaf slew of 60 ps
+     - tile ``clk`` buffers, 26.87 mW
+     - 5.0 mW
+     - 196 buffers in five levels against 238 in six, 0.62 mW a tile at
+       global route
+   * - tile recovery after routing: Vt raised and drive lowered at fixed bars
+     - tile logic and buffers, 88.1 mW
+     - 11.4 mW with the tree
+     - the tile with its tree and the pass beside the 1.3 top: 229.9 mW
+       against 241.3 mW
+   * - top hold buffers fixed at their causes
+     - top hold buffers, 1.59 mW, 3,213 cells
+     - 0.8 mW, 160 um2
+     - 3,213 buffers down to at most 1,600
+   * - top tree for power, padded at the root
+     - top ``clk`` buffers, 4.14 mW
+     - 1 to 1.5 mW
+     - about a third fewer buffers (476 to 322 after the tree on the new
+       netlist), less the padding
+   * - spare cells at the top
+     - none
+     - -0.05 mW
+     - leakage and the clock pins of about 22 spare flops
+
+The estimates add up to about 18 mW, so the core should come to about 223 mW,
+under the goal of 229.2 mW (5% below 1.3) with room for the padding of the
+top's tree and for the top's new layout. The recovery pass holds setup at
++10 ps at the slow corner and hold at +5 ps at the fast corner, on the flow's
+own extraction, and leaves the tile's port cells alone, since the tile's
+constraints stand in for the top's wires there. It may step the logic cells
+down into their fractional drives (``xp``), which synthesis does not use.
+
+An RTL change was also tried: each accumulator word's clock gate opened only
+for a shift by a nonzero amount or the add of a nonzero product. It saved
+15.9 mW on a fresh layout, but the locked testbench cannot catch the mutants
+of its enable, and sign-off's mutant check does not run the RTL's assertions
+(*Bagnolite-ATTN design review*, P3). The RTL of 1.4 is therefore that of 1.3,
+and the change waits for a release whose testbench can grow.
+
+Goals, each against 1.3: the busy window at most 229.2 mW with the idle share
+within 15%, at most 1,600 hold buffers at the top, neither level's cell area
+larger (5,401.8 and 3,519.4 um2, spare cells included), the mean clock
+arrival at the top within 10 ps at every corner (*Bagnolite-ATTN design
+review*, P1), and the outlines, pins, fanout rule, Vt share, flat timing and
+port budgets as in 1.3.
+
 Outline
 -------
 
