@@ -26,6 +26,10 @@ release 1.0, second clean checkout  f1681b1  final         +8.6      0         +
 release 1.1, clean checkout         39f9684  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.2, clean checkout         a49b3e3  final         +8.6      0         +9.1       2         0    5,402, 34,692
 release 1.3, clean checkout         f0d01b3  final         +8.6      0         +9.1       2         0    5,402, 34,692
+tree at a 60 ps leaf slew           e5bf643  global route  +12.2     0         +7.3       2         --   5,368, 34,395
+recovery into xp cells, superseded  417828e  final         +4.6      0         +8.3       2         0    5,252, 34,624
+recovery in the flow's cells        bccedb1  final         +6.0      0         +8.2       2         0    5,339, 34,604
+recovery into the xp logic cells    17a491f  final         +5.9      0         +8.2       2         0    5,251, --
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -73,19 +77,21 @@ releases 1.1, 1.2 and 1.3 in ``release_1.1.rst``, ``release_1.2.rst`` and
 Other records
 -------------
 
-====================================  ======================================================================
-Record                                Run
-====================================  ======================================================================
-``gds_stream.rst``                    the cause of GDS streams that differed between builds, and the fix
-``handoff_sdc.rst``                   the hand-off constraints against sign-off, per level, mode and corner
-``timing_models.rst``                 the top's timing models against its extracted layout, an open item
-``attn_tile/04_supply_drop.rst``      where the tile's supply drop is taken
-``attn_top/08_boundary_buffers.rst``  the top's boundary buffers of release 1.1, against 1.0
-``release_1.1.rst``                   the clean build of release 1.1 and its comparison with 1.0
-``attn_top/09_early_last_eco.rst``    the functional ECO of release 1.2 on the routed 1.1 top, before and after
-``release_1.2.rst``                   the clean build of release 1.2 and its comparison with 1.1
-``attn_top/10_handshake_eco.rst``     the functional ECO of release 1.3 on the routed 1.2 top, before and after
-``attn_top/11_eco_paths_repeat.rst``  why the changed paths' timing differed between two builds, and two equal runs
-``release_1.3.rst``                   the clean build of release 1.3, its comparison with 1.2, and releases 1.1 and 1.2
-                                      rebuilt from the same sources
-====================================  ======================================================================
+========================================  ======================================================================
+Record                                    Run
+========================================  ======================================================================
+``gds_stream.rst``                        the cause of GDS streams that differed between builds, and the fix
+``handoff_sdc.rst``                       the hand-off constraints against sign-off, per level, mode and corner
+``timing_models.rst``                     the top's timing models against its extracted layout, an open item
+``attn_tile/04_supply_drop.rst``          where the tile's supply drop is taken
+``attn_top/08_boundary_buffers.rst``      the top's boundary buffers of release 1.1, against 1.0
+``release_1.1.rst``                       the clean build of release 1.1 and its comparison with 1.0
+``attn_top/09_early_last_eco.rst``        the functional ECO of release 1.2 on the routed 1.1 top, before and after
+``release_1.2.rst``                       the clean build of release 1.2 and its comparison with 1.1
+``attn_top/10_handshake_eco.rst``         the functional ECO of release 1.3 on the routed 1.2 top, before and after
+``attn_top/11_eco_paths_repeat.rst``      why the changed paths' timing differed between two builds, and two equal runs
+``release_1.3.rst``                       the clean build of release 1.3, its comparison with 1.2, and releases 1.1 and 1.2
+                                          rebuilt from the same sources
+``attn_top/12_power_breakdown.rst``       the power of the 1.3 core by level and group, and the top's hold buffers by chain end
+``attn_tile/07_accumulator_gate.rst``     the accumulator and weight gates tried for 1.4 and left out
+========================================  ======================================================================
