@@ -42,8 +42,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_tile/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # Clock tree
-# LVT buffers up to x12 keep the insertion delay short.
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# LVT buffers up to x12 keep the insertion delay short. A leaf slew of 60 ps, against the
+# builder's own 37.5 ps, lets each leaf drive more registers for one level less. The RVT scan
+# flops, nine in ten of the sinks, draw no more clock power at that slew.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
@@ -57,3 +59,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 # The flow clears HOLD_SLACK_MARGIN in the routing stages, so the repair after detailed routing
 # gets the margin under a name of its own.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Power recovery after routing (1 on, 0 off), and its bars in ps on the flow's extraction: setup
+# at the slow corner and hold at the fast corner.
+export ROUTED_RECOVER_POWER = 1
+export RECOVER_SETUP_MARGIN = 10
+export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# The pass may step down into the fractional drives (xp) of the logic cells, which synthesis and the
+# tree do not use. Delay cells, the clock inverters, the flops without a scan twin and the clock
+# gates stay out.
+export RECOVER_DONT_USE = *x1p*_ASAP7* HB*_ASAP7* CKINVDC*_ASAP7* ICG* DFFHQx4*
