@@ -175,7 +175,64 @@ Chains      Clock                  Flops in the layout of release 1.3
 
 A top built from the current sources stitches the spine's flops again by
 location, so its chains 32 to 36 can differ in length from these, and
-``make scan-top`` reports them.
+``make scan-top`` reports them. From release 1.4 on, the spine's chains are
+stitched a second time after the clock tree, leaf by leaf, and they include
+the spare flops below: chains 32 to 35 hold 1,372 or 1,373 flops and chain 36
+holds 84.
+
+Spare cells
+-----------
+
+From release 1.4 on, the top holds 252 spare cells for metal-only changes, in
+four groups beside the control units of the spine. Every group has the same
+mix, which follows the cells that the functional changes of releases 1.2 and
+1.3 took (four flops in 40 cells), scaled to 56 cells, and seven ``TIELOx1``
+cells that tie the group's inputs low.
+
+==============  ==========================================================
+Cells a group   Master
+==============  ==========================================================
+6               ``SDFHx1_ASAP7_75t_R``, scan flop
+10              ``INVx1_ASAP7_75t_R``
+8               ``AND2x2``, ``AND3x1``, ``AND4x1``, ``AND5x1`` (4, 2, 1, 1)
+8               ``OR2x2``, ``OR3x1``, ``OR4x1`` (4, 3, 1)
+4               ``NOR2x1_ASAP7_75t_R``
+11              ``AO21x1``, ``AO221x1``, ``AO32x1`` (5, 1, 5)
+2               ``AOI21x1_ASAP7_75t_R``
+6               ``OA21x2``, ``OA331x1``, ``OA33x2`` (2, 3, 1)
+1               ``XNOR2x2_ASAP7_75t_R``
+7               ``TIELOx1_ASAP7_75t_R``
+==============  ==========================================================
+
+All of them are RVT. The spare flops are clocked by the ungated tree of their
+unit's clock, take ``scan_en`` and sit in the scan chains of that clock, with
+their data input tied low, so they shift like every other flop. The gates have
+their inputs tied low and their outputs open. Every spare is ``dont_touch`` in
+the flow and is named ``spare_UNIT_N``, or ``spare_UNIT_tie_N`` for a tie cell.
+
+====================  =============================  ==========  ==========================
+Group                 Beside                         Flops on    Span in x and y (um)
+====================  =============================  ==========  ==========================
+``spare_ahb_regs``    AHB slave, inside its region   ``hclk``    144.6 to 153.5, 156.3 to
+                                                                 158.8
+``spare_job_ctrl``    job control                    ``clk``     148.4 to 157.9, 148.5 to
+                                                                 151.7
+``spare_stream_in``   stream input                   ``clk``     157.4 to 165.7, 113.1 to
+                                                                 116.1
+``spare_drain``       drain                          ``clk``     155.7 to 158.9, 42.9 to
+                                                                 47.5
+====================  =============================  ==========  ==========================
+
+The groups hold 252 cells, 24 of them flops, for 28.3 um2, about 1.2% of the
+top's 20,264 other placed cells. The spans are those of the release 1.4 layout
+built in ``runs/attn_top/17_release_1.4_top.rst``.
+
+The final stage lists every spare with its master, place and orientation in
+``build/attn_top/6_final_spares.rpt``, and ``make top-spare-picture`` draws
+them in ``doc/images/attn_top_spares.png``. To use a spare flop in a change,
+cut its ``D`` from the tie net and leave its clock, ``SE`` and scan wiring in
+place, so that the chains stay whole. The stage figures count spares apart
+from the other cells and their area apart from the cell area.
 
 Power
 -----

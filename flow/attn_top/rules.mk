@@ -217,8 +217,7 @@ HOLD_DEF ?= $(TOP)/6_final.def
 top-hold-causes:
 	HOLD_LEFS="$(TOP_LEFS)" HOLD_DEF=$(HOLD_DEF) $(PNR_CMD) flow/attn_top/hold_report.tcl 2>&1 | grep "^hold buffers"
 
-# The routed top with its spare cells highlighted, and the four units they stand beside
+# The routed spine with its spare cells highlighted over the four units they stand beside
 top-spare-picture:
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/images/attn_top_spares.png \
-	PICTURE_GROUPS='{spare_*} {u_ahb_regs.*} {u_job_ctrl.*} {u_stream_in.*} {u_drain.*}' \
-	    $(PICTURE_CMD) flow/picture.tcl > $(TOP)/spare_picture.log 2>&1 || { tail -5 $(TOP)/spare_picture.log; exit 1; }
+	    $(PICTURE_CMD) flow/attn_top/spare_picture.tcl > $(TOP)/spare_picture.log 2>&1 || { tail -5 $(TOP)/spare_picture.log; exit 1; }
