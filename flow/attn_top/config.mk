@@ -116,8 +116,19 @@ export HOLD_SLACK_MARGIN = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/attn_top/post_route.tcl
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Power recovery after routing
+# The shared pass raises Vt and steps cells down in drive where setup keeps its bar at the slow
+# corner, then pads hold to the flow's margin at the fast corner, both on the flow's extraction. The
+# spares, the boundary buffers, the clock cells and the clock gates stay as they are. The tile's
+# bar of 10 ps left the top at -3.7 ps once 10,537 changed nets were routed again, on the result
+# paths from tile 4 into the drain, so the top keeps 25 ps.
+export ROUTED_RECOVER_POWER = 1
+export RECOVER_SETUP_MARGIN = 25
+export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export RECOVER_DONT_USE = *x1p*_ASAP7* HB*_ASAP7* CKINVDC*_ASAP7* ICG* DFFHQx4*
 
 # Final database and GDS
 # The tile's GDS is merged as its macro. The SRAM has no GDS in the kit and stays an empty cell.
