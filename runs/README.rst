@@ -60,6 +60,18 @@ EARLY_LAST ECO on the 1.1 top         f622c39  final         +49.0     0        
 release 1.2, clean checkout           a49b3e3  final         +49.0     0         +14.2      --        0    3,516, 22,511
 handshake ECO on the 1.2 top          03e52ba  final         +49.0     0         +14.2      --        0    3,519, 22,539
 release 1.3, clean checkout           f0d01b3  final         +49.0     0         +14.2      --        0    3,519, 22,539
+unchanged flow, folded sources        3d90dc5  final         +58.8     0         +10.1      --        0    3,625, 23,447
+SRAM buffer chains, scan restitch     688059b  clock tree    --        --        --         --        --   3,694, 24,105
+SRAM gate copies on trunk nets        688059b  clock tree    +13.2     0         +9.3       --        --   3,291, 19,981
+gate copies with tap buffers          688059b  clock tree    +25.5     0         +7.7       --        --   3,217, 18,993
+leaves at 60 ps, x24 root             bdfb63b  final         +62.9     0         +10.9      --        0    3,397, 20,395
+hold on extracted wires, M6 trunks    5491cf7  final         +7.8      0         +7.2       101       0    3,330, 20,468
+leaves at 75 ps                       5491cf7  final         +26.9     0         +9.1       --        0    3,477, 21,322
+hclk pad, tile of 93c6033             5491cf7  final         +39.8     0         +7.4       50        0    3,367, 20,214
+hclk root sized                       e6f2852  final         +46.6     0         +7.2       111       0    3,319, 20,264
+recovery, 10 ps bar                   035c551  final         -3.7      --        +14.1      --        0    3,201, 20,297
+recovery, 25 ps bar                   035c551  final         +7.0      0         +14.3      --        0    3,202, 20,289
+recovery, scan paths held             035c551  final         +4.9      0         +14.3      111       0    3,203, 20,287
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
@@ -94,4 +106,9 @@ Record                                    Run
                                           rebuilt from the same sources
 ``attn_top/12_power_breakdown.rst``       the power of the 1.3 core by level and group, and the top's hold buffers by chain end
 ``attn_tile/07_accumulator_gate.rst``     the accumulator and weight gates tried for 1.4 and left out
+``attn_top/13_hold_causes.rst``           the top's hold buffers by cause, on 1.3 and on the unchanged flow of 1.4
+``attn_top/14_clock_taps.rst``            the SRAM clock gate copies, the early data registers and the scan order after the tree
+``attn_top/15_tree_for_power.rst``        the top's tree for power and its padding to 1.3's mean arrival
+``attn_top/16_routed_runs.rst``           the routed runs of the new tree and the spare cells
+``attn_top/17_release_1.4_top.rst``       the top of release 1.4 on the current tile, with its power recovery
 ========================================  ======================================================================
