@@ -98,7 +98,7 @@ export CLOCK_PADS_MAX = clk 4 hclk 0
 # Each SRAM is clocked ahead of the registers that write it, by about its input hold time at the
 # fast corner, from the best of the eight tree nets nearest to it. The stream's data registers are clocked early by the hold margin of their inputs,
 # within the port-skew rule of sign-off (30 ps of the mean at every corner).
-export SRAM_CLOCK_LEAD = slow 50 fast 30
+export SRAM_CLOCK_LEAD = slow 30 fast 15
 export SRAM_CLOCK_TAPS = 8
 export PORT_DATA_INPUTS = s_axis_tdata*
 export PORT_CLOCK_LEAD = slow 20 fast 12
