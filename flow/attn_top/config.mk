@@ -50,7 +50,7 @@ export IO_PLACER_V = M5
 # buffer that becomes the root of its tree, before global placement.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_top/boundary_buffers.tcl
 export PIN_BUFFER_CELL = BUFx4_ASAP7_75t_L
-export PIN_CLOCK_BUFFER_CELL = BUFx12_ASAP7_75t_L
+export PIN_CLOCK_BUFFER_CELL = BUFx24_ASAP7_75t_L
 export PIN_BUFFER_ROWS = 4
 
 # Placement
