@@ -72,6 +72,9 @@ hclk root sized                       e6f2852  final         +46.6     0        
 recovery, 10 ps bar                   035c551  final         -3.7      --        +14.1      --        0    3,201, 20,297
 recovery, 25 ps bar                   035c551  final         +7.0      0         +14.3      --        0    3,202, 20,289
 recovery, scan paths held             035c551  final         +4.9      0         +14.3      111       0    3,203, 20,287
+new tile, SRAM lead 50 and 30 ps      a71dfbf  final         +9.6      0         +10.3      --        0    3,293, 21,354
+SRAM lead 30 and 15 ps                39a3ccd  final         +8.2      0         +8.2       --        0    3,278, 21,073
+clk pin buffer x24                    7022a79  final         +9.9      0         +11.2      --        0    3,254, 20,845
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
