@@ -5,7 +5,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
 EQUIV := $(BUILD)/equiv
 
-.PHONY: tile-equiv top-equiv equiv-selftest
+.PHONY: tile-equiv top-synth-equiv top-equiv equiv-selftest
 ci: tile-equiv top-equiv equiv-selftest
 
 # Cell libraries
@@ -71,7 +71,7 @@ $(EQUIV)/tile/in/ref.v: $(TILE_FILE_LIST) $(TILE_SOURCES) tools/equiv.mk
 	$(GATESYN) ref --top attn_tile $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $@.findings -o $@ $(TILE_SOURCES) > $@.log 2>&1 || { cat $@.log; exit 1; }
 
-$(EQUIV)/top/in/ref.v: $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_BLACKBOX_FILES) tools/equiv.mk
+$(EQUIV)/top_synth/in/ref.v: $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_BLACKBOX_FILES) tools/equiv.mk
 	@echo "equiv: top reference"
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top attn_top $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB)) \
@@ -82,7 +82,10 @@ $(EQUIV)/top/in/ref.v: $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_BLACKBOX_FILES) too
 $(EQUIV)/tile/job.yaml: tools/equiv_tile.yaml tools/equiv.mk
 	$(call equiv_job,$(EQUIV_LIBS))
 
-$(EQUIV)/top/job.yaml: tools/equiv_top.yaml tools/equiv.mk
+$(EQUIV)/top_synth/job.yaml: tools/equiv_top.yaml tools/equiv.mk
+	$(call equiv_job,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB))
+
+$(EQUIV)/top/job.yaml: tools/equiv_top_layout.yaml tools/equiv.mk
 	$(call equiv_job,$(EQUIV_LIBS) $(EQUIV_SRAM_LIB))
 
 # Run one check
@@ -105,7 +108,25 @@ endef
 tile-equiv: $(EQUIV)/tile/in/ref.v $(EQUIV)/tile/in/net.v $(EQUIV)/tile/job.yaml
 	$(call equiv_run,tile,0)
 
-top-equiv: $(EQUIV)/top/in/ref.v $(EQUIV)/top/in/net.v $(EQUIV)/top/job.yaml
+# Top in two steps
+# The RTL is proved against the top's synthesized netlist, and that netlist against the layout's.
+# The layout adds registers that have no partner in either (the spare flops and the copies of the
+# feed clock gate beside the SRAMs), which power up in any state, so the second step starts from
+# both resets held for eight rounds of both clocks and compares from there on.
+$(EQUIV)/top_synth/in/net.v: $(TOP_NETLIST)
+	@mkdir -p $(@D)
+	@echo "equiv: checking $<"
+	awk -v header=1 '$(EQUIV_STRIP_SCAN)' $< > $@
+
+$(EQUIV)/top/in/ref.v: $(EQUIV)/top_synth/in/net.v $(EQUIV)/top_synth/in/ref.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $(EQUIV)/top_synth/in/ref.v.boxes $@.boxes
+
+top-synth-equiv: $(EQUIV)/top_synth/in/ref.v $(EQUIV)/top_synth/in/net.v $(EQUIV)/top_synth/job.yaml
+	$(call equiv_run,top_synth,0)
+
+top-equiv: top-synth-equiv $(EQUIV)/top/in/ref.v $(EQUIV)/top/in/net.v $(EQUIV)/top/job.yaml
 	$(call equiv_run,top,0)
 
 # Broken netlist
