@@ -100,6 +100,7 @@ export CLOCK_PADS_MAX = clk 4 hclk 0
 # within the port-skew rule of sign-off (30 ps of the mean at every corner).
 export SRAM_CLOCK_LEAD = slow 30 fast 15
 export SRAM_CLOCK_TAPS = 8
+export SRAM_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export PORT_DATA_INPUTS = s_axis_tdata*
 export PORT_CLOCK_LEAD = slow 20 fast 12
 export PORT_SKEW_LIMIT = 30

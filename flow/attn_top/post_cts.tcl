@@ -44,6 +44,11 @@ foreach net [ungated_nets $root_net] {
     lappend tree_nets [list $net [lmap iterm [$net getITerms] { [$iterm getInst] getLocation }]]
 }
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+# Size the gate copies for the SRAM's clock pin
+# A copy of the feed gate's own ICGx1 drove the pin at 387 ps of slew at the slow corner, over the
+# limit of 320 ps.
+set gate_master [$db findMaster $::env(SRAM_CLOCK_GATE_CELL)]
 set lead $::env(SRAM_CLOCK_LEAD)
 set srams {}
 set index 0
@@ -69,12 +74,12 @@ foreach {name net_name} $::sram_clock_nets {
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
     if {[string match ICG* [[$gate getMaster] getName]]} {
-        set copy [odb::dbInst_create $block [$gate getMaster] "sram_clock_gate_$index"]
+        set copy [odb::dbInst_create $block $gate_master "sram_clock_gate_$index"]
         foreach input {ENA SE} { [$copy findITerm $input] connect [[$gate findITerm $input] getNet] }
         [$copy findITerm GCLK] connect $net
         move_buffer $copy [list $pin_x $pin_y]
         set tap [odb::dbInst_create $block $buffer_master "sram_clock_tap_$index"]
-        set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+        set tap_net [odb::dbNet_create $block "sram_clock_tap_net_$index"]
         $tap_net setSigType CLOCK
         [$tap findITerm Y] connect $tap_net
         [$copy findITerm CLK] connect $tap_net
