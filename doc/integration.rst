@@ -39,8 +39,8 @@ with its reason. The port budgets count from the mean arrival of each clock at
 its registers and are given against the register nearest that mean. That
 register differs by corner, so each corner has its own file, with the port
 delays given by ``-reference_pin`` against that corner's register. A comment
-above them gives the clock's mean insertion delay at all three corners (422.9,
-312.7 and 249.6 ps for ``clk`` at the top). Read the file of the corner that
+above them gives the clock's mean insertion delay at all three corners (419.2,
+312.1 and 251.1 ps for ``clk`` at the top). Read the file of the corner that
 you time. The files set propagated clocks.
 
 In ``shift`` the kit's clock gates pass no rising edge in OpenSTA while
@@ -141,8 +141,25 @@ Clocks and resets
 Both resets are synchronous to their own clock and may be as short as one
 cycle. Either reset alone is safe: the interface specification gives what each
 does to traffic in flight. The core's clock tree is balanced inside the macro,
-with a mean insertion delay of 422.9 ps at the slow corner. The port
-budgets count from that mean arrival.
+and the port budgets count from the mean arrival of each clock at the top's
+registers. Release 1.4 keeps that mean within 10 ps of release 1.3's at every
+corner, so that a die balanced against 1.3 takes 1.4 unchanged:
+
+=========  ======  =====================  =====================
+Clock      Corner  Mean arrival, 1.3      Mean arrival, 1.4
+=========  ======  =====================  =====================
+``clk``    SS      422.9 ps               419.2 ps
+``clk``    TT      312.7 ps               312.1 ps
+``clk``    FF      249.6 ps               251.1 ps
+``hclk``   SS      136.5 ps               137.3 ps
+``hclk``   TT      97.4 ps                99.0 ps
+``hclk``   FF      75.7 ps                77.5 ps
+=========  ======  =====================  =====================
+
+The figures are sign-off's, on the extracted layout with 5% derates. The
+tile's own tree is 18 ps shorter at the slow corner than in 1.3, and the top's
+tree, which balances the tile pins against the tile's own insertion delay,
+takes that up inside the macro.
 
 =================================  ==========================================
 Ports                              Budget (``func``)

@@ -38,41 +38,39 @@ decaps.
 ==============  ===========  ======  ======  ======  ====================
 Level           Cells        RVT     LVT     SLVT    Limit
 ==============  ===========  ======  ======  ======  ====================
-``attn_tile``   34,692       68.6%   25.5%   5.9%    35%
-``attn_top``    22,539       86.5%   8.1%    5.4%    35%
+``attn_tile``   34,615       85.9%   11.5%   2.6%    35%
+``attn_top``    20,824       93.8%   4.7%    1.5%    35%
 ==============  ===========  ======  ======  ======  ====================
 
-The tile's figure comes from its routed layout, built at commit e5ac6f5 and
-unchanged since, and the top's from the top of release 1.3 (1,205 SLVT
-cells of 22,539, 5.35%). The changes of releases 1.2 and 1.3, made on the
-routed tops of 1.1 and 1.2, added 12 and 28 cells, none of them SLVT, to the
-22,499 of release 1.1 (5.36%). The top had 27,169 cells and 6.4% SLVT in
-release 1.0, before its boundary buffers and new clock tree took away most of
-its hold buffers.
+The figures come from the layouts of release 1.4 (build of commit fdc85d6),
+the top's with its 252 spare cells, all RVT. In both levels a recovery pass
+after routing raises the Vt of every cell whose paths keep their setup bar, so
+the SLVT share fell from 5.9% and 5.4% in release 1.3. Leakage is 0.1% of the
+sustained power, so the budget is met with a wide margin.
 
 Idle power
 ----------
 
-Idle standard-cell power at the typical corner is 1.64% of the sustained
+Idle standard-cell power at the typical corner is 1.76% of the sustained
 figure, against the limit of 15%. Between jobs every tile clock, the feeders,
 the distribution and the drain are gated, so the idle core costs the ungated
 control, the AHB slave, the boundary buffers and leakage. The workload keeps
 changing the input data while the core is idle, and the 299 boundary buffers
 at the south pins then charge the wires to the stream registers, 0.89 mW of
-the idle figure. Release 1.0, without them, gave 3.32 mW idle and 243.3 mW
+the idle figure in release 1.3. Release 1.0, without them, gave 3.32 mW idle and 243.3 mW
 sustained (1.36%).
 
 ==================================  ===========  ==============
 Window of the workload run          Cells (mW)   SRAMs (mW)
 ==================================  ===========  ==============
-sustained, 4,096 keys at full rate  241.27       38.0
-idle, after the packet has left     3.96         8.55
+sustained, 4,096 keys at full rate  227.81       38.2
+idle, after the packet has left     4.00         8.55
 ==================================  ===========  ==============
 
-The figures come from ``make idle-power`` on the top of release 1.3 and the
-routed tile (commit e5ac6f5), with the testbench of release 1.3, which is the
-current one. The eight tiles are simulated as their final netlists, with the
-top's extracted parasitics. The activity comes from a simulation without cell
-delays, so glitch power is not counted. The SRAM
-figures are estimates from the macro's typical-only view and are not part of
-the ratio.
+The figures come from ``make idle-power`` on the layouts of release 1.4, with
+the testbench of release 1.3, which is the current one. Release 1.3 gave
+241.27 mW sustained and 3.96 mW idle (1.64%). The eight tiles are simulated as
+their final netlists, with the top's extracted parasitics. The activity comes
+from a simulation without cell delays, so glitch power is not counted. The
+SRAM figures are estimates from the macro's typical-only view and are not part
+of the ratio.
