@@ -30,6 +30,7 @@ tree at a 60 ps leaf slew           e5bf643  global route  +12.2     0         +
 recovery into xp cells, superseded  417828e  final         +4.6      0         +8.3       2         0    5,252, 34,624
 recovery in the flow's cells        bccedb1  final         +6.0      0         +8.2       2         0    5,339, 34,604
 recovery into the xp logic cells    17a491f  final         +5.9      0         +8.2       2         0    5,251, --
+release 1.4, clean checkout         fdc85d6  final         +5.9      0         +8.2       2         0    5,251, 34,615
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -75,19 +76,20 @@ recovery, scan paths held             035c551  final         +4.9      0        
 new tile, SRAM lead 50 and 30 ps      a71dfbf  final         +9.6      0         +10.3      --        0    3,293, 21,354
 SRAM lead 30 and 15 ps                39a3ccd  final         +8.2      0         +8.2       --        0    3,278, 21,073
 clk pin buffer x24                    7022a79  final         +9.9      0         +11.2      --        0    3,254, 20,845
+SRAM tap nets renamed, ICGx4 copies   ca221f6  final         +13.3     0         +8.8       --        0    3,229, 20,572
+release 1.4, clean checkout           fdc85d6  final         +13.3     0         +8.8       --        0    3,229, 20,572
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
 -------------
 
 The sign-off command's recorded figures are in ``signoff.csv``: the tile's
-and the 1.1 top's of release 1.1, the 1.2 top's (``attn_top-eco``) of release
+and the top's of release 1.4, the 1.2 top's (``attn_top-eco``) of release
 1.2 and the 1.3 top's (``attn_top-eco13``) of release 1.3. The sign-off runs
-of releases 1.0 to 1.3, with and without the release bars, are described in
+of releases 1.0 to 1.4, with and without the release bars, are described in
 ``signoff.rst``, the two clean-checkout builds of release 1.0, the first of
 which failed in the own checks, in ``release_1.0.rst``, and the builds of
-releases 1.1, 1.2 and 1.3 in ``release_1.1.rst``, ``release_1.2.rst`` and
-``release_1.3.rst``.
+releases 1.1 to 1.4 in ``release_1.1.rst`` to ``release_1.4.rst``.
 
 Other records
 -------------
@@ -114,4 +116,6 @@ Record                                    Run
 ``attn_top/15_tree_for_power.rst``        the top's tree for power and its padding to 1.3's mean arrival
 ``attn_top/16_routed_runs.rst``           the routed runs of the new tree and the spare cells
 ``attn_top/17_release_1.4_top.rst``       the top of release 1.4 on the current tile, with its power recovery
+``release_1.4.rst``                       the clean build of release 1.4, its comparison with 1.3, and release 1.3
+                                          rebuilt from its commit
 ========================================  ======================================================================
