@@ -67,21 +67,26 @@ both sides. Each clock gets a row of its own, the change in every port's
 figure when that clock alone is driven by ``BUFx4_ASAP7_75t_R``. Every south
 input drives one buffer within 1.2 um of its pin, and ``clk`` a clock buffer
 at its pin, so a model shows these pins as the layout does. The stream, reset
-and scan ports and the ``clk`` pin agree within 0.7 ps at every corner.
+and scan ports and the ``clk`` pin agree within 0.8 ps at every corner
+(release 1.4).
 
 The AHB inputs, ``hresetn`` and ``hclk`` are on the west edge, at the mouth
 of the middle channel, which holds no cells. Their first cells stand about
 120 um from the pins and the ``hclk`` root buffer 147 um, and a Liberty model
 shows that wire only as a lumped pin capacitance. The models are pessimistic
-for setup and optimistic for hold at these inputs:
+for setup and optimistic for hold at these inputs (release 1.4; 1.3 in
+brackets):
 
 =======  ======================  =====================  ======================
 Corner   AHB setup (model less   AHB hold (model less   ``hclk``, driven by
          layout)                 layout)                ``BUFx4``
 =======  ======================  =====================  ======================
-slow     -11.6 ps                +10.1 ps               -5.5 to +4.9 ps
-typical  -9.6 ps                 +8.8 ps                -5.5 to +5.0 ps
-fast     -7.7 ps                 +6.6 ps                -4.6 to +4.2 ps
+slow     -10.8 ps (-11.6)        +10.8 ps (+10.1)       -5.6 to +5.0 ps
+                                                        (-5.5 to +4.9)
+typical  -10.2 ps (-9.6)         +9.2 ps (+8.8)         -5.5 to +5.0 ps
+                                                        (-5.5 to +5.0)
+fast     -7.9 ps (-7.7)          +7.1 ps (+6.6)         -4.8 to +4.3 ps
+                                                        (-4.6 to +4.2)
 =======  ======================  =====================  ======================
 
 Add the hold difference of the corner to the models' AHB input hold checks,
@@ -89,7 +94,7 @@ or time those inputs on the hand-off netlist and SPEF. A weaker driver or a
 slower edge makes the error larger. If your tree drives ``hclk`` through a
 cell of the size of ``BUFx4``, the model's ``hclk`` arrives late, so the model
 is optimistic by up to 5.0 ps for AHB input setup and output min, and
-pessimistic by up to 5.5 ps for AHB input hold and output max. The check is
+pessimistic by up to 5.6 ps for AHB input hold and output max. The check is
 listed as open, and ``runs/timing_models.rst`` gives every port group.
 
 Time the die with the same 5% derates on the model as on your own cells. The
@@ -99,7 +104,10 @@ not.
 The tile's models, with which the top was placed, routed and signed off, are
 checked in context by the flat timing (``make flat-timing``). It times the top
 with all eight tiles linked as their final netlists with extracted parasitics,
-in both modes at the slow and the fast corner. On the top of release 1.3 it
+in both modes at the slow and the fast corner. On the top of release 1.4 it
+gave, in ``func``, setup slack of +5.9 ps at the slow corner and hold slack
+of +8.2 ps at the fast corner, and in ``shift`` setup slack of +494.3 ps at
+the slow corner and +625.6 ps at the fast corner. On the top of release 1.3 it
 gave, in ``func``, setup slack of +8.6 ps at the slow corner and hold slack
 of +9.1 ps at the fast corner, and in ``shift`` setup slack of +488.0 ps at
 the slow corner and +623.3 ps at the fast corner (1.2: +8.6, +9.1, +489.9 and

@@ -208,6 +208,29 @@ of 4 check tables of m_axis_tready corrected`` at every corner), because its
 worst paths now run elsewhere. It agrees within 0.1 ps at every corner. The AHB inputs and ``hclk`` keep the error of 1.0 with the cause
 below. ``signoff/pending`` lists them with these figures.
 
+Release 1.4
+-----------
+
+The top of release 1.4 is a new layout with the pins and the first-cell
+structure of 1.1. The check ran in the record build of 1.4 (clean checkout
+of 2520e8c). Model slack less layout slack, the largest at each check:
+
+=======  ======  ==========================  ==========================  ==========================  ==========================
+Corner   Group   Setup                       Hold                        Output max                  Output min
+=======  ======  ==========================  ==========================  ==========================  ==========================
+slow     AHB     -10.8 ``ahb_hwdata[15]``    +10.8 ``ahb_hwdata[15]``    +0.3 ``ahb_hrdata[1]``      -0.6 ``ahb_hrdata[27]``
+slow     hclk    +4.9 ``ahb_haddr[3]``       -5.5 ``hresetn``            -5.6 ``ahb_hrdata[26]``     +5.0 ``ahb_hrdata[12]``
+typical  AHB     -10.2 ``ahb_hwdata[15]``    +9.2 ``ahb_hwdata[15]``     +0.2 ``ahb_hreadyout``      -0.4 ``ahb_hrdata[27]``
+typical  hclk    +4.9 ``ahb_hwdata[8]``      -5.4 ``ahb_haddr[4]``       -5.5 ``ahb_hrdata[14]``     +5.0 ``ahb_hrdata[1]``
+fast     AHB     -7.9 ``ahb_hwdata[15]``     +7.1 ``ahb_hwdata[15]``     +0.2 ``ahb_hreadyout``      -0.3 ``ahb_hreadyout``
+fast     hclk    +4.2 ``scan_in[36]``        -4.7 ``ahb_hsize[0]``       -4.8 ``ahb_hrdata[25]``     +4.3 ``ahb_hrdata[14]``
+=======  ======  ==========================  ==========================  ==========================  ==========================
+
+The stream, reset, scan and ``clk`` rows stay within 0.8 ps at every corner.
+Against 1.3 the AHB setup figure at the slow corner, the largest, fell by
+0.8 ps, and seven of the nine figures of ``runs/release_1.4.rst`` grew by
+0.1 to 0.7 ps. ``tb/pending`` lists the check with these figures.
+
 Cause of the pin errors
 -----------------------
 
