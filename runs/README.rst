@@ -31,6 +31,7 @@ recovery into xp cells, superseded  417828e  final         +4.6      0         +
 recovery in the flow's cells        bccedb1  final         +6.0      0         +8.2       2         0    5,339, 34,604
 recovery into the xp logic cells    17a491f  final         +5.9      0         +8.2       2         0    5,251, --
 release 1.4, clean checkout         fdc85d6  final         +5.9      0         +8.2       2         0    5,251, 34,615
+release 1.4, second clean checkout  2520e8c  final         +5.9      0         +8.2       2         0    5,251, 34,615
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -78,6 +79,7 @@ SRAM lead 30 and 15 ps                39a3ccd  final         +8.2      0        
 clk pin buffer x24                    7022a79  final         +9.9      0         +11.2      --        0    3,254, 20,845
 SRAM tap nets renamed, ICGx4 copies   ca221f6  final         +13.3     0         +8.8       --        0    3,229, 20,572
 release 1.4, clean checkout           fdc85d6  final         +13.3     0         +8.8       --        0    3,229, 20,572
+release 1.4, second clean checkout    2520e8c  final         +13.3     0         +8.8       --        0    3,229, 20,572
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
