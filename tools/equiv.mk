@@ -6,7 +6,7 @@ EQUIV_WALL_S ?= 1200
 EQUIV := $(BUILD)/equiv
 
 .PHONY: tile-equiv top-synth-equiv top-equiv equiv-selftest
-ci: tile-equiv top-equiv equiv-selftest
+ci-layout: tile-equiv top-equiv equiv-selftest
 
 # Cell libraries
 # Repair may place SLVT cells, so the job reads every Vt. Function is the same at each corner.
