@@ -5,8 +5,23 @@
 SIGNOFF ?= signoff
 CHECKS := $(BUILD)/checks
 
-ci: model-test own-checks poweron skew bench-tile bench-top tile top early-tile early-top flow-tile flow-top \
-    top-first-cells hold-chains
+# The test command runs two makes side by side, each one target at a time: the benches, which read
+# only the sources, and the layouts with the checks on them. They share no target and no stamp. The
+# benches' output goes to a log, printed when both are done.
+.PHONY: ci-benches ci-layout
+ci:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 ci-benches > $(CHECKS)/ci_benches.log 2>&1 & benches=$$!; \
+	$(MAKE) --no-print-directory -j1 ci-layout || status=1; \
+	wait $$benches || status=1; \
+	echo "ci: output of the benches"; cat $(CHECKS)/ci_benches.log; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: PASS"
+
+ci-benches: model-test own-checks poweron skew bench-tile bench-top
+
+ci-layout: tile top early-tile early-top flow-tile flow-top top-first-cells hold-chains
 
 # Model and vectors
 model-test:
