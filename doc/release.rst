@@ -6,6 +6,191 @@ Bagnolite-ATTN is released as the hardened ``attn_top`` macro for ASAP7 at
 release is named by its commit. Check out that commit and run ``make signoff``
 with an empty build folder to rebuild its layouts, views and checks.
 
+Release 1.4
+-----------
+
+Release 1.4 lays out both levels again for power and area, with the
+function, ports, pins and outlines of release 1.3, so that it takes the same
+place on the die. The RTL and the testbench are those of 1.3. The busy window
+of the workload falls from 241.3 to 227.8 mW of standard-cell power at the
+typical corner, the top's hold buffers from 3,213 to 1,198, the cell area of
+the tile from 5,401.8 to 5,251.1 um2 and that of the top from 3,519.4 to
+3,257.7 um2 with its 252 spare cells, and the mean clock arrival at the top
+stays within 4 ps of 1.3's for ``clk`` and within 2 ps for ``hclk`` at every
+corner. The specification's section "Power and area (release 1.4)" gives the
+measures and their estimates, and ``runs/release_1.4.rst`` the comparison
+with 1.3 figure by figure.
+
+The build of release 1.4 is commit fdc85d6. Its sign-off figures were recorded at
+2520e8c, which differs from fdc85d6 in documents and run records only.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 2520e8c with
+an empty build folder rebuilt both levels with the same recorded figures, the
+same tile GDS and the same top DEF, and sign-off with the release bars ran on
+that build. Release 1.4 is named by the commit that completes these notes,
+given in the next commit.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+* The patches of 1.2 and 1.3 are folded into ``rtl/``, ``tb/`` and
+  ``model/``, each file equal to its patched copy, and the ECO makefiles,
+  patches and configurations are gone. The testbench of 1.3 is locked for
+  this release. The RTL is that of 1.3; an accumulator clock gate that saved
+  15.9 mW was tried and left out, because the locked testbench cannot answer
+  its mutants (design review, P3; ``runs/attn_tile/07_accumulator_gate.rst``).
+* ``make release-1.0`` to ``make release-1.3`` clone this repository, check
+  each release's commit out under ``build/release-N/src``, run its own
+  ``make signoff`` there and compare its manifest with these notes.
+* The tile's outline is fixed at 113.616 x 70 um in the flow instead of being
+  sized from the netlist (design review, P6).
+* Tile: the clock tree is built to a leaf slew of 60 ps, and a recovery pass
+  after routing raises Vt and lowers drive, into the logic cells' fractional
+  drives, while setup keeps +10 ps at the slow corner and hold +5 ps at the
+  fast corner on the flow's extraction, with the port cells untouched
+  (``runs/attn_tile/05`` to ``08``).
+* Top: the scan chains are stitched again after the tree in the order of its
+  leaves, each SRAM behind the feed gate gets a copy of that gate beside its
+  pin on a tap of its own, clocked 30 ps (slow) and 15 ps (fast) ahead of its
+  writers, the 256 data registers of the input stream get early leaves within
+  the port-skew rule, the tree is built with fewer buffers (leaves at 60 ps of
+  slew, up to 64 sinks, an x24 root) and its mean arrival is brought to 1.3's
+  by the padding script and an x24 clock pin buffer, the recovery pass runs at
+  a setup bar of 25 ps, and 252 spare cells stand in four groups beside the
+  AHB slave, job control, stream input and drain (``runs/attn_top/13`` to
+  ``19``).
+* Goals of 1.4 in the configurations (cell area of both levels, the top's mean
+  clock arrival at three corners) and in the own checks (the busy window's
+  power, the top's hold buffers, ``make hold-chains``).
+* ``make power-breakdown`` and ``make hold-chains`` split a core's power by
+  level and group and its hold buffers by chain end
+  (``runs/attn_top/12_power_breakdown.rst``).
+* Every simulator option stands in ``tools/``, the skew and power-up runs
+  included (``make skew``, ``make poweron``), and stamps are written through a
+  temporary file of their own.
+* The top's equivalence is proved in two steps, RTL to synthesized netlist and
+  that netlist to the layout's, the second after both resets
+  (``tools/README.rst``).
+* The design review adds P1 to P6.
+
+Runs
+~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 2520e8c, with
+an empty build folder, and then sign-off with the release bars of both levels
+on its build, each into a folder of its own (``--out``), from a checkout
+where the locked limits are compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS attn_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   handoff_check: PASS, 54 port groups within 1.0 ps of sign-off
+   fanout_rule: PASS every register drives loads in one tile at most
+   scan_flush: 4 chains of 1625 to 1626 flops, 6765 bits compared
+   scan_flush: 37 chains of 84 to 1626 flops, 65130 bits compared
+   flat_timing: PASS
+   idle_power: PASS idle power is 1.76% of busy power, within 15%
+   idle_power: PASS busy power is 227.8 mW, within 229.2 mW
+   hold_chains: PASS 1198 hold buffers, within the goal of 1600
+   model_check: FAIL, bound 1 ps, report in build/model_check/model_check.rpt
+
+   signoff run signoff/attn_tile.toml --release
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   signoff run signoff/attn_top.toml --release
+   SIGNOFF PASS attn_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The floorplan check passed on the placed tile and on the placed and routed
+top, with 299 of 299 first cells. ``runs/release_1.4.rst`` gives every figure
+beside that of 1.3, and ``runs/signoff.rst`` the sign-off excerpts. The build
+of fdc85d6 gave the same verdicts without the release bars.
+
+``make release-1.3`` rebuilt release 1.3 from commit 52619ee, with SIGNOFF
+PASS at both levels and all 30 files of its manifest equal to the notes of
+1.3.
+
+The test command (``make ci``) ran from a clean checkout of commit 15297a7,
+whose build inputs are those of fdc85d6, with an empty home folder, and
+passed in 23 minutes alone on the machine. Its skew run passed over 594
+rounds, with the ready and busy synchronizers taking one change in different
+``hclk`` cycles 88 times and the framing synchronizers 130 times; its
+power-up run passed with no unknown value at a control output; the tile, the
+top's synthesized netlist and the top's layout were proved equivalent; and
+its top held 1,198 hold buffers. With one target at a time it had taken 32
+minutes at fdf9c7b.
+
+The manifest of 1.4 (``build/handoff/MANIFEST``), both levels new:
+
+.. code-block:: text
+
+   55db7f0631b6a7c686ed9e48be117f5f64071c4a95e9f50f3d07dcdc3810ecca  48293168  attn_tile/6_final.gds
+   3cec93648debb67592923169b87a10879e0a94d0c962fe353d282fb8f6579215  4436792  attn_tile/6_final.v
+   e260a4b62369446c7eb8bcb26ef4c441a15dc0ba6dccbd31acba770ca0307778  68728  attn_tile/attn_tile.lef
+   9d2541e5def8dd3cc006f6959011c20eac97fddc013fa3d51589fb3e8a9544f4  1064556  attn_tile/attn_tile_slow.lib
+   8370794841c2349271ce7b98cdbfeea71c6890719e7de4fe7380591f614f1e19  1075272  attn_tile/attn_tile_typical.lib
+   0e4813b59cb7179e8abfc006fedbb97f539ee12342a9193659c61bc0b4b5567e  1094043  attn_tile/attn_tile_fast.lib
+   8ec718a00363ed830f92837d15a42bb0f336ed28ddb0e224db3432ab276a0258  60879690  attn_tile/attn_tile_slow.spef
+   8ec718a00363ed830f92837d15a42bb0f336ed28ddb0e224db3432ab276a0258  60879690  attn_tile/attn_tile_typical.spef
+   8ec718a00363ed830f92837d15a42bb0f336ed28ddb0e224db3432ab276a0258  60879690  attn_tile/attn_tile_fast.spef
+   aee563bd6a262778426cb7bf4825403a036c6a67f012dcc47c3c7ff072f5e264  99792488  attn_top/6_final.gds
+   645f9138d6c1a00f1cdad3facc1c410fc9d9a66ac40622eb6baddb5576f9924b  2898815  attn_top/6_final.v
+   ad83c477e1e6b75ff190191ccf7781728865380180fa4706863c4e32030f38e0  111201  attn_top/attn_top.lef
+   ddacac44f1d05145b27d81c30be9e401359b923069812938af850d1c6abdaa47  1429171  attn_top/attn_top_slow.lib
+   214d80a8d76e8ac8ebc41c76f0257c52783c77fe821848005519bae5bc71e85a  1435063  attn_top/attn_top_typical.lib
+   3d392ded6eacc6abd0f1c2a51efc4ac16027fd3832365d64f96b2a3965b46a11  1417507  attn_top/attn_top_fast.lib
+   5ae42e212cdef2acdd3b6b3bf0363958e98651f423f2e416c19ef10a3be82ea7  60257337  attn_top/attn_top_slow.spef
+   5ae42e212cdef2acdd3b6b3bf0363958e98651f423f2e416c19ef10a3be82ea7  60257337  attn_top/attn_top_typical.spef
+   5ae42e212cdef2acdd3b6b3bf0363958e98651f423f2e416c19ef10a3be82ea7  60257337  attn_top/attn_top_fast.spef
+   20acc667a63a4d0b33438a4b44daa4d95258aff89e586a0ada22f30d58d326ba  1913  attn_tile/attn_tile.func.slow.sdc
+   04cfa07d7c3e725dac744101b9ac3a5140627f468d13ae6c6979fd5c7a98698d  1899  attn_tile/attn_tile.func.typical.sdc
+   5a9c6040c847170bc68afb24440660392b27d6c547ee8a12df94230dec4aa6aa  1941  attn_tile/attn_tile.func.fast.sdc
+   cc8c0a4705bb7b85c3424199a681e677d96b965274ba725d5975016ed945c70e  1888  attn_tile/attn_tile.shift.slow.sdc
+   d5c3ec07e88da9109bea6122a49d17fd6f1d520b23093bc94f3ee3dad2950feb  1874  attn_tile/attn_tile.shift.typical.sdc
+   f491902e3652e403793aec54e5081e1e64fd9f28e6b28c83f94c56f1dd484f7c  1916  attn_tile/attn_tile.shift.fast.sdc
+   da8682072b28cdba7c4d3ca5a72a07d8f536d69943ff005f31661a249f49d17c  8393  attn_top/attn_top.func.slow.sdc
+   62ed8b0dca9aeb532fda0ae9f84f5f9f122c270fca568816d1627d9bbd2ee0fe  8357  attn_top/attn_top.func.typical.sdc
+   835edf2ea4c03578e992ebeb312c0632d67dd603cae88dd142836d907d2200a7  8391  attn_top/attn_top.func.fast.sdc
+   be26b25150869bab50d768d667c0fcf0aa890c64bbfebe359af11d8513b528d7  6628  attn_top/attn_top.shift.slow.sdc
+   f63d83c74dd63e2abaa2448b1bfafcb2c9c7b56aba81bca2c2ae2679fc8526f0  6624  attn_top/attn_top.shift.typical.sdc
+   32052f9487cad14260f0e128560ae637574904731053da60437f01adcf2d09f0  6626  attn_top/attn_top.shift.fast.sdc
+
+The abstracts keep the outlines and the pins of 1.3.
+
+Open items
+~~~~~~~~~~
+
+* ``tb/pending`` lists the model check, its one item: the top's models
+  differ from the layout at the AHB inputs by up to 10.8 ps of setup and
+  10.8 ps of hold at the slow corner (``ahb_hwdata[15]``; 10.2 and 9.2 ps at
+  the typical corner, 7.9 and 7.1 ps at the fast corner), and through
+  ``hclk`` by up to 5.6 ps (``ahb_hrdata[26]``, output max, slow corner;
+  5.5 ps typical, 4.8 ps fast), against the check's bound of 1 ps. The cause
+  is that of 1.0: the first cells of these pins stand about 120 um from them,
+  and the ``hclk`` root buffer about 147 um.
+* The goal that the model check's open item not widen is missed. Against 1.3
+  (AHB 11.6 ps of setup and 10.1 ps of hold at the slow corner, 9.6 and
+  8.8 ps typical, 7.7 and 6.6 ps fast; ``hclk`` 5.5, 5.5 and 4.6 ps) the
+  largest AHB figure is 0.8 ps smaller, but AHB hold is 0.7 ps larger at the
+  slow corner and 0.5 ps at the fast corner, AHB setup 0.6 ps larger at the
+  typical corner, and the other figures up to 0.4 ps larger. No layout
+  change was tried against it in this release; the goal's three attempts are
+  still to be made. A probe showed that a wider routing rule cannot shorten
+  the wires' delay in this kit (``runs/release_1.4.rst``), and the first
+  cells cannot stand near these pins under the floorplan rule (design
+  review, B2).
+* The accumulator gate that saved 15.9 mW is not in the release, because the
+  locked testbench cannot answer its mutants and sign-off's mutant check does
+  not run the RTL's assertions (design review, P3).
+* The top's direct equivalence with the RTL ends without an answer; it is
+  proved in two steps, the second from both resets held for eight rounds of
+  both clocks, so a layout that needs a longer reset would pass there.
+* The mutant survivors of the extra draws of 1.3 stay open while the
+  testbench is locked (``tb/README.rst``).
+* The stream's data registers still take 498 hold buffers after global
+  routing, untraced, and the top's hold buffers would no longer meet their
+  goal with 402 more.
+* The lowest ``hclk`` of the handshake (368.2 MHz), H3, E1 and E2 and the
+  other limits of 1.0 to 1.3 stand as before.
+
 Release 1.3
 -----------
 
