@@ -26,8 +26,12 @@ The build of release 1.4 is commit fdc85d6. Its sign-off figures were recorded a
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 2520e8c with
 an empty build folder rebuilt both levels with the same recorded figures, the
 same tile GDS and the same top DEF, and sign-off with the release bars ran on
-that build. Release 1.4 is named by the commit that completes these notes,
-given in the next commit.
+that build. Release 1.4 is commit 78fb390, which completes these notes. It
+differs from fdc85d6 in documents, run records, the recorded figures, the
+text of ``tb/pending``, which dropped the locked row that let any item stay
+open, and the arrangement of the test command (``checks.mk`` and
+``tools/equiv.mk``), none of which changes a built file. The commits after
+78fb390 add to the notes only.
 
 Changes from 1.3
 ~~~~~~~~~~~~~~~~
