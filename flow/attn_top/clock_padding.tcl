@@ -104,6 +104,25 @@ foreach {clock goals} $::env(CLOCK_ARRIVAL_GOAL) {
         incr added
     }
 
+    # Move the root of a tree fed straight from its port to the mouth of the port's channel
+    # hclk's pin faces a plain channel, so the tree builder's root stood about 147 um from it, at the
+    # middle of the tree, and the timing model showed that wire only as a lumped pin load. At the
+    # channel's east end the port's wire is as short as the channel allows, and the root drives the
+    # rest. Detailed placement legalizes it.
+    if {$root_buffer eq "NULL" && $clock in $::env(CLOCK_ROOT_AT_MOUTH)} {
+        set pin_box [[$block findBTerm $clock] getBBox]
+        set mouth [inside_rows $block [list [$pin_box xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+        set tree_root [[lindex $tree_loads 0] getInst]
+        move_buffer $tree_root $mouth
+        estimate_parasitics -placement
+        set slow [mean_clock_arrival $clock slow]
+        set fast [mean_clock_arrival $clock fast]
+        set miss [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
+        puts [format "clock padding: %s root %s moved to the channel's mouth at %.3f %.3f, %.1f ps slow and %.1f ps fast" \
+            $clock [$tree_root getName] [ord::dbu_to_microns [lindex $mouth 0]] [ord::dbu_to_microns [lindex $mouth 1]] \
+            $slow $fast]
+    }
+
     # Size the tree's root for the rest
     # A pad moves hclk's small tree by about 28 ps in sign-off, more than its window allows, so that
     # tree takes no pad and its root buffer is tried in each size of the list instead.

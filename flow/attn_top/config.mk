@@ -87,12 +87,16 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # The die's tree and the router's registers are balanced against release 1.3's sign-off figures, so
 # each tree is padded at its root towards them. The offset is what this stage's estimate read over
 # sign-off's figures, on the first routed run of this flow for clk (425.0 against 430.3 ps at the
-# slow corner) and on the unchanged flow for hclk (152.5 against 125.1 ps), because hclk's long
-# wire from its pin is estimated high. hclk is sized at its root rather than padded.
+# slow corner) and, for hclk, on trial layouts of release 1.4 with a buffer at the mouth of hclk's
+# channel (134.1 against about 129.7 ps slow, 78.6 against about 76.9 ps fast), where sign-off's
+# figure was taken as the views' arrival plus what sign-off read over the views on the first 1.4
+# layout. hclk's tree root stands at the mouth of its channel (CLOCK_ROOT_AT_MOUTH) and is sized
+# there rather than padded.
 export CLOCK_ARRIVAL_GOAL = clk {slow 422.9 fast 249.6} hclk {slow 136.5 fast 75.7}
-export CLOCK_ARRIVAL_ESTIMATE_OFFSET = clk {slow -5.3 fast -3.1} hclk {slow 27.4 fast 16.5}
+export CLOCK_ARRIVAL_ESTIMATE_OFFSET = clk {slow -5.3 fast -3.1} hclk {slow 4.5 fast 1.7}
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_PADS_MAX = clk 4 hclk 0
+export CLOCK_ROOT_AT_MOUTH = hclk
 
 # SRAM and input stream clocks
 # Each SRAM is clocked ahead of the registers that write it, by about its input hold time at the
@@ -115,6 +119,7 @@ export HOLD_SLACK_MARGIN = 5
 # neighbours, which no limit asks for. Its 11,045 buffers overflowed the spine by 13,099 tracks, so it
 # is skipped, and post_global_route.tcl repairs timing alone.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/west_inputs.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_top/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill_cells.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/attn_top/post_route.tcl

@@ -53,5 +53,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "post route: [llength $held] cells on the scan ports' paths held for the recovery pass"
 
+source [file join [file dirname [info script]] west_inputs.tcl]
 source [file join [file dirname [info script]] .. post_route.tcl]
 foreach inst $held { $inst setDoNotTouch 0 }

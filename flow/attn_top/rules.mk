@@ -113,7 +113,7 @@ $(TOP)/4_cts.def: $(TOP)/stamps/cts
 	python3 scripts/vt_share.py $@ | tee $(TOP)/4_cts_vt.rpt
 
 # Global route
-TOP_ROUTE_INPUTS := flow/attn_top/post_global_route.tcl tools/route_repair.tcl flow/fill_cells.tcl flow/post_route.tcl flow/net_wires.tcl \
+TOP_ROUTE_INPUTS := flow/attn_top/west_inputs.tcl tools/net_layers.tcl flow/attn_top/post_global_route.tcl tools/route_repair.tcl flow/fill_cells.tcl flow/post_route.tcl flow/net_wires.tcl \
     flow/attn_top/post_route.tcl flow/recover_power.tcl
 
 $(TOP)/stamps/grt: $(TOP)/4_cts.def FORCE
