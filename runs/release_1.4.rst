@@ -172,42 +172,128 @@ Model check
 
 The model check compares the top's Liberty models with its extracted layout,
 port by port (``runs/timing_models.rst``). Model slack less layout slack, the
-largest at each check, in ps:
+largest at each check, in ps, for release 1.3, the first layout of 1.4 (the
+record build of 2520e8c) and the layout of 1.4 as released (trial run c1
+below, whose settings are those of commit db296db):
 
-=======  =====  ====================  ====================  ====================
-Corner   Group  Check                 1.3                   1.4
-=======  =====  ====================  ====================  ====================
-slow     AHB    setup                 -11.6                 -10.8
-slow     AHB    hold                  +10.1                 +10.8
-slow     hclk   output max            -5.5                  -5.6
-typical  AHB    setup                 -9.6                  -10.2
-typical  AHB    hold                  +8.8                  +9.2
-typical  hclk   output max            -5.5                  -5.5
-fast     AHB    setup                 -7.7                  -7.9
-fast     AHB    hold                  +6.6                  +7.1
-fast     hclk   output max            -4.6                  -4.8
-=======  =====  ====================  ====================  ====================
+=======  =====  ==========  ======  ===========  ==========
+Corner   Group  Check       1.3     1.4, first   1.4
+=======  =====  ==========  ======  ===========  ==========
+slow     AHB    setup       -11.6   -10.8        -8.3
+slow     AHB    hold        +10.1   +10.8        +7.2
+slow     hclk   output max  -5.5    -5.6         -3.0
+typical  AHB    setup       -9.6    -10.2        -7.3
+typical  AHB    hold        +8.8    +9.2         +6.6
+typical  hclk   output max  -5.5    -5.5         -3.4
+fast     AHB    setup       -7.7    -7.9         -5.9
+fast     AHB    hold        +6.6    +7.1         +5.3
+fast     hclk   output max  -4.6    -4.8         -3.0
+=======  =====  ==========  ======  ===========  ==========
 
 The stream, reset, scan and ``clk`` rows agree within 1 ps at every corner,
-as in 1.3. The AHB and ``hclk`` rows keep the cause of 1.0: the first cells of
-these pins stand about 120 um from them and the ``hclk`` root buffer about
-147 um, and a Liberty model shows that wire only as a lumped pin
-capacitance. The largest AHB figure fell by 0.8 ps, but seven of the nine
-figures above grew, by 0.1 to 0.7 ps, so the goal of 1.4 that the open item
-not widen is missed. The AHB slave's cells moved within their region when the
-top was laid out again, and no run looked at which wire grew.
+as in 1.3. On the first layout of 1.4 seven of the nine figures had grown by
+0.1 to 0.7 ps, so the goal that the open item not widen was missed. Every
+figure of the released layout lies below 1.3's, by 1.5 to 3.3 ps, so the goal
+is met. The item stays open, since every figure is still beyond the check's
+1 ps: the wire from the west-edge pins through the plain channel is still
+about 114 um, and a Liberty model shows it only as a lumped pin load.
 
-One probe looked for a cure in the wire itself. On a copy of the record
-build's routed top, the 54 nets of the west-edge inputs (every ``ahb_*``
-input, ``hresetn`` and ``hclk``) were given a rule of twice the width and
-twice the spacing on M2 to M7, their wires were taken off, and they were
-routed again with the fillers out, to no violation. The router wrote every
-wire of the rule at its layer's least width and without the rule's spacing,
-since a wider wire would need cuts as wide as the metal or a width that the
-layer's table lacks, so the rule cannot lower the wires' resistance, and the probe was not carried to the model check. It counts as
-no attempt at the goal. A cure needs the first cells near the pins, where the
-floorplan rule keeps the plain channels free of cells (design review, B2), or
-pins elsewhere, which release 1.4 may not move.
+Attempts at the open item
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout's AHB inputs ran through the channel on neighbouring tracks,
+mostly on M4, some on M2 and M6. ``ahb_hwdata[15]``, the worst, had 2.35 kohm
+and 28.5 fF, 22.7 fF of it coupled to its neighbours. ``hclk`` ran on M6 with
+the clock tree's rule of double spacing to its tree's root, about 141 um from
+the pin. Each attempt below acts on one of these: the wire's resistance (its
+layer), its capacitance (the spacing to its neighbours) or its length (where
+its first cell stands). Each trial ran the top's flow from its floorplan, on
+the first build's tile, in a scratch checkout of 4c272f1 with the settings
+named, then the top's views and the model check. A run that changes
+placement also moves the clock trees, and every run moves the routing of the
+whole top, so the setup slack of the flow's last stage (``clk``, slow
+corner) is given too; the first layout had +13.3 ps and hold +8.8 ps at the
+fast corner.
+
+=====  ==============================================  =============  =============  ============  ==============  ======
+Run    Settings                                        AHB slow       AHB typical    AHB fast      hclk s/t/f      Setup
+=====  ==============================================  =============  =============  ============  ==============  ======
+a1     M2 and M4 capacity closed in the channel         -11.8/+11.6    -11.1/+10.0    -8.5/+7.7     6.0/5.6/5.0     +5.5
+a2     double spacing on the loaded AHB inputs          -10.5/+9.3     -8.0/+7.2      -5.9/+5.2     5.6/5.6/4.8     +19.2
+a3     a fixed buffer at the channel's mouth for        -10.0/+9.0     -8.4/+7.5      -7.1/+6.3     4.1/4.4/4.1     -0.5
+       each west input, x24 for hclk
+a4     the inputs held to M5 to M7                      -9.5/+8.5      -9.2/+8.2      -7.6/+6.8     6.1/5.7/5.1     +0.7
+a5     a2 and a4                                        -10.1/+8.4     -7.8/+7.0      -6.2/+5.5     7.7/6.5/5.5     +12.8
+a6     a5 and a3                                        -7.6/+6.7      -7.4/+6.6      -6.1/+5.5     6.3/6.1/5.4     +2.1
+a7     a5, the AHB outputs held to M2 to M5             -10.1/+8.3     -7.8/+7.0      -6.2/+5.6     8.1/6.7/5.6     -2.9
+a8     a6, the outputs held to M2 to M5                 -7.5/+6.7      -7.4/+6.6      -6.0/+5.4     5.7/5.6/4.3     +16.6
+a9     a8, hclk held to M5 to M7                        -9.2/+8.3      -7.4/+7.0      -5.7/+5.8     5.7/5.6/5.0     -54.1
+a10    a9, hclk's mouth buffer x4                       -7.9/+7.1      -7.3/+6.6      -6.0/+5.3     3.7/4.4/3.7     -18.9
+a11    a10, hclk's arrival offset read again            -7.5/+6.7      -7.0/+6.5      -5.8/+5.4     6.8/6.1/5.1     -2.2
+a12    a11, hclk's mouth buffer x8                      -10.5/+9.4     -8.6/+7.7      -6.8/+6.1     4.2/4.5/4.0     -0.3
+b1     a7, hclk held to M5 to M7                        -10.9/+9.7     -8.9/+7.9      -6.7/+6.0     7.4/6.5/5.6     -7.9
+b2     b1, hclk's tree root moved to the mouth          -10.1/+8.4     -7.9/+7.1      -6.3/+5.7     2.9/3.4/3.0     -28.2
+b3     b2, hclk's arrival offset read again             -11.6/+9.5     -8.8/+7.8      -6.5/+5.9     3.6/4.3/3.5     +10.8
+c1     b3, the inputs held to M4 to M7                  -8.3/+7.2      -7.3/+6.6      -5.9/+5.3     3.0/3.4/3.0     +8.3
+=====  ==============================================  =============  =============  ============  ==============  ======
+
+What the runs showed:
+
+* Capacity taken off M2 and M4 (a1) did not hold the router to M6: the
+  global routes took M6, but the detailed router left them where M6 was
+  full, and the worst figure grew.
+* Double spacing (a2) halved the inputs' capacitance (``ahb_hwdata[15]``:
+  14.3 fF, 5.5 fF coupled) and cut the typical and fast figures by 2 ps, but
+  pushed some inputs onto M2 (``ahb_hwdata[6]``: 3.98 kohm), so the slow
+  figure hardly moved.
+* The router's layer setting (a4) kept the inputs on M6 (1.6 kohm), but on
+  neighbouring tracks their capacitance rose to 25 to 32 fF.
+* Both together (a5, a7) overfilled M6 in its band between the grid's straps
+  north of 157.8 um, which holds 36 tracks for 20 inputs at double spacing;
+  some inputs then left M6 for long runs on M4 (``ahb_hwdata[15]``: 64 um) and
+  ``hclk`` left its M6 wire.
+* A buffer at the channel's mouth (a3) shortens the inputs' wires by only 3 to
+  5 um, and moves the placement and both clock trees: ``clk`` arrived up to
+  12 ps later in the views (a10 to a12), beyond what the arrival goal allows,
+  and setup varied between +16.6 and -54.1 ps.
+* The ``hclk`` row follows the wire from its pin to the first buffer of its
+  tree and the load of that buffer; moving the tree builder's root to the
+  mouth (b2, b3) shortened that wire from 141 to 116 um without another
+  buffer and without moving any other cell before detailed placement, and
+  cut the row to 2.9 to 4.3 ps.
+* Holding the inputs to M4 and above rather than M5 and above (c1) lets the
+  spaced inputs that find no room on M6 run on M4 rather than M2, which gave
+  the lowest AHB figures of the runs that kept the clock arrivals.
+
+c1 was chosen: every figure lies below 1.3's, its clock arrivals stay those
+of the first layout for ``clk`` and within the goal for ``hclk``, and its
+setup slack is positive. On c1's layout ``signoff run signoff/attn_top.toml
+--only slack,clocks,electrical`` passed all three (setup +17.9 ps, hold
++8.4 ps; mean arrival of ``clk`` 418.9, 312.0 and 251.0 ps and of ``hclk``
+135.8, 95.8 and 74.3 ps at SS, TT and FF, against 1.3's 422.9, 312.7, 249.6
+and 136.5, 97.4, 75.7 ps; port skew 28.5 ps). Its settings were committed as db296db (the router's layer
+setting in ``tools/net_layers.tcl``, ac04e0f). Earlier, on a copy of the first
+layout, a rule of twice the width and twice the spacing on the 54 west-edge
+input nets was tried; the router wrote those wires at the least width and
+without the spacing (taper), since the doubled widths are not in the layers'
+tables of widths.
+
+Record build at db296db
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of db296db
+with an empty build folder and an empty home folder, beside the test command.
+It laid out both levels and stopped at the tile's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF FAIL attn_tile (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+
+The mutants check ended in an error before any mutant was judged: "the bench
+did not start: prlimit: failed to execute .../mutants/bench0/test=latency_early.sh:
+Text file busy". The top's sign-off, the own checks and the model check on
+this build did not run, and ``runs/signoff.csv`` was not renewed. The test
+command (``.ci/run``) passed on a clean checkout of db296db.
 
 Release 1.3 rebuilt
 -------------------
