@@ -16,19 +16,19 @@ attn_top,bench_busy_start_ns,450.66
 attn_top,bench_cycles_per_key,4
 attn_top,bench_idle_end_ns,13700.4
 attn_top,bench_idle_start_ns,12960.4
-attn_top,cell_area_um2,3257.67
+attn_top,cell_area_um2,3262.79
 attn_top,core_area_um2,25782
 attn_top,die_area_um2,97616.4
 attn_top,excepted_endpoints,136
 attn_top,exceptions,10
-attn_top,hold_slack_ns,0.008771
+attn_top,hold_slack_ns,0.008384
 attn_top,max_delays_ns,0.7407
 attn_top,period_ns,0.7407
-attn_top,power_mw,283.164
-attn_top,setup_slack_ns,0.016193
+attn_top,power_mw,283.149
+attn_top,setup_slack_ns,0.017939
 attn_top,synth_cells,13690
 attn_top,timed_endpoints,29988
-attn_top,wire_length_um,607180
+attn_top,wire_length_um,608263
 attn_top-eco,bench_busy_end_ns,12195.2
 attn_top-eco,bench_busy_start_ns,450.66
 attn_top-eco,bench_cycles_per_key,4
