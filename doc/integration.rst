@@ -39,8 +39,8 @@ with its reason. The port budgets count from the mean arrival of each clock at
 its registers and are given against the register nearest that mean. That
 register differs by corner, so each corner has its own file, with the port
 delays given by ``-reference_pin`` against that corner's register. A comment
-above them gives the clock's mean insertion delay at all three corners (419.2,
-312.1 and 251.1 ps for ``clk`` at the top). Read the file of the corner that
+above them gives the clock's mean insertion delay at all three corners (418.9,
+312.0 and 251.0 ps for ``clk`` at the top). Read the file of the corner that
 you time. The files set propagated clocks.
 
 In ``shift`` the kit's clock gates pass no rising edge in OpenSTA while
@@ -72,20 +72,22 @@ and scan ports and the ``clk`` pin agree within 0.8 ps at every corner
 
 The AHB inputs, ``hresetn`` and ``hclk`` are on the west edge, at the mouth
 of the middle channel, which holds no cells. Their first cells stand about
-120 um from the pins and the ``hclk`` root buffer 147 um, and a Liberty model
-shows that wire only as a lumped pin capacitance. The models are pessimistic
-for setup and optimistic for hold at these inputs (release 1.4; 1.3 in
-brackets):
+120 um from the pins and the ``hclk`` root buffer about 116 um, at the
+channel's mouth, and a Liberty model shows that wire only as a lumped pin
+capacitance. In release 1.4 the loaded AHB inputs and ``hresetn`` are routed
+at twice the least spacing on M4 to M7, which brought every error below
+1.3's. The models are pessimistic for setup and optimistic for hold
+at these inputs (release 1.4; 1.3 in brackets):
 
 =======  ======================  =====================  ======================
 Corner   AHB setup (model less   AHB hold (model less   ``hclk``, driven by
          layout)                 layout)                ``BUFx4``
 =======  ======================  =====================  ======================
-slow     -10.8 ps (-11.6)        +10.8 ps (+10.1)       -5.6 to +5.0 ps
+slow     -8.3 ps (-11.6)         +7.2 ps (+10.1)        -3.0 to +2.6 ps
                                                         (-5.5 to +4.9)
-typical  -10.2 ps (-9.6)         +9.2 ps (+8.8)         -5.5 to +5.0 ps
+typical  -7.3 ps (-9.6)          +6.6 ps (+8.8)         -3.4 to +3.0 ps
                                                         (-5.5 to +5.0)
-fast     -7.9 ps (-7.7)          +7.1 ps (+6.6)         -4.8 to +4.3 ps
+fast     -5.9 ps (-7.7)          +5.3 ps (+6.6)         -3.0 to +2.7 ps
                                                         (-4.6 to +4.2)
 =======  ======================  =====================  ======================
 
@@ -93,8 +95,8 @@ Add the hold difference of the corner to the models' AHB input hold checks,
 or time those inputs on the hand-off netlist and SPEF. A weaker driver or a
 slower edge makes the error larger. If your tree drives ``hclk`` through a
 cell of the size of ``BUFx4``, the model's ``hclk`` arrives late, so the model
-is optimistic by up to 5.0 ps for AHB input setup and output min, and
-pessimistic by up to 5.6 ps for AHB input hold and output max. The check is
+is optimistic by up to 3.0 ps for AHB input setup and output min, and
+pessimistic by up to 3.4 ps for AHB input hold and output max. The check is
 listed as open, and ``runs/timing_models.rst`` gives every port group.
 
 Time the die with the same 5% derates on the model as on your own cells. The
@@ -106,8 +108,8 @@ checked in context by the flat timing (``make flat-timing``). It times the top
 with all eight tiles linked as their final netlists with extracted parasitics,
 in both modes at the slow and the fast corner. On the top of release 1.4 it
 gave, in ``func``, setup slack of +5.9 ps at the slow corner and hold slack
-of +8.2 ps at the fast corner, and in ``shift`` setup slack of +494.3 ps at
-the slow corner and +625.6 ps at the fast corner. On the top of release 1.3 it
+of +7.1 ps at the fast corner, and in ``shift`` setup slack of +495.6 ps at
+the slow corner and +626.4 ps at the fast corner. On the top of release 1.3 it
 gave, in ``func``, setup slack of +8.6 ps at the slow corner and hold slack
 of +9.1 ps at the fast corner, and in ``shift`` setup slack of +488.0 ps at
 the slow corner and +623.3 ps at the fast corner (1.2: +8.6, +9.1, +489.9 and
@@ -156,12 +158,12 @@ corner, so that a die balanced against 1.3 takes 1.4 unchanged:
 =========  ======  =====================  =====================
 Clock      Corner  Mean arrival, 1.3      Mean arrival, 1.4
 =========  ======  =====================  =====================
-``clk``    SS      422.9 ps               419.2 ps
-``clk``    TT      312.7 ps               312.1 ps
-``clk``    FF      249.6 ps               251.1 ps
-``hclk``   SS      136.5 ps               137.3 ps
-``hclk``   TT      97.4 ps                99.0 ps
-``hclk``   FF      75.7 ps                77.5 ps
+``clk``    SS      422.9 ps               418.9 ps
+``clk``    TT      312.7 ps               312.0 ps
+``clk``    FF      249.6 ps               251.0 ps
+``hclk``   SS      136.5 ps               135.8 ps
+``hclk``   TT      97.4 ps                95.8 ps
+``hclk``   FF      75.7 ps                74.3 ps
 =========  ======  =====================  =====================
 
 The figures are sign-off's, on the extracted layout with 5% derates. The
@@ -238,19 +240,20 @@ the flow and is named ``spare_UNIT_N``, or ``spare_UNIT_tie_N`` for a tie cell.
 ====================  =============================  ==========  ==========================
 Group                 Beside                         Flops on    Span in x and y (um)
 ====================  =============================  ==========  ==========================
-``spare_ahb_regs``    AHB slave, inside its region   ``hclk``    144.6 to 153.5, 156.3 to
+``spare_ahb_regs``    AHB slave, inside its region   ``hclk``    143.9 to 152.4, 156.1 to
                                                                  158.8
-``spare_job_ctrl``    job control                    ``clk``     148.4 to 157.9, 148.5 to
-                                                                 151.7
-``spare_stream_in``   stream input                   ``clk``     157.4 to 165.7, 113.1 to
-                                                                 116.1
+``spare_job_ctrl``    job control                    ``clk``     146.8 to 158.8, 155.2 to
+                                                                 162.0
+``spare_stream_in``   stream input                   ``clk``     157.1 to 166.0, 112.6 to
+                                                                 115.8
 ``spare_drain``       drain                          ``clk``     155.7 to 158.9, 42.9 to
-                                                                 47.5
+                                                                 50.0
 ====================  =============================  ==========  ==========================
 
 The groups hold 252 cells, 24 of them flops, for 28.3 um2, about 1.2% of the
-top's 20,264 other placed cells. The spans are those of the release 1.4 layout
-built in ``runs/attn_top/17_release_1.4_top.rst``.
+top's 20,612 other placed cells. The spans are those of the released layout
+of 1.4 (build of commit d990d42), from the cells' outlines in
+``build/attn_top/6_final_spares.rpt``.
 
 The final stage lists every spare with its master, place and orientation in
 ``build/attn_top/6_final_spares.rpt``, and ``make top-spare-picture`` draws

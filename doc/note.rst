@@ -39,10 +39,10 @@ decaps.
 Level           Cells        RVT     LVT     SLVT    Limit
 ==============  ===========  ======  ======  ======  ====================
 ``attn_tile``   34,615       85.9%   11.5%   2.6%    35%
-``attn_top``    20,824       93.8%   4.7%    1.5%    35%
+``attn_top``    20,864       93.4%   5.1%    1.4%    35%
 ==============  ===========  ======  ======  ======  ====================
 
-The figures come from the layouts of release 1.4 (build of commit fdc85d6),
+The figures come from the layouts of release 1.4 (build of commit d990d42),
 the top's with its 252 spare cells, all RVT. In both levels a recovery pass
 after routing raises the Vt of every cell whose paths keep their setup bar, so
 the SLVT share fell from 5.9% and 5.4% in release 1.3. Leakage is 0.1% of the
@@ -51,7 +51,7 @@ sustained power, so the budget is met with a wide margin.
 Idle power
 ----------
 
-Idle standard-cell power at the typical corner is 1.76% of the sustained
+Idle standard-cell power at the typical corner is 1.75% of the sustained
 figure, against the limit of 15%. Between jobs every tile clock, the feeders,
 the distribution and the drain are gated, so the idle core costs the ungated
 control, the AHB slave, the boundary buffers and leakage. The workload keeps
@@ -63,8 +63,8 @@ sustained (1.36%).
 ==================================  ===========  ==============
 Window of the workload run          Cells (mW)   SRAMs (mW)
 ==================================  ===========  ==============
-sustained, 4,096 keys at full rate  227.81       38.2
-idle, after the packet has left     4.00         8.55
+sustained, 4,096 keys at full rate  227.80       38.2
+idle, after the packet has left     3.99         8.55
 ==================================  ===========  ==============
 
 The figures come from ``make idle-power`` on the layouts of release 1.4, with

@@ -13,25 +13,31 @@ Release 1.4 lays out both levels again for power and area, with the
 function, ports, pins and outlines of release 1.3, so that it takes the same
 place on the die. The RTL and the testbench are those of 1.3. The busy window
 of the workload falls from 241.3 to 227.8 mW of standard-cell power at the
-typical corner, the top's hold buffers from 3,213 to 1,198, the cell area of
+typical corner, the top's hold buffers from 3,213 to 1,250, the cell area of
 the tile from 5,401.8 to 5,251.1 um2 and that of the top from 3,519.4 to
-3,257.7 um2 with its 252 spare cells, and the mean clock arrival at the top
+3,262.8 um2 with its 252 spare cells, and the mean clock arrival at the top
 stays within 4 ps of 1.3's for ``clk`` and within 2 ps for ``hclk`` at every
-corner. The specification's section "Power and area (release 1.4)" gives the
-measures and their estimates, and ``runs/release_1.4.rst`` the comparison
-with 1.3 figure by figure.
+corner. The top's timing models agree with its layout better than in 1.3 at
+every port group that the model check lists as open. The specification's
+section "Power and area (release 1.4)" gives the measures and their
+estimates, and ``runs/release_1.4.rst`` the comparison with 1.3 figure by
+figure.
 
-The build of release 1.4 is commit fdc85d6. Its sign-off figures were recorded at
-2520e8c, which differs from fdc85d6 in documents and run records only.
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 2520e8c with
-an empty build folder rebuilt both levels with the same recorded figures, the
-same tile GDS and the same top DEF, and sign-off with the release bars ran on
-that build. Release 1.4 is commit 78fb390, which completes these notes. It
-differs from fdc85d6 in documents, run records, the recorded figures, the
-text of ``tb/pending``, which dropped the locked row that let any item stay
-open, and the arrangement of the test command (``checks.mk`` and
-``tools/equiv.mk``), none of which changes a built file. The commits after
-78fb390 add to the notes only.
+The build of release 1.4 is commit d990d42, whose build inputs are those of
+db296db. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+d990d42 with an empty build folder and an empty home folder built both
+levels and recorded their figures, which were committed at b7e95f0, and
+sign-off with the release bars ran on that build from a checkout of b7e95f0.
+Release 1.4 is the commit that completes these notes, named in the README.
+It differs from d990d42 in documents, run records, pictures and the recorded
+figures, none of which changes a built file.
+
+An earlier layout of 1.4, built at fdc85d6 and recorded at 2520e8c, was
+named release 1.4 at 78fb390. It passed sign-off with the release bars at
+both levels, but missed the goal that the model check's open item not widen.
+Commit db296db changed the top's routing of its west-edge ports and the
+place of ``hclk``'s tree root to meet that goal; the tile is unchanged, byte
+for byte. 78fb390 is superseded and is not a release.
 
 Changes from 1.3
 ~~~~~~~~~~~~~~~~
@@ -62,6 +68,11 @@ Changes from 1.3
   a setup bar of 25 ps, and 252 spare cells stand in four groups beside the
   AHB slave, job control, stream input and drain (``runs/attn_top/13`` to
   ``19``).
+* Top: the loaded AHB inputs and ``hresetn`` are routed at twice the least
+  spacing on M4 to M7, ``hclk`` on M5 to M7 and the AHB outputs on M2 to M5,
+  and ``hclk``'s tree root stands at the mouth of its channel, 116 um from
+  the pin rather than 147 um (``flow/attn_top/west_inputs.tcl``,
+  ``runs/release_1.4.rst``, Attempts at the open item).
 * Goals of 1.4 in the configurations (cell area of both levels, the top's mean
   clock arrival at three corners) and in the own checks (the busy window's
   power, the top's hold buffers, ``make hold-chains``).
@@ -79,10 +90,11 @@ Changes from 1.3
 Runs
 ~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 2520e8c, with
-an empty build folder, and then sign-off with the release bars of both levels
-on its build, each into a folder of its own (``--out``), from a checkout
-where the locked limits are compared:
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of d990d42, with
+an empty build folder, alone on the machine in 1 hour 24 minutes, and then
+sign-off with the release bars of both levels on its build, each into a
+folder of its own (``--out``), from a checkout of b7e95f0 where the locked
+limits are compared:
 
 .. code-block:: text
 
@@ -93,10 +105,12 @@ where the locked limits are compared:
    scan_flush: 4 chains of 1625 to 1626 flops, 6765 bits compared
    scan_flush: 37 chains of 84 to 1626 flops, 65130 bits compared
    flat_timing: PASS
-   idle_power: PASS idle power is 1.76% of busy power, within 15%
+   idle_power: PASS idle power is 1.75% of busy power, within 15%
    idle_power: PASS busy power is 227.8 mW, within 229.2 mW
-   hold_chains: PASS 1198 hold buffers, within the goal of 1600
+   hold_chains: PASS 1250 hold buffers, within the goal of 1600
    model_check: FAIL, bound 1 ps, report in build/model_check/model_check.rpt
+
+.. code-block:: text
 
    signoff run signoff/attn_tile.toml --release
    SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
@@ -105,22 +119,20 @@ where the locked limits are compared:
 
 The floorplan check passed on the placed tile and on the placed and routed
 top, with 299 of 299 first cells. ``runs/release_1.4.rst`` gives every figure
-beside that of 1.3, and ``runs/signoff.rst`` the sign-off excerpts. The build
-of fdc85d6 gave the same verdicts without the release bars.
+beside that of 1.3 and of the first layout of 1.4, and ``runs/signoff.rst``
+the sign-off excerpts.
 
 ``make release-1.3`` rebuilt release 1.3 from commit 52619ee, with SIGNOFF
 PASS at both levels and all 30 files of its manifest equal to the notes of
 1.3.
 
-The test command (``make ci``) ran from a clean checkout of commit 15297a7,
-whose build inputs are those of fdc85d6, with an empty home folder, and
-passed in 23 minutes alone on the machine. Its skew run passed over 594
-rounds, with the ready and busy synchronizers taking one change in different
-``hclk`` cycles 88 times and the framing synchronizers 130 times; its
-power-up run passed with no unknown value at a control output; the tile, the
-top's synthesized netlist and the top's layout were proved equivalent; and
-its top held 1,198 hold buffers. With one target at a time it had taken 32
-minutes at fdf9c7b.
+The test command (``make ci``) ran from a clean checkout of commit db296db,
+whose build inputs are those of d990d42, with an empty home folder, and
+passed. Its skew run passed over 594 rounds, with the ready and busy
+synchronizers taking one change in different ``hclk`` cycles 88 times and
+the framing synchronizers 130 times; its power-up run passed with no unknown
+value at a control output; the tile, the top's synthesized netlist and the
+top's layout were proved equivalent; and its top held 1,250 hold buffers.
 
 The manifest of 1.4 (``build/handoff/MANIFEST``), both levels new:
 
@@ -135,52 +147,49 @@ The manifest of 1.4 (``build/handoff/MANIFEST``), both levels new:
    8ec718a00363ed830f92837d15a42bb0f336ed28ddb0e224db3432ab276a0258  60879690  attn_tile/attn_tile_slow.spef
    8ec718a00363ed830f92837d15a42bb0f336ed28ddb0e224db3432ab276a0258  60879690  attn_tile/attn_tile_typical.spef
    8ec718a00363ed830f92837d15a42bb0f336ed28ddb0e224db3432ab276a0258  60879690  attn_tile/attn_tile_fast.spef
-   aee563bd6a262778426cb7bf4825403a036c6a67f012dcc47c3c7ff072f5e264  99792488  attn_top/6_final.gds
-   645f9138d6c1a00f1cdad3facc1c410fc9d9a66ac40622eb6baddb5576f9924b  2898815  attn_top/6_final.v
+   8d86621c8f1e926a79220ff79a4b8b0780bddfcde6b6a5fc57e367ecfb3e8d32  100354152  attn_top/6_final.gds
+   2d6ad19eb467d79a7a90e4a569e23703a9f7e9891807d9b3f98833866a471395  2901878  attn_top/6_final.v
    ad83c477e1e6b75ff190191ccf7781728865380180fa4706863c4e32030f38e0  111201  attn_top/attn_top.lef
-   ddacac44f1d05145b27d81c30be9e401359b923069812938af850d1c6abdaa47  1429171  attn_top/attn_top_slow.lib
-   214d80a8d76e8ac8ebc41c76f0257c52783c77fe821848005519bae5bc71e85a  1435063  attn_top/attn_top_typical.lib
-   3d392ded6eacc6abd0f1c2a51efc4ac16027fd3832365d64f96b2a3965b46a11  1417507  attn_top/attn_top_fast.lib
-   5ae42e212cdef2acdd3b6b3bf0363958e98651f423f2e416c19ef10a3be82ea7  60257337  attn_top/attn_top_slow.spef
-   5ae42e212cdef2acdd3b6b3bf0363958e98651f423f2e416c19ef10a3be82ea7  60257337  attn_top/attn_top_typical.spef
-   5ae42e212cdef2acdd3b6b3bf0363958e98651f423f2e416c19ef10a3be82ea7  60257337  attn_top/attn_top_fast.spef
+   2261897aafd10dce4bf14093ae0e5ac71918722683af2776c45c15ee89b45afc  1435431  attn_top/attn_top_slow.lib
+   268b15a42bdceeea228547db7b09b0b23bff2612978185779dfd1399ba4f0d55  1438774  attn_top/attn_top_typical.lib
+   4b361ba15c0059ec6219ba2476388d7b2f49fb7c9a2e907ffd672ecbd5883c0e  1426298  attn_top/attn_top_fast.lib
+   64ded5b5ee0a37b41a11b7c7aa5136042bcd979bc715db9739bdd7a2118744e2  61109230  attn_top/attn_top_slow.spef
+   64ded5b5ee0a37b41a11b7c7aa5136042bcd979bc715db9739bdd7a2118744e2  61109230  attn_top/attn_top_typical.spef
+   64ded5b5ee0a37b41a11b7c7aa5136042bcd979bc715db9739bdd7a2118744e2  61109230  attn_top/attn_top_fast.spef
    20acc667a63a4d0b33438a4b44daa4d95258aff89e586a0ada22f30d58d326ba  1913  attn_tile/attn_tile.func.slow.sdc
    04cfa07d7c3e725dac744101b9ac3a5140627f468d13ae6c6979fd5c7a98698d  1899  attn_tile/attn_tile.func.typical.sdc
    5a9c6040c847170bc68afb24440660392b27d6c547ee8a12df94230dec4aa6aa  1941  attn_tile/attn_tile.func.fast.sdc
    cc8c0a4705bb7b85c3424199a681e677d96b965274ba725d5975016ed945c70e  1888  attn_tile/attn_tile.shift.slow.sdc
    d5c3ec07e88da9109bea6122a49d17fd6f1d520b23093bc94f3ee3dad2950feb  1874  attn_tile/attn_tile.shift.typical.sdc
    f491902e3652e403793aec54e5081e1e64fd9f28e6b28c83f94c56f1dd484f7c  1916  attn_tile/attn_tile.shift.fast.sdc
-   da8682072b28cdba7c4d3ca5a72a07d8f536d69943ff005f31661a249f49d17c  8393  attn_top/attn_top.func.slow.sdc
-   62ed8b0dca9aeb532fda0ae9f84f5f9f122c270fca568816d1627d9bbd2ee0fe  8357  attn_top/attn_top.func.typical.sdc
-   835edf2ea4c03578e992ebeb312c0632d67dd603cae88dd142836d907d2200a7  8391  attn_top/attn_top.func.fast.sdc
-   be26b25150869bab50d768d667c0fcf0aa890c64bbfebe359af11d8513b528d7  6628  attn_top/attn_top.shift.slow.sdc
-   f63d83c74dd63e2abaa2448b1bfafcb2c9c7b56aba81bca2c2ae2679fc8526f0  6624  attn_top/attn_top.shift.typical.sdc
-   32052f9487cad14260f0e128560ae637574904731053da60437f01adcf2d09f0  6626  attn_top/attn_top.shift.fast.sdc
+   cb1a11b5fbc1ce3cf31a8d1eeca9a11053f16b4ef50b69c5c17e8c22823fc9c1  8395  attn_top/attn_top.func.slow.sdc
+   a080726ef1c39bed6f2605a4ba1cc9ce87c7dd8edba2bda4b0fe7421ea729fe1  8401  attn_top/attn_top.func.typical.sdc
+   dff58f649b1263c7f074e3225c1ead66802e1aa2a61b1d44218de7228f6ac5db  8319  attn_top/attn_top.func.fast.sdc
+   49200576c90c5bb375bd664680dacebb9c756acba0a51bd363426de192180605  6628  attn_top/attn_top.shift.slow.sdc
+   88c112ca89154cfba4d85a52ec4304749dff1f6c5e983b04e0e0bf69aa281438  6636  attn_top/attn_top.shift.typical.sdc
+   f637d40bdabc9d9135e906017c5d68d02af8db0dacb96c5b73c143c29301f65e  6602  attn_top/attn_top.shift.fast.sdc
 
-The abstracts keep the outlines and the pins of 1.3.
+The abstracts keep the outlines and the pins of 1.3, and the tile's files
+and the top's abstract equal those of the first layout of 1.4.
 
 Open items
 ~~~~~~~~~~
 
 * ``tb/pending`` lists the model check, its one item: the top's models
-  differ from the layout at the AHB inputs by up to 10.8 ps of setup and
-  10.8 ps of hold at the slow corner (``ahb_hwdata[15]``; 10.2 and 9.2 ps at
-  the typical corner, 7.9 and 7.1 ps at the fast corner), and through
-  ``hclk`` by up to 5.6 ps (``ahb_hrdata[26]``, output max, slow corner;
-  5.5 ps typical, 4.8 ps fast), against the check's bound of 1 ps. The cause
-  is that of 1.0: the first cells of these pins stand about 120 um from them,
-  and the ``hclk`` root buffer about 147 um.
-* The goal that the model check's open item not widen is missed. Against 1.3
+  differ from the layout at the AHB inputs by up to 8.3 ps of setup and
+  7.2 ps of hold at the slow corner (``ahb_hwdata[9]`` and ``hresetn``; 7.3
+  and 6.6 ps at the typical corner, 5.9 and 5.3 ps at the fast corner), and
+  through ``hclk`` by up to 3.0 ps (``ahb_hrdata[14]``, output max, slow
+  corner; 3.4 ps typical, 3.0 ps fast), against the check's bound of 1 ps.
+  The cause is that of 1.0: the first cells of these pins stand about
+  120 um from them, and the ``hclk`` root buffer about 116 um.
+* The goal that the model check's open item not widen is met: against 1.3
   (AHB 11.6 ps of setup and 10.1 ps of hold at the slow corner, 9.6 and
-  8.8 ps typical, 7.7 and 6.6 ps fast; ``hclk`` 5.5, 5.5 and 4.6 ps) the
-  largest AHB figure is 0.8 ps smaller, but AHB hold is 0.7 ps larger at the
-  slow corner and 0.5 ps at the fast corner, AHB setup 0.6 ps larger at the
-  typical corner, and the other figures up to 0.4 ps larger. No layout
-  change was tried against it in this release; the goal's three attempts are
-  still to be made. A probe showed that a wider routing rule cannot shorten
-  the wires' delay in this kit (``runs/release_1.4.rst``), and the first
-  cells cannot stand near these pins under the floorplan rule (design
-  review, B2).
+  8.8 ps typical, 7.7 and 6.6 ps fast; ``hclk`` 5.5, 5.5 and 4.6 ps) every
+  figure is 1.3 to 3.3 ps smaller. The first cells cannot stand near these
+  pins under the floorplan rule (design review, B2), and a buffer at the
+  channel's mouth moved both clock trees beyond the arrival goal
+  (``runs/release_1.4.rst``).
 * The accumulator gate that saved 15.9 mW is not in the release, because the
   locked testbench cannot answer its mutants and sign-off's mutant check does
   not run the RTL's assertions (design review, P3).
@@ -189,9 +198,13 @@ Open items
   both clocks, so a layout that needs a longer reset would pass there.
 * The mutant survivors of the extra draws of 1.3 stay open while the
   testbench is locked (``tb/README.rst``).
-* The stream's data registers still take 498 hold buffers after global
+* The stream's data registers still take 518 hold buffers after global
   routing, untraced, and the top's hold buffers would no longer meet their
-  goal with 402 more.
+  goal with 350 more.
+* The top's setup slack at the end of its flow moved between +19.2 and
+  -54.1 ps over the trial runs of the west-edge routing, because the
+  recovery pass routes about 10,000 nets again and nothing repairs after it;
+  the released layout has +17.9 ps at sign-off.
 * The lowest ``hclk`` of the handshake (368.2 MHz), H3, E1 and E2 and the
   other limits of 1.0 to 1.3 stand as before.
 

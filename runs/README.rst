@@ -32,6 +32,7 @@ recovery in the flow's cells        bccedb1  final         +6.0      0         +
 recovery into the xp logic cells    17a491f  final         +5.9      0         +8.2       2         0    5,251, --
 release 1.4, clean checkout         fdc85d6  final         +5.9      0         +8.2       2         0    5,251, 34,615
 release 1.4, second clean checkout  2520e8c  final         +5.9      0         +8.2       2         0    5,251, 34,615
+release 1.4 as released             d990d42  final         +5.9      0         +8.2       2         0    5,251, 34,615
 ==================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 attn_top
@@ -80,6 +81,8 @@ clk pin buffer x24                    7022a79  final         +9.9      0        
 SRAM tap nets renamed, ICGx4 copies   ca221f6  final         +13.3     0         +8.8       --        0    3,229, 20,572
 release 1.4, clean checkout           fdc85d6  final         +13.3     0         +8.8       --        0    3,229, 20,572
 release 1.4, second clean checkout    2520e8c  final         +13.3     0         +8.8       --        0    3,229, 20,572
+west inputs spaced on M4 to M7 (c1)   4c272f1  final         +8.3      0         +8.5       --        0    3,234, 20,612
+release 1.4 as released               d990d42  final         +8.3      0         +8.5       --        0    3,234, 20,612
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs
@@ -118,6 +121,7 @@ Record                                    Run
 ``attn_top/15_tree_for_power.rst``        the top's tree for power and its padding to 1.3's mean arrival
 ``attn_top/16_routed_runs.rst``           the routed runs of the new tree and the spare cells
 ``attn_top/17_release_1.4_top.rst``       the top of release 1.4 on the current tile, with its power recovery
-``release_1.4.rst``                       the clean build of release 1.4, its comparison with 1.3, and release 1.3
+``release_1.4.rst``                       the clean build of release 1.4, its comparison with 1.3 and the first
+                                          layout, the trial runs on the model check's item, and release 1.3
                                           rebuilt from its commit
 ========================================  ======================================================================

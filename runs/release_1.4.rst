@@ -2,19 +2,13 @@ Release 1.4 build
 =================
 
 Release 1.4 was built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit fdc85d6 with an empty build folder. The target synthesized
-and laid out the tile and the top from the RTL of 1.3, signed off the tile and
-then the top, wrote the hand-off views of both, checked the hand-off
-constraints against sign-off, ran the floorplan check and the own checks on
-the final layouts, and stopped at the model check, the open item. Its
-figures were committed at 2520e8c.
-
-The same target then ran from a clean checkout of 2520e8c, whose build inputs
-are those of fdc85d6, with an empty build folder and an empty home folder, on
-a new machine of the same kind, in 1 hour 52 minutes beside the test
-command. It wrote the same figures to ``runs/signoff.csv``, which was left
-unchanged, and gave the tile GDS of the first build (``55db7f06...``, the
-file of the manifest) and its top DEF (``c8ba23c5...``). Its last lines:
+checkout of commit d990d42, whose build inputs are those of db296db, with an
+empty build folder and an empty home folder, alone on the machine, in 1 hour
+24 minutes. The target synthesized and laid out the tile and the top from the
+RTL of 1.3, signed off the tile and then the top, wrote the hand-off views of
+both, checked the hand-off constraints against sign-off, ran the floorplan
+check and the own checks on the final layouts, and stopped at the model
+check, the open item. Its figures were committed at b7e95f0. Its last lines:
 
 .. code-block:: text
 
@@ -24,21 +18,25 @@ file of the manifest) and its top DEF (``c8ba23c5...``). Its last lines:
    handoff_check: PASS, 54 port groups within 1.0 ps of sign-off
    fanout_rule: PASS every register drives loads in one tile at most
    vt_share: PASS SLVT share 2.59% is at most 35.0%
-   vt_share: PASS SLVT share 1.45% is at most 35.0%
+   vt_share: PASS SLVT share 1.44% is at most 35.0%
    scan_flush: 4 chains of 1625 to 1626 flops, 6765 bits compared
    scan_flush: 37 chains of 84 to 1626 flops, 65130 bits compared
-   flat_timing: func_slow           5.9         0.0       21.0         0.0
-   flat_timing: func_fast         194.8         0.0        8.2         0.0
-   flat_timing: shift_slow        494.3         0.0       21.0         0.0
-   flat_timing: shift_fast        625.6         0.0        8.2         0.0
-   idle_power: PASS idle power is 1.76% of busy power, within 15%
+   flat_timing: func_slow           5.9         0.0       20.3         0.0
+   flat_timing: func_fast         201.6         0.0        7.1         0.0
+   flat_timing: shift_slow        495.6         0.0       20.3         0.0
+   flat_timing: shift_fast        626.4         0.0        7.1         0.0
+   idle_power: PASS idle power is 1.75% of busy power, within 15%
    idle_power: PASS busy power is 227.8 mW, within 229.2 mW
-   hold_chains: PASS 1198 hold buffers, within the goal of 1600
+   hold_chains: PASS 1250 hold buffers, within the goal of 1600
    model_check: FAIL, bound 1 ps, report in build/model_check/model_check.rpt
 
-Sign-off with the release bars then ran on that build from a checkout where
-the locked limits are compared, each level into a folder of its own, the two
-side by side:
+The tile is that of the first builds of 1.4 (fdc85d6 and 2520e8c): the same
+recorded figures and the same GDS (``55db7f06...``) and views. The top is new;
+its figures equal those of trial run c1 below.
+
+Sign-off with the release bars then ran on that build from a checkout of
+b7e95f0, where the locked limits are compared, each level into a folder of
+its own, one after the other:
 
 .. code-block:: text
 
@@ -52,85 +50,96 @@ side by side:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS attn_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-The power breakdown and the hold buffers by cause below come from a working
-build of the same sources whose top DEF and tile GDS equal these.
+``make power-breakdown`` ran on the same build after it, from the busy
+window's activity that the idle-power run recorded.
 
 Against release 1.3
 -------------------
 
 Release 1.3's figures come from its build of record (commit f0d01b3,
 ``runs/release_1.3.rst``), whose tile is that of 1.0 and whose top is the
-1.1 layout with the ECOs of 1.2 and 1.3. Sign-off's figures are at the named
-corner with 5% derates. Power is the idle-power run's busy window at the
-typical corner with the workload's activity, split by ``make power-breakdown``.
+1.1 layout with the ECOs of 1.2 and 1.3. The column "1.4, first" gives the
+first layout of 1.4 (record build of 2520e8c), whose top the settings of
+db296db replaced; its tile is the released one. Sign-off's figures are at
+the named corner with 5% derates. Power is the idle-power run's busy window
+at the typical corner with the workload's activity, split by
+``make power-breakdown``.
 
-==========================================  ===================  ===================
-Figure                                      1.3                  1.4
-==========================================  ===================  ===================
-busy window, standard cells                 241.27 mW            227.81 mW
-idle share                                  1.64%                1.76%
-``clk`` network, buffers and inverters      31.01 mW             27.82 mW
-``clk`` network, clock gates                1.11 mW              1.19 mW
-``clk`` network, register clock pins        61.70 mW             61.56 mW
-registers, data and outputs                 39.61 mW             39.11 mW
-logic                                       80.79 mW             74.47 mW
-hold buffers                                4.39 mW              3.04 mW
-setup and repair buffers                    19.98 mW             18.08 mW
-boundary buffers                            2.33 mW              2.31 mW
-leakage                                     0.31 mW              0.16 mW
-top's own cells, eight tiles                30.69, 210.58 mW     28.57, 199.24 mW
-sign-off ``power_mw``, tile, top            25.43, 295.99 mW     24.04, 283.16 mW
-top's hold buffers                          3,213                1,198
-at scan inputs                              1,233                143
-at SRAM pins                                1,001                437
-behind the stream's data inputs             579                  498
-at other register data                      393                  107
-at outputs                                  7                    13
-placed cells, tile                          34,692               34,615
-placed cells, top (spares apart)            22,539               20,572 and 252
-cell area, tile                             5,401.8 um2          5,251.1 um2
-cell area, top, spares included             3,519.4 um2          3,257.7 um2
-top's clock buffers                         --                   367
-``clk`` mean arrival, top, SS, TT, FF       422.9, 312.7, 249.6  419.2, 312.1, 251.1
-``hclk`` mean arrival, top, SS, TT, FF      136.5, 97.4, 75.7    137.3, 99.0, 77.5
-``clk`` mean arrival, tile, SS, TT, FF      212.8, 153.7, 120.6  194.5, 140.1, 110.0
-clock skew, tile, top                       17.7, 57.6 ps        29.5, 47.2 ps
-port skew, tile, top                        9.2, 9.7 ps          17.6, 28.3 ps
-clock slew at TT, tile, top                 32.7, 32.2 ps        42.9, 42.2 ps
-setup ``func``, tile, SS, TT, FF            +19.8, +181.1,       +11.5, +159.6,
-                                            +239.0 ps            +229.2 ps
-hold ``func``, tile, SS, TT, FF             +24.0, +15.3, +8.8   +21.9, +13.7, +8.0
-setup ``func``, top, SS, TT, FF             +51.7, +149.3,       +16.2, +128.4,
-                                            +197.6 ps            +179.6 ps
-hold ``func``, top, SS, TT, FF              +38.0, +24.4, +13.7  +21.5, +14.4, +8.8
-setup ``shift`` at SS, tile, top            +5,625, +496.8 ps    +5,584, +498.8 ps
-flat timing, setup SS, hold FF              +8.6, +9.1 ps        +5.9, +8.2 ps
-static IR drop, tile, top                   0.464%, 2.247%       0.410%, 2.125%
-wire length, tile, top                      179,139, 587,171 um  178,667, 607,180 um
-SLVT share, tile, top                       5.90%, 5.35%         2.59%, 1.45%
-==========================================  ===================  ===================
+==========================================  ===================  ===================  ===================
+Figure                                      1.3                  1.4, first           1.4
+==========================================  ===================  ===================  ===================
+busy window, standard cells                 241.27 mW            227.81 mW            227.80 mW
+idle share                                  1.64%                1.76%                1.75%
+``clk`` network, buffers and inverters      31.01 mW             27.82 mW             27.82 mW
+``clk`` network, clock gates                1.11 mW              1.19 mW              1.19 mW
+``clk`` network, register clock pins        61.70 mW             61.56 mW             61.57 mW
+registers, data and outputs                 39.61 mW             39.11 mW             39.12 mW
+logic                                       80.79 mW             74.47 mW             74.48 mW
+hold buffers                                4.39 mW              3.04 mW              3.05 mW
+setup and repair buffers                    19.98 mW             18.08 mW             18.02 mW
+boundary buffers                            2.33 mW              2.31 mW              2.32 mW
+leakage                                     0.31 mW              0.16 mW              0.16 mW
+top's own cells, eight tiles                30.69, 210.58 mW     28.57, 199.24 mW     28.56, 199.25 mW
+sign-off ``power_mw``, tile, top            25.43, 295.99 mW     24.04, 283.16 mW     24.04, 283.15 mW
+top's hold buffers                          3,213                1,198                1,250
+at scan inputs                              1,233                143                  141
+at SRAM pins                                1,001                437                  462
+behind the stream's data inputs             579                  498                  518
+at other register data                      393                  107                  115
+at outputs                                  7                    13                   14
+placed cells, tile                          34,692               34,615               34,615
+placed cells, top (spares apart)            22,539               20,572 and 252       20,612 and 252
+cell area, tile                             5,401.8 um2          5,251.1 um2          5,251.1 um2
+cell area, top, spares included             3,519.4 um2          3,257.7 um2          3,262.8 um2
+top's clock buffers                         --                   367                  367
+``clk`` mean arrival, top, SS, TT, FF       422.9, 312.7, 249.6  419.2, 312.1, 251.1  418.9, 312.0, 251.0
+``hclk`` mean arrival, top, SS, TT, FF      136.5, 97.4, 75.7    137.3, 99.0, 77.5    135.8, 95.8, 74.3
+``clk`` mean arrival, tile, SS, TT, FF      212.8, 153.7, 120.6  194.5, 140.1, 110.0  194.5, 140.1, 110.0
+clock skew, tile, top                       17.7, 57.6 ps        29.5, 47.2 ps        29.5, 48.3 ps
+port skew, tile, top                        9.2, 9.7 ps          17.6, 28.3 ps        17.6, 28.5 ps
+clock slew at TT, tile, top                 32.7, 32.2 ps        42.9, 42.2 ps        42.9, 42.2 ps
+setup ``func``, tile, SS, TT, FF            +19.8, +181.1,       +11.5, +159.6,       +11.5, +159.6,
+                                            +239.0 ps            +229.2 ps            +229.2 ps
+hold ``func``, tile, SS, TT, FF             +24.0, +15.3, +8.8   +21.9, +13.7, +8.0   +21.9, +13.7, +8.0
+setup ``func``, top, SS, TT, FF             +51.7, +149.3,       +16.2, +128.4,       +17.9, +131.0,
+                                            +197.6 ps            +179.6 ps            +185.7 ps
+hold ``func``, top, SS, TT, FF              +38.0, +24.4, +13.7  +21.5, +14.4, +8.8   +20.7, +13.9, +8.4
+setup ``shift`` at SS, tile, top            +5,625, +496.8 ps    +5,584, +498.8 ps    +5,584, +500.2 ps
+flat timing, setup SS, hold FF              +8.6, +9.1 ps        +5.9, +8.2 ps        +5.9, +7.1 ps
+static IR drop, tile, top                   0.464%, 2.247%       0.410%, 2.125%       0.410%, 2.125%
+wire length, tile, top                      179,139, 587,171 um  178,667, 607,180 um  178,667, 608,263 um
+SLVT share, tile, top                       5.90%, 5.35%         2.59%, 1.45%         2.59%, 1.44%
+model check, AHB and ``hclk``, slow         11.6, 5.5 ps         10.8, 5.6 ps         8.3, 3.0 ps
+==========================================  ===================  ===================  ===================
 
-The busy window fell by 13.46 mW (5.6%), against the goal of 5% (at most
-229.2 mW). Most of it is in the tiles (11.34 mW, 1.42 mW a tile): their
+The busy window fell by 13.47 mW (5.6%), against the goal of 5% (at most
+229.2 mW). Most of it is in the tiles (11.33 mW, 1.42 mW a tile): their
 logic and repair buffers after the recovery pass and their clock buffers
 after the tree for power. The register clock pins, the largest group, did not
 move, because only an RTL change can clock fewer registers, and the one that
 was tried is left out (``runs/attn_tile/07_accumulator_gate.rst``). The top's
-own cells lost 2.12 mW, most of it in hold and repair buffers and its tree.
+own cells lost 2.13 mW, most of it in hold and repair buffers and its tree.
+The released top's routing of the west-edge ports changed the busy window by
+0.01 mW against the first layout.
 
-The top's hold buffers fell from 3,213 to 1,198 (goal 1,600). Those at the
+The top's hold buffers fell from 3,213 to 1,250 (goal 1,600). Those at the
 scan inputs fell most, since the chains now follow the tree's leaves. Those at
 the SRAM pins moved from the key and value write data to the read side when
 the SRAM clocks were brought forward, and the lead of 30 and 15 ps shares the
 margin between them (``runs/attn_top/18_sram_clock_lead.rst``). The stream's
-data registers, clocked early within the port-skew rule, still take 498,
-most of them added after global routing, which was not traced further.
+data registers, clocked early within the port-skew rule, still take 518,
+most of them added after global routing, which was not traced further. The
+released top has 52 more than the first layout of 1.4, 25 of them at the SRAM
+pins and 20 behind the stream's data inputs; the layouts differ in the
+``hclk`` tree's root and the routing of the west-edge ports, and every net
+of the top was routed again, so the placement and the repair after global
+routing differ. Which change moved which buffers was not traced.
 
 The mean clock arrival at the top stays within 10 ps of 1.3's at every
-corner, within 4 ps for ``clk``. Port skew rose at both levels and stays
-within sign-off's rule, and the setup margins
-are thinner: the tile's recovery pass stops at +10 ps of setup on the flow's
-extraction, which sign-off reads as +11.5 ps, and the top's at +25 ps.
+corner, within 4 ps for ``clk`` and 2 ps for ``hclk``. Port skew rose at both
+levels and stays within sign-off's rule, and the setup margins are thinner:
+the tile's recovery pass stops at +10 ps of setup on the flow's extraction,
+which sign-off reads as +11.5 ps, and the top's at +25 ps.
 
 Own checks
 ----------
@@ -140,13 +149,13 @@ Check                                    Result
 =======================================  ==========================================
 floorplan check, placed and routed top   0 failed, 299 of 299 first cells
 fanout rule                              passed, every register into one tile
-Vt share                                 2.59% and 1.45% SLVT
+Vt share                                 2.59% and 1.44% SLVT
 scan flush                               37 chains of 84 to 1,626 flops, 65,130 bits
-flat timing                              passed; ``func`` +5.9 ps setup (SS), +8.2 ps
-                                         hold (FF); ``shift`` +494.3, +8.2 ps
-idle power                               1.76% idle share; busy 227.8 mW, within
+flat timing                              passed; ``func`` +5.9 ps setup (SS), +7.1 ps
+                                         hold (FF); ``shift`` +495.6, +7.1 ps
+idle power                               1.75% idle share; busy 227.8 mW, within
                                          229.2 mW
-hold buffers                             1,198, within 1,600
+hold buffers                             1,250, within 1,600
 equivalence, top                         RTL to synthesized netlist and that netlist
                                          to the layout's: both equivalent
 equivalence, tile                        equivalent
@@ -154,14 +163,15 @@ skew run                                 passed, 594 rounds; pairs apart 88 and
                                          130 times
 power-up run                             passed, 36,889 checks, no unknown value
 hand-off check                           passed, 54 port groups within 1.0 ps
-model check                              failed, as in 1.3: AHB 10.8 ps, ``hclk``
-                                         5.6 ps at the slow corner, bound 1 ps
+model check                              failed, as in 1.3, with every figure below
+                                         1.3's: AHB 8.3 ps, ``hclk`` 3.0 ps at the
+                                         slow corner, bound 1 ps
 =======================================  ==========================================
 
 The equivalence checks, the skew run and the power-up run are those of the
-test command at commit 15297a7, which has the build inputs of fdc85d6, on
-the layouts that it built; its top held the same 1,198 hold buffers. The
-equivalence of the top's layout was proved by the layout job of
+test command on a clean checkout of db296db, which has the build inputs of
+d990d42, on the layouts that it built; its top held the same 1,250 hold
+buffers. The equivalence of the top's layout was proved by the layout job of
 ``tools/equiv_top_layout.yaml`` (``tools/README.rst``), which starts from both
 resets held for eight rounds of both clocks. The direct comparison of the
 RTL with the layout's netlist ended without an answer, on the unchanged
@@ -173,8 +183,8 @@ Model check
 The model check compares the top's Liberty models with its extracted layout,
 port by port (``runs/timing_models.rst``). Model slack less layout slack, the
 largest at each check, in ps, for release 1.3, the first layout of 1.4 (the
-record build of 2520e8c) and the layout of 1.4 as released (trial run c1
-below, whose settings are those of commit db296db):
+record build of 2520e8c) and the layout of 1.4 as released (the record build
+of d990d42, whose figures equal those of trial run c1 below):
 
 =======  =====  ==========  ======  ===========  ==========
 Corner   Group  Check       1.3     1.4, first   1.4
@@ -193,7 +203,7 @@ fast     hclk   output max  -4.6    -4.8         -3.0
 The stream, reset, scan and ``clk`` rows agree within 1 ps at every corner,
 as in 1.3. On the first layout of 1.4 seven of the nine figures had grown by
 0.1 to 0.7 ps, so the goal that the open item not widen was missed. Every
-figure of the released layout lies below 1.3's, by 1.5 to 3.3 ps, so the goal
+figure of the released layout lies below 1.3's, by 1.3 to 3.3 ps, so the goal
 is met. The item stays open, since every figure is still beyond the check's
 1 ps: the wire from the west-edge pins through the plain channel is still
 about 114 um, and a Liberty model shows it only as a lumped pin load.
@@ -293,7 +303,12 @@ The mutants check ended in an error before any mutant was judged: "the bench
 did not start: prlimit: failed to execute .../mutants/bench0/test=latency_early.sh:
 Text file busy". The top's sign-off, the own checks and the model check on
 this build did not run, and ``runs/signoff.csv`` was not renewed. The test
-command (``.ci/run``) passed on a clean checkout of db296db.
+command (``.ci/run``) passed on a clean checkout of db296db. The same target
+then ran from a clean checkout of d990d42, which has the same build inputs,
+alone on the machine; the tile's mutants check passed there (29 of 30 and 17
+of 20 caught), and that build, at the head of this record, is the build of
+release 1.4. The error was not seen again, and its cause inside the sign-off
+command was not traced.
 
 Release 1.3 rebuilt
 -------------------

@@ -7,56 +7,52 @@ Release 1.4
 Release 1.4 is a new layout of both levels, signed off as ``attn_tile`` and
 ``attn_top`` with goals of the release on the cell area of both and on the
 top's mean clock arrival at three corners. ``make signoff SIGNOFF_FLAGS=--record``
-ran from a clean checkout of commit fdc85d6 with an empty build folder and
-wrote both levels' figures to ``runs/signoff.csv``, which was committed at
-2520e8c. The same target ran again from a clean checkout of 2520e8c, on a new
-machine, and wrote the same figures. Sign-off then ran with ``--release`` on
-that second build from a checkout where the locked limits are compared, each
-level into a folder of its own (``--out``), the two side by side.
+ran from a clean checkout of commit d990d42 with an empty build folder and an
+empty home folder, alone on the machine, and wrote both levels' figures to
+``runs/signoff.csv``, which was committed at b7e95f0; only the top's figures
+changed. Sign-off then ran with ``--release`` on that build from a checkout of
+b7e95f0, where the locked limits are compared, each level into a folder of
+its own (``--out``), one after the other.
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS=--record, clean checkout of fdc85d6
+   make signoff SIGNOFF_FLAGS=--record, clean checkout of d990d42
+   PASS  mutants      2 of 2 items passed, 497 s
+   PASS  drc          3 of 3 items passed, 495 s
    PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 29 s
+   PASS  faults       1 of 1 items passed, 37 s
    N/A   record       12 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
-   PASS  drc          3 of 3 items passed, 1043 s
+   PASS  mutants      2 of 2 items passed, 897 s
+   PASS  drc          3 of 3 items passed, 1841 s
    PASS  goals        15 of 15 items passed, 0 s
-   PASS  faults       8 of 8 items passed, 136 s
+   PASS  faults       8 of 8 items passed, 220 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS attn_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
-
-.. code-block:: text
-
-   make signoff SIGNOFF_FLAGS=--record, clean checkout of 2520e8c
-   SIGNOFF PASS attn_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
-   PASS  drc          3 of 3 items passed, 2022 s
-   PASS  goals        15 of 15 items passed, 0 s
    SIGNOFF PASS attn_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
    signoff run signoff/attn_tile.toml --release
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  drc          3 of 3 items passed, 1154 s
+   PASS  mutants      2 of 2 items passed, 690 s
+   PASS  drc          3 of 3 items passed, 747 s
    PASS  goals        2 of 2 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 107 s
+   PASS  faults       1 of 1 items passed, 124 s
    PASS  record       14 of 14 items passed, 0 s
    SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
    signoff run signoff/attn_top.toml --release
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  drc          3 of 3 items passed, 2559 s
+   PASS  mutants      2 of 2 items passed, 1042 s
+   PASS  drc          3 of 3 items passed, 2205 s
    PASS  goals        15 of 15 items passed, 0 s
-   PASS  faults       8 of 8 items passed, 240 s
+   PASS  faults       8 of 8 items passed, 282 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS attn_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-The DRC times are long because the runs shared the machine: the record build
-with the test command, and the two release runs with each other and with the
-record build's own checks. The ``--release`` runs compared the locked limits
-and the recorded figures, which the clean checkouts cannot. The top's DRC ran,
-as in every release, on the deck's sampled windows (205 of 1,024), and 217,678
-markers of the 14 rules that stock blocks also break were not judged.
+The ``--release`` runs compared the locked limits and the recorded figures,
+which the clean checkout cannot. The top's DRC ran, as in every release, on
+the deck's sampled windows (205 of 1,024), and 218,001 markers of the 14
+rules that stock blocks also break were not judged. The tile's figures and
+its GDS equal those of the first layout of 1.4.
 
 The goals of the top, from the record run:
 
@@ -64,19 +60,29 @@ The goals of the top, from the record run:
 
    pass bench_cycles_per_key: 4 (at most 4)
    pass die_area_um2: 97616 (at most 97700)
-   pass cell_area_um2: 3257.7 (at most 3519.4)
-   pass clock_arrival_clk_func_SS_ns/min: 0.41917 (at least 0.4129)
-   pass clock_arrival_clk_func_SS_ns/max: 0.41917 (at most 0.4329)
-   pass clock_arrival_clk_func_TT_ns/min: 0.31213 (at least 0.3027)
-   pass clock_arrival_clk_func_TT_ns/max: 0.31213 (at most 0.3227)
-   pass clock_arrival_clk_func_FF_ns/min: 0.25109 (at least 0.2396)
-   pass clock_arrival_clk_func_FF_ns/max: 0.25109 (at most 0.2596)
-   pass clock_arrival_hclk_func_SS_ns/min: 0.13732 (at least 0.1265)
-   pass clock_arrival_hclk_func_SS_ns/max: 0.13732 (at most 0.1465)
-   pass clock_arrival_hclk_func_TT_ns/min: 0.098951 (at least 0.0874)
-   pass clock_arrival_hclk_func_TT_ns/max: 0.098951 (at most 0.1074)
-   pass clock_arrival_hclk_func_FF_ns/min: 0.077483 (at least 0.0657)
-   pass clock_arrival_hclk_func_FF_ns/max: 0.077483 (at most 0.0857)
+   pass cell_area_um2: 3262.8 (at most 3519.4)
+   pass clock_arrival_clk_func_SS_ns/min: 0.41889 (at least 0.4129)
+   pass clock_arrival_clk_func_SS_ns/max: 0.41889 (at most 0.4329)
+   pass clock_arrival_clk_func_TT_ns/min: 0.31196 (at least 0.3027)
+   pass clock_arrival_clk_func_TT_ns/max: 0.31196 (at most 0.3227)
+   pass clock_arrival_clk_func_FF_ns/min: 0.25098 (at least 0.2396)
+   pass clock_arrival_clk_func_FF_ns/max: 0.25098 (at most 0.2596)
+   pass clock_arrival_hclk_func_SS_ns/min: 0.13581 (at least 0.1265)
+   pass clock_arrival_hclk_func_SS_ns/max: 0.13581 (at most 0.1465)
+   pass clock_arrival_hclk_func_TT_ns/min: 0.095831 (at least 0.0874)
+   pass clock_arrival_hclk_func_TT_ns/max: 0.095831 (at most 0.1074)
+   pass clock_arrival_hclk_func_FF_ns/min: 0.074323 (at least 0.0657)
+   pass clock_arrival_hclk_func_FF_ns/max: 0.074323 (at most 0.0857)
+
+The first layout of 1.4 was recorded from clean checkouts of fdc85d6 and
+2520e8c, with the same figures, and passed sign-off with the release bars at
+both levels (top: setup +16.2 ps, hold +8.8 ps, cell area 3,257.7 um2); the
+released top replaced it. A record build at db296db, beside the test command,
+stopped at the tile's mutants check, which ended in an error before any
+mutant was judged ("the bench did not start: prlimit: failed to execute
+.../mutants/bench0/test=latency_early.sh: Text file busy"); the build of
+d990d42, with the same inputs, passed that check alone on the machine
+(``runs/release_1.4.rst``).
 
 The first whole sign-off of the top, in a record build of commit 7022a79,
 failed its parasitics, electrical, structure, crossings, equivalence and

@@ -213,23 +213,29 @@ Release 1.4
 
 The top of release 1.4 is a new layout with the pins and the first-cell
 structure of 1.1. The check ran in the record build of 1.4 (clean checkout
-of 2520e8c). Model slack less layout slack, the largest at each check:
+of d990d42), whose top routes the loaded AHB inputs and ``hresetn`` at twice
+the least spacing on M4 to M7 and has ``hclk``'s tree root at the channel's
+mouth, about 116 um from its pin. Model slack less layout slack, the largest
+at each check:
 
 =======  ======  ==========================  ==========================  ==========================  ==========================
 Corner   Group   Setup                       Hold                        Output max                  Output min
 =======  ======  ==========================  ==========================  ==========================  ==========================
-slow     AHB     -10.8 ``ahb_hwdata[15]``    +10.8 ``ahb_hwdata[15]``    +0.3 ``ahb_hrdata[1]``      -0.6 ``ahb_hrdata[27]``
-slow     hclk    +4.9 ``ahb_haddr[3]``       -5.5 ``hresetn``            -5.6 ``ahb_hrdata[26]``     +5.0 ``ahb_hrdata[12]``
-typical  AHB     -10.2 ``ahb_hwdata[15]``    +9.2 ``ahb_hwdata[15]``     +0.2 ``ahb_hreadyout``      -0.4 ``ahb_hrdata[27]``
-typical  hclk    +4.9 ``ahb_hwdata[8]``      -5.4 ``ahb_haddr[4]``       -5.5 ``ahb_hrdata[14]``     +5.0 ``ahb_hrdata[1]``
-fast     AHB     -7.9 ``ahb_hwdata[15]``     +7.1 ``ahb_hwdata[15]``     +0.2 ``ahb_hreadyout``      -0.3 ``ahb_hreadyout``
-fast     hclk    +4.2 ``scan_in[36]``        -4.7 ``ahb_hsize[0]``       -4.8 ``ahb_hrdata[25]``     +4.3 ``ahb_hrdata[14]``
+slow     AHB     -8.3 ``ahb_hwdata[9]``      +7.2 ``hresetn``            +0.3 ``ahb_hreadyout``      -0.6 ``ahb_hrdata[27]``
+slow     hclk    +2.6 ``ahb_hwdata[11]``     -2.9 ``ahb_hwdata[13]``     -3.0 ``ahb_hrdata[14]``     +2.6 ``scan_out[36]``
+typical  AHB     -7.3 ``ahb_hwdata[5]``      +6.6 ``ahb_hwdata[5]``      +0.3 ``ahb_hreadyout``      -0.4 ``ahb_hrdata[27]``
+typical  hclk    +3.0 ``ahb_hwdata[15]``     -3.3 ``ahb_haddr[4]``       -3.4 ``ahb_hrdata[10]``     +3.0 ``ahb_hrdata[24]``
+fast     AHB     -5.9 ``hresetn``            +5.3 ``ahb_hwdata[4]``      +0.2 ``ahb_hreadyout``      -0.3 ``ahb_hrdata[25]``
+fast     hclk    +2.6 ``ahb_hwdata[5]``      -3.0 ``ahb_haddr[6]``       -3.0 ``ahb_hrdata[13]``     +2.7 ``ahb_hrdata[22]``
 =======  ======  ==========================  ==========================  ==========================  ==========================
 
-The stream, reset, scan and ``clk`` rows stay within 0.8 ps at every corner.
-Against 1.3 the AHB setup figure at the slow corner, the largest, fell by
-0.8 ps, and seven of the nine figures of ``runs/release_1.4.rst`` grew by
-0.1 to 0.7 ps. ``tb/pending`` lists the check with these figures.
+The stream, reset, scan and ``clk`` rows stay within 0.9 ps at every corner.
+Against 1.3 every one of the nine figures of ``runs/release_1.4.rst`` fell,
+by 1.3 to 3.3 ps. On the first layout of 1.4 (record build of 2520e8c), with
+plainly spaced inputs and the ``hclk`` root 147 um from its pin, the figures
+were AHB -10.8 and +10.8 ps and ``hclk`` -5.6 ps at the slow corner, seven of
+the nine above 1.3's; ``runs/release_1.4.rst`` gives the runs between.
+``tb/pending`` lists the check with the released figures.
 
 Cause of the pin errors
 -----------------------
@@ -237,8 +243,8 @@ Cause of the pin errors
 The first cell of a stream input stands a median of 104 um from its pin, and
 that of an AHB input 120 um. The stream pins are on the south edge below the
 south row of SRAMs, which reaches 101 um up, and the AHB pins reach the spine
-through the middle channel. The root buffers of ``clk`` and ``hclk`` stand
-136 um and 147 um from their pins. In the layout the driving cell sees the
+through the middle channel. The root buffers of ``clk`` and ``hclk`` stood
+136 um and 147 um from their pins up to the first layout of 1.4. In the layout the driving cell sees the
 resistance of that wire, but with the model it sees only the pin capacitance
 as one lumped load. For ``s_axis_tdata[88]`` at the slow corner:
 
