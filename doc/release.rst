@@ -28,7 +28,7 @@ db296db. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 d990d42 with an empty build folder and an empty home folder built both
 levels and recorded their figures, which were committed at b7e95f0, and
 sign-off with the release bars ran on that build from a checkout of b7e95f0.
-Release 1.4 is the commit that completes these notes, named in the README.
+Release 1.4 is commit ee2222b, which completes these notes.
 It differs from d990d42 in documents, run records, pictures and the recorded
 figures, none of which changes a built file.
 
@@ -133,6 +133,9 @@ synchronizers taking one change in different ``hclk`` cycles 88 times and
 the framing synchronizers 130 times; its power-up run passed with no unknown
 value at a control output; the tile, the top's synthesized netlist and the
 top's layout were proved equivalent; and its top held 1,250 hold buffers.
+The test command ran again from a clean checkout of ee2222b, alone on the
+machine, and passed in 21 minutes with the same results. The commits after
+ee2222b add to the notes only.
 
 The manifest of 1.4 (``build/handoff/MANIFEST``), both levels new:
 
