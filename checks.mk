@@ -62,9 +62,14 @@ flow-tile: $(TILE)/6_final.gds $(TOP_TILE_VIEWS)
 	python3 scripts/check_flow.py --level attn_tile --setup $(TILE)/views/attn_tile_slow.rpt:setup_wns_ps \
 	    --hold $(TILE)/views/attn_tile_fast.rpt:hold_wns_ps --drc $(TILE)/5_route_drc.rpt
 
+# The top's figures are given by capturing clock, and each clock is judged.
+TOP_FLOW_CLOCKS := clk hclk
+
 flow-top: $(TOP)/6_final.gds
-	python3 scripts/check_flow.py --level attn_top --setup $(TOP)/6_final_figures.rpt:setup_wns_clk_ps \
-	    --hold $(TOP)/6_final_figures.rpt:hold_wns_clk_ps --drc $(TOP)/5_route_drc.rpt
+	python3 scripts/check_flow.py --level attn_top \
+	    $(foreach clock,$(TOP_FLOW_CLOCKS),--setup $(TOP)/6_final_figures.rpt:setup_wns_$(clock)_ps) \
+	    $(foreach clock,$(TOP_FLOW_CLOCKS),--hold $(TOP)/6_final_figures.rpt:hold_wns_$(clock)_ps) \
+	    --drc $(TOP)/5_route_drc.rpt
 
 # First cells of the top's south inputs
 # The floorplan check of the placed top holds them already. This adds the routed top, where repair

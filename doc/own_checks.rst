@@ -241,6 +241,11 @@ Target                          Bad input                                       
                                 the true model
 ``own-checks``                  ``gds_box_dated.gds`` and ``gds_box_moved.gds``     dates differ, shapes differ
                                 against ``gds_box.gds``
+``own-checks``                  ``flow_hclk_setup.rpt`` as the routed top's         negative setup slack at
+                                figures, with ``hclk`` setup at -179.1 ps and       ``setup_wns_hclk_ps``
+                                ``clk`` positive
+``own-checks``                  ``flow_hclk_hold.rpt``, with ``hclk`` hold at       negative hold slack at
+                                -4.0 ps and ``clk`` positive                        ``hold_wns_hclk_ps``
 ``own-checks``                  ``first_cell_moved.def``, with the buffer of        20.41 um of wire at
                                 ``s_axis_tdata[1]`` 20 um north                     ``s_axis_tdata[1]``
 ``own-checks``                  ``first_cell_two_loads.def``, with ``rst_n`` on     two loads at ``rst_n``

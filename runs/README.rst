@@ -124,4 +124,5 @@ Record                                    Run
 ``release_1.4.rst``                       the clean build of release 1.4, its comparison with 1.3 and the first
                                           layout, the trial runs on the model check's item, and release 1.3
                                           rebuilt from its commit
+``attn_top/21_flow_gate_clocks.rst``      the routed-flow gate of continuous integration on both of the top's clocks
 ========================================  ======================================================================

@@ -31,22 +31,30 @@ def pending_keys(paths):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--setup", required=True, help="figures file and key of the slow-corner setup WNS, FILE:KEY")
-    parser.add_argument("--hold", required=True, help="figures file and key of the fast-corner hold WNS, FILE:KEY")
+    parser.add_argument("--setup", action="append", required=True,
+                        help="figures file and key of a slow-corner setup WNS, FILE:KEY, once for each clock")
+    parser.add_argument("--hold", action="append", required=True,
+                        help="figures file and key of a fast-corner hold WNS, FILE:KEY, once for each clock")
     parser.add_argument("--drc", required=True, help="the router's violation report")
     parser.add_argument("--pending", nargs="+", default=["tb/pending", "signoff/pending"],
                         help="lists of open items, of which the project keeps one")
     args = parser.parse_args()
 
     # read the figures
+    # Each side is judged on its worst figure over every key given, and the key is named.
     results = {}
-    for name, spec in (("setup_wns_ps", args.setup), ("hold_wns_ps", args.hold)):
-        path, key = spec.rsplit(":", 1)
-        figures = read_figures(path)
-        if key not in figures:
-            print(f"check_flow: FAIL {key} is missing from {path}")
-            return 1
-        results[name] = figures[key]
+    worst_keys = {}
+    for name, specs in (("setup_wns_ps", args.setup), ("hold_wns_ps", args.hold)):
+        for spec in specs:
+            path, key = spec.rsplit(":", 1)
+            figures = read_figures(path)
+            if key not in figures:
+                print(f"check_flow: FAIL {key} is missing from {path}")
+                return 1
+            print(f"check_flow: {key} {figures[key]:g} from {path}")
+            if name not in results or figures[key] < results[name]:
+                results[name] = figures[key]
+                worst_keys[name] = key
     if not os.path.exists(args.drc):
         print(f"check_flow: FAIL the router's report {args.drc} is missing")
         return 1
@@ -63,7 +71,8 @@ def main():
         if bad and key in pending:
             print(f"check_flow: open {name} {value:g}, listed as {key}")
         elif bad:
-            print(f"check_flow: FAIL {name} {value:g} on {args.level}, not listed as {key}")
+            source = f" at {worst_keys[name]}" if name in worst_keys else ""
+            print(f"check_flow: FAIL {name} {value:g}{source} on {args.level}, not listed as {key}")
             status = 1
     if status == 0:
         print(f"check_flow: PASS {args.level}")

@@ -48,6 +48,19 @@ expect fail python3 scripts/check_flow.py --level bad --setup $cases/flow_negati
     --hold $cases/flow_negative.rpt:hold_wns_ps --drc $cases/flow_drc.rpt
 expect fail python3 scripts/check_flow.py --level bad --setup $cases/flow_negative.rpt:missing_key \
     --hold $cases/flow_negative.rpt:hold_wns_ps --drc $cases/flow_drc.rpt
+
+# judge the routed top on each clock, where hclk alone is negative
+flow_top() {
+    figures=$1
+    shift
+    python3 scripts/check_flow.py --level bad --setup $figures:setup_wns_clk_ps --setup $figures:setup_wns_hclk_ps \
+        --hold $figures:hold_wns_clk_ps --hold $figures:hold_wns_hclk_ps "$@"
+}
+expect pass flow_top $cases/flow_clocks_good.rpt --drc $cases/flow_drc_clean.rpt
+expect_fail_at "FAIL setup_wns_ps -179.1 at setup_wns_hclk_ps" flow_top $cases/flow_hclk_setup.rpt \
+    --drc $cases/flow_drc_clean.rpt
+expect_fail_at "FAIL hold_wns_ps -4 at hold_wns_hclk_ps" flow_top $cases/flow_hclk_hold.rpt \
+    --drc $cases/flow_drc_clean.rpt
 expect fail python3 scripts/gds_stream.py compare $cases/gds_box.gds $cases/gds_box_dated.gds
 expect fail python3 scripts/gds_stream.py compare $cases/gds_box.gds $cases/gds_box_moved.gds
 expect pass python3 scripts/gds_stream.py compare $cases/gds_box.gds $cases/gds_box.gds
