@@ -121,8 +121,9 @@ Software
 STATUS bit 3, EARLY_LAST, gives the cause of a framing error
 (``doc/interface.rst``). Software that keeps a packet after FRAME_ERROR with
 EARLY_LAST 0 must compare its own key count with LENGTH first. The START
-handshake holds for an ``hclk`` above 368.2 MHz, so a fabric that runs
-``hclk`` slower must not be used with this macro.
+handshake holds for ``clk`` at 1.35 GHz and an ``hclk`` above 368.2 MHz and at
+most 400 MHz, so a fabric that runs ``hclk`` outside that range must not be
+used with this macro.
 
 Releases 1.2 and 1.3 changed only STATUS at the ports. Release 1.2 added
 EARLY_LAST. Release 1.3 changed the timing of READY and BUSY, so that BUSY

@@ -180,8 +180,8 @@ SEQ and NONSEQ are treated alike.
   data is the register's value at the end of the address phase. A read whose
   address phase coincides with the data phase of a write to the same register
   returns the written value.
-* Writes of SCALE and LENGTH: zero wait states, OKAY. The register takes
-  ``ahb_hwdata`` at the end of the data phase.
+* Writes of SCALE, LENGTH and STATUS: zero wait states, OKAY. SCALE and
+  LENGTH take ``ahb_hwdata`` at the end of the data phase.
 * ERROR: in the first cycle of the data phase ``ahb_hreadyout`` is low and
   ``ahb_hresp`` high, in the second both are high.
 * Writes of CTRL: ``ahb_hreadyout`` is low in the first cycle of the data
@@ -198,11 +198,13 @@ SEQ and NONSEQ are treated alike.
                                                          ERROR (core reset, no job)
   ====================================================  =======================================
 
-  An OKAY means that exactly one job was committed. An ERROR means that no job
-  runs.
+  A refused START gets the ERROR response in the second and third cycles of
+  the data phase. An OKAY means that exactly one job was committed. An ERROR
+  means that no job runs.
 
-The START handshake and STATUS behave as stated here for an ``hclk`` above
-368.2 MHz (a period below 2.716 ns). The bound comes from the request's way
+The START handshake and STATUS behave as stated here for ``clk`` at 1.35 GHz
+and an ``hclk`` above 368.2 MHz (a period below 2.716 ns) and at most 400 MHz,
+at which the AHB side is timed. The lower bound comes from the request's way
 back into the core after a core reset, and the derivation is in the
 specification (*Bagnolite-ATTN specification*, section "Lowest ``hclk``
 frequency"). At the nominal 400 MHz that rule keeps 0.65 ns of margin.
@@ -249,10 +251,14 @@ A job's input is one packet of ``16 + 4L`` transfers, in this order:
    2 and 3, low half first), then two transfers for each value of the chunk in
    the same layout.
 
-``s_axis_tlast`` is high on the last transfer. ``s_axis_tready`` is low while
-no job runs. During the query transfers it is high at most every other cycle.
-During keys and values it is high in every cycle in which the write can
-proceed, so a source at full rate sees no stall after the first chunk.
+``s_axis_tlast`` is high on the last transfer. ``s_axis_tready`` is low from
+a job's last transfer until the next START is committed, except while
+discarding. During the query transfers it is low in the cycle after each query
+transfer is taken. During keys and values it is high in every cycle in which
+the write can proceed, so a source at full rate sees no stall after the first
+chunk, except that a last chunk of ``n`` = 2 to 14 keys after two or more full
+chunks waits ``29 - 2n`` cycles in its values for the value half that the
+chunk two before still reads.
 
 Transfers are counted from 0 at the first transfer of the packet, and ``L`` is
 the job's LENGTH. FRAME_ERROR and EARLY_LAST are given as STATUS reads them
@@ -281,8 +287,11 @@ transfers offered while no job runs    --       unchanged    unchanged   Not tak
 =====================================  =======  ===========  ==========  ========================================
 
 A packet that ran long holds the job's results only if the source lost just
-its TLAST. A source that sent more keys than LENGTH gets a packet whose values
-are shifted against their keys, and the core cannot tell it from a good one.
+its TLAST. The input then discards the next packet too, and STATUS does not
+show it, so software that sent exactly ``16 + 4L`` transfers resets the core,
+once the job's result packet has been received, before its next START. A
+source that sent more keys than LENGTH gets a packet whose values are shifted
+against their keys, and the core cannot tell it from a good one.
 With LENGTH 100 and a packet of 101 keys (``16 + 4 * 101`` = 420 transfers,
 TLAST on the last), the core takes transfers 216 and 217, which hold the
 source's key 100, as value 0, so every weight meets the previous key's value.
@@ -311,9 +320,10 @@ Throughput
 ~~~~~~~~~~
 
 With ``s_axis_tvalid`` high in every cycle and ``m_axis_tready`` high, the
-input takes one transfer in every cycle after the query transfers, so a
-4,096-key job streams at exactly four cycles a key. A job may start while the
-previous job's packet is still leaving.
+input takes one transfer in every cycle after the query transfers, except in
+the stall of a short last chunk given under "Input stream", so a 4,096-key job
+streams at exactly four cycles a key. A job may start while the previous job's
+packet is still leaving.
 
 Test ports
 ~~~~~~~~~~

@@ -356,9 +356,10 @@ Event                          Outcome
 core reset (``rst_n`` low)     aborts the job, empties the buffers, cuts an output packet
                                without TLAST, holds ``s_axis_tready`` and
                                ``m_axis_tvalid`` low until every register behind them
-                               is out of reset, holds the state at not ready for 16
-                               cycles after reset, then discards input transfers through
-                               the next TLAST or until a START is committed
+                               is out of reset, from then discards input transfers
+                               through the next TLAST or until a START is committed,
+                               and holds the state at not ready for 16 cycles after
+                               reset
 AHB reset (``hresetn`` low)    clears SCALE, LENGTH and the handshake; a running job
                                runs to its end and sends its packet
 =============================  ==========================================================
@@ -632,18 +633,19 @@ Rule                    Condition                  Longest ``T``        Lowest `
 5, request's way back   ``3T < 11Tc``              2.716 ns             368.2 MHz
 ======================  =========================  ===================  =============
 
-The whole handshake holds for an ``hclk`` above 368.2 MHz, a period below
-2.716 ns. Rule 5 binds, and at 400 MHz it keeps 0.65 ns (``13Tc`` is 9.63 ns,
-``2Tc + 3T`` 8.98 ns). The plan's figure of about 310 MHz is what rule 5
-gives without the crossing's bound on either path (``3T + 3Tc <= 16Tc``,
-311.6 MHz). The dwell alone gives 90.0 MHz, or 84.4 MHz without the
-crossing's bound. The plan sized the dwell against two ``hclk`` periods and
-the crossing's bound (5.74 ns at 400 MHz, 180 MHz for the 16 cycles), which
-is safe but counts the extra edge as a period on top of the period between
-the two changes. Every rule lets every synchronizer take its extra edge, so
-the figures are sufficient rather than exact limits. Only the comparison of
-two bits that change on one core edge, above, relies on the finer fact that a
-first stage is late only for a change that reaches it at an edge.
+With ``clk`` at 1.35 GHz the whole handshake holds for an ``hclk`` above
+368.2 MHz, a period below 2.716 ns. Rule 5 binds, and at 400 MHz it keeps
+0.65 ns (``13Tc`` is 9.63 ns, ``2Tc + 3T`` 8.98 ns). The plan's figure of
+about 310 MHz is what rule 5 gives without the crossing's bound on either
+path (``3T + 3Tc <= 16Tc``, 311.6 MHz). The dwell alone gives 90.0 MHz, or
+84.4 MHz without the crossing's bound. The plan sized the dwell against two
+``hclk`` periods and the crossing's bound (5.74 ns at 400 MHz, 180 MHz for
+the 16 cycles), which is safe but counts the extra edge as a period on top of
+the period between the two changes. Every rule lets every synchronizer take
+its extra edge, so the figures are sufficient rather than exact limits. Only
+the comparison of two bits that change on one core edge, above, relies on the
+finer fact that a first stage is late only for a change that reaches it at an
+edge.
 
 Clock gating
 ------------

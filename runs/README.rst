@@ -125,4 +125,5 @@ Record                                    Run
                                           layout, the trial runs on the model check's item, and release 1.3
                                           rebuilt from its commit
 ``attn_top/21_flow_gate_clocks.rst``      the routed-flow gate of continuous integration on both of the top's clocks
+``port_rules.rst``                        eight port rules of release 1.4 measured on the RTL against the interface
 ========================================  ======================================================================
