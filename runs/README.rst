@@ -83,6 +83,7 @@ release 1.4, clean checkout           fdc85d6  final         +13.3     0        
 release 1.4, second clean checkout    2520e8c  final         +13.3     0         +8.8       --        0    3,229, 20,572
 west inputs spaced on M4 to M7 (c1)   4c272f1  final         +8.3      0         +8.5       --        0    3,234, 20,612
 release 1.4 as released               d990d42  final         +8.3      0         +8.5       --        0    3,234, 20,612
+gate on both clocks, new machine      b783b15  final         +8.3      0         +8.5       --        0    3,234, 20,612
 ====================================  =======  ============  ========  ========  =========  ========  ===  =================
 
 Sign-off runs

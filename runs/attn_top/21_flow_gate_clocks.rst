@@ -43,8 +43,10 @@ released top, hold (``hclk``)       not read             +17.3 ps
 released top, verdict               PASS                 PASS
 ==================================  ===================  ===================
 
-The gate on ``clk`` alone was run on the two bad inputs with the script of
-the previous commit. Sign-off itself judges every clock in its full run, so
+``.ci/run`` from a clean checkout of b783b15, with an empty home folder,
+passed in 712 s, and its gate printed the same four figures of the top. The
+gate on ``clk`` alone was run on the two bad inputs with the script of the
+previous commit. Sign-off itself judges every clock in its full run, so
 releases 1.0 to 1.4 were never signed off on ``clk`` alone. ``signoff run
 --early`` judges no slack, so continuous integration sees the top's ``hclk``
 slack only at this routed gate.
